@@ -374,7 +374,8 @@ The AHB-Lite slave decodes ``haddr[11:0]``. Every access is a 32-bit word
 
 The fields 9:0 to 16 are copied from the core continuously and may be some
 fabric cycles old. A STATUS value is a consistent snapshot of the core at one
-core cycle.
+core cycle. They read zero while core_reset is set, and for the few cycles
+after a fabric reset until the first copy arrives.
 
 Responses. The slave answers every transfer (``hsel``, ``hready`` and
 ``htrans`` NONSEQ or SEQ) in the next cycle with OKAY and no wait state, or
@@ -401,7 +402,10 @@ holds issue while it decides. When the outcome returns, apply_pending clears
 and apply_refused shows the outcome, in the same cycle, so a STATUS read never
 shows apply_pending and apply_refused both clear before the outcome is known.
 If the core is reset while an APPLY is pending, apply_pending clears and
-apply_refused is set, and the core uses the reset seeds.
+apply_refused is set, and the core uses the reset seeds. Every core reset
+returns the core to the reset seeds, so software writes APPLY again after it.
+The core decides an APPLY once the operations in flight have finished, which
+includes a running scan.
 
 Resets
 ------
