@@ -235,7 +235,9 @@ only while the span from the oldest live header to the next free slot is
 below 512 slots. The span counts every header accepted after the oldest live
 one, live or removed. So one header that is never matched holds
 ``hdr_ready`` low after 511 later arrivals, however many of those were
-removed. STATUS shows this as span full, apart from the occupancy. The NIC
+removed. STATUS shows this as span full, apart from the occupancy. The
+oldest slot advances past removed slots one a cycle, so ``hdr_ready`` and
+span_full can follow a removal a few cycles late. The NIC
 clears the condition with an oldest-entry probe, which returns the oldest
 header as its record.
 
@@ -255,7 +257,8 @@ Each of the two tables has 256 rows of two slots. A key's row in table t is
 - ``row_1[j] = XOR over k = 0..7 of y[8k + ((j + k) mod 8)]``
 
 Every key in the index occupies one slot of its row in table 0 or table 1, or
-one entry of the stash (16 entries), and owns the chain of its live headers.
+one entry of the stash, and owns the chain of its live headers. The stash has
+STASH_DEPTH entries, a parameter of 8 to 24 with a default of 16.
 
 A header whose key is in the index joins that key's chain. A header with a new
 key, while the overflow flag is clear, takes the first free slot in the order
@@ -301,10 +304,13 @@ transfers its result, with ``result_ready`` high.
    * - each rejected candidate (false_hits) adds at most
      - 72 cycles
 
-With both ports offered in every cycle, no displacement and ``result_ready``
-high, one header or exact probe is accepted every two cycles. Both readys are
-low from the acceptance of a wildcard, oldest-entry or method 3 probe until its
-result is queued and its header removed.
+With both ports offered in every cycle, the overflow flag clear, no
+displacement and ``result_ready`` high, one header or exact probe is accepted
+every two cycles. Both readys are low from the acceptance of a wildcard or
+oldest-entry probe until its result is queued and its header removed. While
+the overflow flag is set, both readys are also low behind every exact probe
+until its result is queued, so that a probe that goes to the scan has no
+later request in flight.
 
 Registers
 ---------
@@ -442,7 +448,8 @@ their reset values at the first rising edge with it low. From that edge until
 release, ``hreadyout`` is high, ``hresp`` is low and no transfer is taken. A
 transfer whose address phase is in the first cycle after release is served.
 A fabric reset with an APPLY in flight abandons it. The core may or may not
-have taken the seeds, and apply_pending reads 0.
+have taken the seeds, and apply_pending reads 0, so software writes APPLY
+again after the reset.
 
 Scan
 ----

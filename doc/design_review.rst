@@ -1,0 +1,188 @@
+Design review of umq_filter
+===========================
+
+The plan of the block was reviewed before any design work, with only the
+requirements and the plan to go on. The review worked concrete cases through
+the plan step by step (ordinary traffic, limits, errors and mode changes, and
+the area, pin, timing, clock and cycle budgets), recomputed its budgets, and
+kept only faults it could show with a failing case. Those are R1 to R12. A
+second review of the corrected plan worked four more cases, S1 to S4. Every fix
+below is in the specification and, where it shows at the ports, in the
+interface specification.
+
+Tests are runs of the testbench ``tb/umq_tb.sv``, selected with ``+test=``, or
+of the Murphi models ``model/umq_pipeline.m`` and ``model/umq_messages.m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An exact probe P takes the oldest entry X of key K, and a wildcard W
+       issued next masks X's row before P clears its valid bit. W returns X
+       again, and its pop removes the next entry Y of K, which is lost. Two
+       wildcards back to back race the same way through the first one's pop.
+     - serious
+     - A scan starts only when every earlier operation has finished its chain,
+       valid-bit and summary writes, and the pop checks that the chain head is
+       the confirmed slot.
+     - +test=directed (exact then wildcard on one key, wildcard then
+       wildcard), model/umq_pipeline.m
+   * - R2
+     - With T - H = 511, P pops slot 0, an insert takes slot 0 again, and W
+       reads row 0 before that insert's summary write. The lane still holds
+       the old entry, passes the mask, and W returns the wrong header.
+     - serious
+     - Issue is held while a scan runs, and a lane counts only if its stored
+       stamp equals its slot's current stamp.
+     - +test=directed (this sequence), model/umq_pipeline.m (full span)
+   * - R3
+     - Headers at the issue rate keep a summary macro busy in every cycle. A
+       wildcard posted at 100 live entries reads nothing until the log fills,
+       about 900 cycles, and every probe waits behind it.
+     - serious
+     - Issue is held while a scan runs, so the scan has both summary macros.
+     - +test=workload (``hdr_valid`` held high, wildcard at 100 live entries,
+       its latency and the probe stall checked)
+   * - R4
+     - Header X waits for its receive while 511 later headers arrive and are
+       matched. T - H reaches 512 and ``hdr_ready`` stays low with one live
+       entry until X's receive is posted.
+     - serious
+     - None in the architecture, because the log must be arrival-ordered and
+       the summary stamp is 10 bits. The interface specification states the
+       admission rule, STATUS reports span_full apart from the occupancy, and
+       the NIC clears it with an oldest-entry probe (S4).
+     - +test=directed (one unmatched header and 511 matched ones,
+       ``hdr_ready`` and STATUS checked)
+   * - R5
+     - A full log whose only match is the youngest entry. A row could not be
+       matched and reduced to the oldest in the cycle its data arrive (about
+       1,590 ps), and with the result sent after the pop the probe took 73 to
+       75 cycles against the bound of 72.
+     - serious
+     - Row evaluation is pipelined to take one row a cycle, the log record and
+       link word are read together, the result is sent from that read, and
+       the pop runs behind it. The bound is met at 68 cycles.
+     - wildcard_latency_cycles of +test=workload, and +test=directed with
+       that case at H row-aligned and mid-row
+   * - R6
+     - An exact probe that misses during overflow goes to the scan (about 75
+       cycles), and a probe behind an insert that runs 16 kicks is replayed
+       about 38 cycles after acceptance. Six cycles was stated for both.
+     - serious
+     - Six cycles holds only while the overflow flag is clear and no
+       displacement or scan is running. The interface specification bounds
+       the other cases, and both readys are low during displacement.
+     - exact_latency_cycles of +test=workload (those conditions only), and
+       +test=directed forcing stash overflow and 16 kicks with chosen seeds
+   * - R7
+     - The spine starts at the south-west corner, so the input registers are
+       early and the result registers late. A tree at 270 ps west and 350 ps
+       east meets the 80 ps skew target, but puts the result registers 50 ps
+       from the mean, over the 47 ps (5% of the period) that sign-off allows.
+     - serious
+     - Every port register is balanced to within 30 ps of the mean arrival at
+       SS and FF, and the clock script reports it.
+     - port skew of the sign-off timing check at both corners, and the clock
+       script
+   * - R8
+     - The AHB-Lite master, released synchronously, writes SEED0 at the first
+       edge after reset. The slave's own release synchronizer still holds it
+       in reset, so the write is lost while the master sees OKAY.
+     - serious
+     - ``fab_rst_n`` is HRESETn, released synchronously, and the slave takes
+       it directly. ``hreadyout`` is high during reset.
+     - +test=resets (SEED0 written at the first, second and third edge after
+       release and read back), AHB-Lite assertions in every run
+   * - R9
+     - With ``core_rst_n`` low, an APPLY gets OKAY and is dropped. STATUS shows
+       neither pending nor refused, and SEED0 and SEED1 read back new values
+       while the core keeps the reset seeds.
+     - serious
+     - A CONTROL write while the core is in reset or an APPLY is pending gets
+       ERROR.
+     - +test=registers and +test=resets (APPLY during a core reset and in the
+       first fabric cycle after it, response and seeds in use checked)
+   * - R10
+     - An APPLY with a non-empty log, then STATUS read at once, shows
+       apply_pending and apply_refused both clear, which looks like success.
+     - serious
+     - apply_pending is set by the CONTROL write, the outcome returns on the
+       acknowledge, and pending clears only as the outcome is captured.
+     - +test=registers (STATUS read in every fabric cycle until refused is
+       seen)
+   * - R11
+     - A SEED write while an APPLY is pending can tear the seed being taken.
+     - minor
+     - Such a write gets ERROR.
+     - +test=registers
+   * - R12
+     - One stash entry is 190 to 270 cells, so the range of 8 to 24 entries
+       moves the count by only about 2,200 and cannot bring an estimate near
+       35,000 to the planned 48,000. Hold buffers on the 1,312 macro input
+       pins were not counted.
+     - minor
+     - The stash depth is still set within 8 to 24 to come nearest 48,000,
+       and the planned size is corrected in the specification if the count
+       stays well off. Nothing is added to reach a size. The area estimate
+       counts the hold buffers.
+     - runs/ (cell count after synthesis and after hold repair)
+   * - S1
+     - A wildcard with an exact source rejects candidate X (age 40) for a
+       false source hash, while Y of the same key at age 45 sits in X's row.
+       Resuming at the next row skips Y and returns a younger header, and
+       resuming at H finds X again and never ends.
+     - serious
+     - After a false hit of age a, the scan takes the oldest match with age
+       above a. It restarts at the rejected entry's row and reads H's row
+       again at the end for its wrapped lanes, so every live entry is
+       considered once and the scan ends. Each rejection adds at most 72
+       cycles.
+     - +test=directed (false hit with a true match later in its row, and in
+       the wrapped lanes of H's row, false_hits checked)
+   * - S2
+     - With the overflow flag set, an exact probe learns of its miss in cycle
+       2, when the header accepted behind it is already in flight. Its scan
+       then meets that header's summary and valid-bit writes, and can return a
+       header that arrived after the probe.
+     - serious
+     - While the overflow flag is set, an exact probe holds issue behind it
+       until its result is queued, so no later request is in flight when it
+       turns to the scan.
+     - +test=directed (overflow forced, exact probe followed at once by a
+       header of its key), model/umq_pipeline.m
+   * - S3
+     - A core reset while an APPLY is pending clears the core side of the
+       handshake, so no acknowledge returns. apply_pending stays set and every
+       later CONTROL and SEED write gets ERROR.
+     - serious
+     - When the fabric side sees a core reset with an APPLY pending, it clears
+       apply_pending and sets apply_refused.
+     - +test=resets (core reset in each cycle of an APPLY handshake, STATUS
+       and responses checked)
+   * - S4
+     - The span is full and the oldest header belongs to a context the NIC
+       does not know. Every wildcard probe names a context, so the NIC cannot
+       reach that header and ``hdr_ready`` stays low.
+     - serious
+     - A probe with any_source, any_tag and tag 0xFFFFFFFF ignores the
+       context and takes the oldest live header. The NIC uses it to clear
+       span full.
+     - +test=directed (span full cleared by oldest-entry probes)
+
+The review also recomputed these budgets and found them met: the macro area
+and core outline, the fit of the table, summary and log columns, the pin
+pitches of every edge, the index read cycle (with little margin, so SLVT on
+that path is likely), the key's fan-out to the stash and the hash to the macro
+address, the port budgets counted from the mean clock arrival, and the
+forwarding of the exact path for the same key, a new key, shared rows,
+back-to-back pops, a probe behind a displacing insert, stash keys and the wrap
+of slot 511. The static IR drop could not be checked, because the plan gave
+no strap widths or pitches. The specification now gives them, with an
+estimate.

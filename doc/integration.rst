@@ -1,0 +1,205 @@
+Integration of umq_filter
+=========================
+
+umq_filter is the unexpected-message filter of the NIC, one flat hard block
+with ten SRAM macros. Headers and probes come in from the match unit on the
+west edge, results leave for the receive DMA on the east edge, and the
+AHB-Lite register port, the resets, the clocks and the scan ports are on the
+south edge. The behaviour at the ports is specified in *Interface of
+umq_filter*, which these notes refer to as the interface specification. The
+block ships in two revisions, the base and a narrower one (section Narrower
+revision), with the same netlist apart from repair buffering and sizing.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Pin
+     - What to provide
+   * - core_clk
+     - 1.06 GHz (943 ps) from the NIC's clock generator, at the south-west
+       corner pin. 100 MHz in scan shift.
+   * - fab_clk
+     - 500 MHz from the fabric, asynchronous to core_clk, at the pin beside
+       it. 100 MHz in scan shift.
+   * - core_rst_n
+     - Active low, asserted at any time, released at any time (the block
+       synchronizes the release). Held high in scan shift.
+   * - fab_rst_n
+     - The fabric's HRESETn, released synchronously to fab_clk as AHB-Lite
+       requires, because the slave uses it directly. Held high in scan shift.
+
+Each reset must be held for at least the minimum length in the interface
+specification (section Resets). Both minimums are counted in fab_clk cycles,
+so fab_clk must run while either reset is asserted. core_clk must run as well,
+because the core's flops take their reset at a clock edge. After
+``core_rst_n`` rises, the block clears its index and keeps ``hdr_ready`` and
+``probe_ready`` low for the time that section gives. A header or probe offered
+meanwhile simply waits.
+
+Port timing
+-----------
+
+The block is constrained with these delays outside it. They count from the
+mean arrival of the block's clock at its port registers, which the block holds
+to within 30 ps of that mean at SS and FF. The budgets therefore assume that
+the match unit and the receive DMA are clocked at that mean arrival. The
+block's insertion delay (at most 350 ps at SS) is folded into the arcs of its
+Liberty views, so the chip's own timing shows any mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 18 18
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - hdr_valid, hdr_data, probe_valid, probe_data, hdr_ready, probe_ready
+     - core_clk
+     - 380 ps
+     - 380 ps
+   * - result_valid, result_data, result_ready
+     - core_clk
+     - 425 ps
+     - 425 ps
+   * - fab_rst_n and the AHB-Lite ports
+     - fab_clk
+     - 1.0 ns
+     - 1.0 ns
+   * - scan_en, scan_in, scan_out
+     - both, in shift
+     - 30% of the period
+     - 30% of the period
+
+Every port is constrained with a BUFx2 driver and a 5 fF load. Every output
+comes from a register through at most one gate, and every input goes to a
+register through its load-enable logic.
+
+Pins and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pins
+     - Placement
+   * - west
+     - headers and probes (212), M4
+     - 0.672 um pitch over the core height
+   * - east
+     - results (162), M4
+     - 0.336 um pitch, from the south up to the log macros
+   * - south
+     - core_clk, fab_clk, resets, AHB-Lite, scan (107), M5
+     - 1.344 um pitch in the west 60%, core_clk first at the corner
+   * - north
+     - none
+     -
+
+The base die is planned at 243.7 by 153.9 um, with the core 2.16 um inside it,
+and is fixed from the measured area at RTL freeze. Signals are routed on M2 to
+M7. The supply pins are VDD and VSS straps, vertical on M7 (0.544 um wide) and
+horizontal on M8 (1.6 um wide), every 21.6 um for each net. The chip connects
+to the M8 straps from M9 and routes over the block on M9 only. The block meets
+its static IR-drop limit (2% of the supply on each rail) counted from its M8
+pins, so the drop of the chip's own grid down to them is the chip's share of
+the supply margin and must be budgeted there.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both revisions from a clean checkout,
+into ``build/handoff/base/`` and ``build/handoff/narrow/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - the full layout, with the SRAM and cell layouts merged in
+   * - LEF
+     - the abstract, with pins, supply straps and routing obstructions
+   * - Liberty
+     - a timing model for each corner (SS, TT and FF)
+   * - netlist
+     - the routed, scan-inserted Verilog netlist
+   * - SPEF
+     - the extracted parasitics (the kit has one set of RC rules)
+   * - SDC
+     - the block's constraints for the modes func and shift
+
+Admission and span full
+-----------------------
+
+The log keeps arrival order, so it accepts a header only while the span from
+the oldest live header to the next free slot is below 512 slots (interface
+specification, section Admission). One header that is never matched therefore
+blocks new headers after 511 later arrivals, however many of those were
+matched. Probes are still accepted. STATUS shows the condition as span_full,
+apart from the occupancy.
+
+When span_full stays set for longer than the NIC's policy allows, the NIC
+should move the oldest header to software.
+
+1. Send an oldest-entry probe: any_source and any_tag set, tag 0xFFFFFFFF,
+   with any context and a receive_id that the NIC keeps for this purpose.
+2. The result carries the oldest live header as its record (method 2). Hand
+   it to software's list of unexpected messages.
+3. Read STATUS again, and repeat while span_full is still set.
+
+Each oldest-entry probe removes exactly one header, the oldest, and usually
+returns within a few cycles because that header sits in the first summary row
+the scan reads.
+
+APPLY procedure
+---------------
+
+The hash seeds only change the placement of keys in the index, never which
+header a probe matches. Software normally leaves the reset seeds alone and
+loads new ones only if a workload displaces too often (the stash field of
+STATUS keeps rising). The core takes new seeds only while it holds no header.
+
+1. Stop headers and probes at the NIC, and let the results drain.
+2. Read STATUS until occupancy and stash are both zero.
+3. Write SEED0 and SEED1.
+4. Write CONTROL with bit 0 set. An ERROR response means that the core is in
+   reset or that an earlier APPLY is still pending. Wait and try again.
+5. Read STATUS until apply_pending is clear. apply_refused then shows the
+   outcome: clear if the seeds were taken, set if the core still held a
+   header or was reset in the meantime.
+6. Resume traffic.
+
+SEED0 and SEED1 read back what was written, which is not always what the core
+uses. After a core reset, and after a refused APPLY, the core runs on the reset
+seeds or its earlier seeds until the next APPLY is taken.
+
+Test mode
+---------
+
+For scan shift, hold ``scan_en`` high and both resets high, and run both
+clocks at 100 MHz from their pins. The eight chains run from ``scan_in[n]`` to
+``scan_out[n]``, each within one clock domain (one chain on fab_clk and seven
+on core_clk). Which chain serves fab_clk, and the chain lengths and order, come
+with the scan-inserted netlist. In functional operation ``scan_en`` must be low, and ``scan_in`` is
+ignored.
+
+Narrower revision
+-----------------
+
+The receive DMA to the east may grow, so the block also ships narrower. Its
+east edge is moved in by a twentieth of the core width (12.0 um for the
+planned outline). The result pins keep their order, their pitch and their y
+coordinates on the new east edge. Every other pin, both clock pins included,
+keeps its coordinates, as do the supply straps. The netlist and the
+constraints are those of the base apart from repair buffering and sizing, so
+the two revisions connect alike at the chip level, while their layouts and
+timing views differ. Each revision comes with its own views and is signed off
+under the same limits.
