@@ -1,0 +1,43 @@
+# Tool commands
+# Each stage in the Makefile and flow/flow.mk calls a tool only through these
+# variables and functions, so a change of tool stays inside tools/.
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Thread counts
+SYNTH_THREADS = 4
+PNR_THREADS = 4
+SIM_THREADS = 1
+SIM_BUILD_THREADS = 4
+EQUIV_THREADS = 4
+
+# Synthesis: gatesyn
+SYNTH = gatesyn
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
+# $(call synthesize,OUT_DIR,RTL_FILES)
+synthesize = $(SYNTH) tools/synth.tcl $(SYNTH_THREADS) $(1) $(2)
+
+# Place and route: laypnr, which takes OpenROAD's command line
+PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_VERSION = $(shell laypnr --version 2>/dev/null)
+
+# Simulation: poppy, four-state, compiled and run in one call
+SIM = poppy
+SIM_VERSION = $(shell $(SIM) --version 2>/dev/null)
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
+simulate = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) \
+  -f $(1) --top $(2) --seed $(3) $(4)
+
+# Equivalence: eqcheck, with the reference written by gatesyn
+EQUIV = eqcheck
+EQUIV_VERSION = $(shell $(EQUIV) --version 2>/dev/null) $(SYNTH_VERSION)
+# $(call prove,NETLIST,SYNTH_STAGES,OUT_DIR,RTL_FILES)
+prove = tclsh tools/equiv.tcl $(EQUIV_THREADS) $(1) $(2) $(3) $(4)
+
+# Installed tools
+.PHONY: check-tools
+check-tools:
+	@for command in $(SYNTH) laypnr $(SIM) $(EQUIV) tclsh; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
