@@ -1,0 +1,137 @@
+# kromeriz-umq: umq_filter from RTL to sign-off
+
+TOP := umq_filter
+BUILD := build/$(TOP)
+CONFIG := signoff/$(TOP).toml
+SIGNOFF := signoff
+SIGNOFF_JOBS := 4
+
+# Design facts from design.json
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+BENCH_TOP := $(shell jq -r '.bench.top' design.json)
+BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
+BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files read from design.json; jq is needed)
+endif
+
+# Run names: the values of a run's plusargs joined by dashes (+test=random
+# +seed=2 is random-2), since make takes '=' on its command line for a variable.
+RUN_NAME := [splits(" +") | select(length > 0) | ltrimstr("+") | sub(".*="; "")] | join("-")
+BENCH_RUNS := $(shell jq -r '.bench.plusargs[] | $(RUN_NAME)' design.json)
+run_args = $(shell jq -r --arg name '$(1)' '.bench.plusargs[] | select(($(RUN_NAME)) == $$name)' design.json)
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC := constraints/$(TOP).func.sdc
+
+include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+# Layout results, as flow/flow.mk writes them
+PLACE_NETLIST ?= $(BUILD)/place/$(TOP).v
+PLACE_DEF ?= $(BUILD)/place/$(TOP).def
+FINAL_DEF ?= $(BUILD)/finish/$(TOP).def
+FINAL_GDS ?= $(BUILD)/finish/$(TOP).gds
+
+# Sign-off needs the finished layout. The equivalence check proves the last
+# netlist of the flow, or the synthesized one while there is no flow.
+ifneq ($(wildcard flow/flow.mk),)
+SIGNOFF_NEEDS ?= $(SYNTH_NETLIST) finish
+EQUIV_NETLIST ?= $(PLACE_NETLIST)
+EQUIV_NEEDS ?= place
+EARLY_INPUT ?= $(PLACE_DEF)
+EARLY_NEEDS ?= place
+else
+SIGNOFF_NEEDS ?= $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NEEDS ?= $(SYNTH_NETLIST)
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+EARLY_NEEDS ?= $(SYNTH_NETLIST)
+endif
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth equiv bench signoff early ci ci-function ci-mutants FORCE
+
+# Synthesis
+# Each stage depends on a signature of its inputs (scripts/signature), which
+# changes with their content and never with a date alone.
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/summary.txt
+
+# design.json lists the RTL files by name, so a new file must be added there.
+$(SYNTH_DIR)/inputs.sig: FORCE
+	@test -z '$(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))' \
+	  || { echo 'design.json does not list $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))'; exit 1; }
+	@SIGNATURE_EXTRA='$(SYNTH_VERSION)' scripts/signature $@ \
+	  $(RTL_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl tools/synth.tcl
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sig
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Equivalence with the RTL
+equiv: $(BUILD)/equiv/pass
+
+$(BUILD)/equiv/inputs.sig: FORCE | $(EQUIV_NEEDS)
+	@SIGNATURE_EXTRA='$(EQUIV_VERSION)' scripts/signature $@ \
+	  $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.tcl
+
+$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sig
+	$(call prove,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/equiv,$(RTL_FILES)) \
+	  > $(BUILD)/equiv/equiv.log 2>&1 || { tail -n 30 $(BUILD)/equiv/equiv.log; exit 1; }
+	@tail -n 1 $(BUILD)/equiv/equiv.log
+
+# Testbench runs in the simulator
+SIM_DIR := $(BUILD)/sim
+SIM_FILES = $(RTL_FILES) $(wildcard sim/macros/*.v sim/cells/*.v) $(BENCH_FILES)
+
+bench: $(BENCH_RUNS:%=$(SIM_DIR)/%.pass)
+
+sim-%: $(SIM_DIR)/%.pass
+	@tail -n 1 $(SIM_DIR)/$*.log
+
+$(SIM_DIR)/inputs.sig: FORCE
+	@SIGNATURE_EXTRA='$(SIM_VERSION) $(BENCH_PERIOD)' scripts/signature $@ $(SIM_FILES) design.json
+
+# A run passes when the simulator exits 0 and its last line is BENCH PASS.
+$(SIM_DIR)/%.pass: $(SIM_DIR)/inputs.sig
+	@test -n "$(call run_args,$*)" || { echo "no run named $* in design.json"; exit 1; }
+	printf '%s\n' $(SIM_FILES) > $(SIM_DIR)/$*.f
+	args='$(call run_args,$*)'; \
+	seed=$$(printf '%s\n' $$args | sed -n 's/^+seed=//p'); \
+	timeout 600 $(call simulate,$(SIM_DIR)/$*.f,$(BENCH_TOP),$${seed:-1},$$args +period_ns=$(BENCH_PERIOD)) \
+	  > $(SIM_DIR)/$*.log 2>&1 || { tail -n 20 $(SIM_DIR)/$*.log; exit 1; }
+	@tail -n 1 $(SIM_DIR)/$*.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$*.log \
+	  || { tail -n 20 $(SIM_DIR)/$*.log; echo "run $* did not end with BENCH PASS"; exit 1; }
+	@touch $@
+
+# Sign-off
+SIGNOFF_CHECKS ?=
+
+signoff: $(SIGNOFF_NEEDS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
+
+early: | $(EARLY_NEEDS)
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/$(TOP).early -j $(SIGNOFF_JOBS)
+
+# Continuous integration
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/$(TOP).ci -j $(SIGNOFF_JOBS)
+
+ci-mutants: ci-function
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/$(TOP).ci-mutants -j $(SIGNOFF_JOBS)
+
+ci: check-tools ci-mutants
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_NETLIST) EQUIV_NEEDS=place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/$(TOP).ci-early -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan
+
+FORCE:
