@@ -1,0 +1,11 @@
+# Loaded first by every stage
+
+foreach library {stage kit floorplan scan clock checks report} {
+  source flow/lib/$library.tcl
+}
+source flow/[flow_setting FLOW_DESIGN umq_filter]/setup.tcl
+if {![info exists stage_corners]} {
+  set stage_corners $corners
+}
+read_kit $platform_dir $flavors $macro_masters $stage_corners
+set_kit_parasitics $platform_dir

@@ -1,0 +1,73 @@
+# umq_filter settings, by stage
+
+set design umq_filter
+set build_dir [flow_setting FLOW_BUILD build/$design]
+set netlist [flow_setting FLOW_NETLIST build/$design/synth/$design.v]
+set constraints [flow_setting FLOW_SDC constraints/$design.func.sdc]
+set_thread_count [flow_setting FLOW_THREADS 4]
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flavors {R L SL}
+set corners {ss SS ff FF}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_master TAPCELL_ASAP7_75t_R
+set buffer_master BUFx2_ASAP7_75t_R
+set inverter_master INVx2_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# floorplan
+# The core is sized for 50% utilization (cells, taps and macros over the core
+# area) of the placed scan netlist. placed_area is that sum as last measured
+# at placement (summary.txt of the place stage). The plan's estimate of
+# 17,464 um2 gave a core of 236 by 148 um; the first placed netlist measured
+# 14,330 um2.
+set placed_area 14330.0
+set target_utilization 0.50
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_keepout 2.0
+set min_row_width 14.0
+set tap_distance 25.0
+
+# grid
+set supply_pin_layers {M7 M8}
+set supply_voltage 0.63
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_west_east M4
+set pin_layer_south M5
+
+# scan
+# Chain numbers by clock domain, as the constraints time their pins.
+set scan_chains {core_clk {0 1 2 3 4 5 6} fab_clk {7}}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_flops {}
+foreach flavor $flavors {
+  foreach {plain scan} {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4} {
+    dict set scan_flops ${plain}_ASAP7_75t_$flavor ${scan}_ASAP7_75t_$flavor
+  }
+}
+
+# placement
+set placement_density 0.60
+
+# fill
+set fill_masters {}
+foreach flavor $flavors {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${master}_ASAP7_75t_$flavor
+  }
+}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set hold_margin 10.0
