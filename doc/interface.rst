@@ -258,7 +258,7 @@ Each of the two tables has 256 rows of two slots. A key's row in table t is
 
 Every key in the index occupies one slot of its row in table 0 or table 1, or
 one entry of the stash, and owns the chain of its live headers. The stash has
-STASH_DEPTH entries, a parameter of 8 to 24 with a default of 16.
+STASH_DEPTH entries, a parameter of 8 to 24 with a default of 24.
 
 A header whose key is in the index joins that key's chain. A header with a new
 key, while the overflow flag is clear, takes the first free slot in the order

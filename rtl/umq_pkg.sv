@@ -8,6 +8,10 @@ package umq_pkg;
   localparam int ROW_BITS = 8;
   localparam int SUMMARY_ROWS = 64;
   localparam int KICK_LIMIT = 16;
+
+  // Stash depth, 8 to 24. The largest is taken because even at 24 the block
+  // stays well under the planned cell count.
+  localparam int STASH_DEPTH_DEFAULT = 24;
   localparam int RESULT_DEPTH = 4;
 
   // port widths
