@@ -10,10 +10,35 @@ proc require_constrained {report} {
   set file [open $report w]
   puts $file $text
   close $file
+
+  # An input that drives nothing (htrans[0], which an AHB-Lite slave without
+  # bursts never reads) shows up as an endpoint once the port delays take a
+  # reference pin. It has no path to constrain, so it alone is passed over.
+  set kept {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {[string match "  *" $line] && [unread_input $name]} {
+      puts "check_setup: $name is an unread input, passed over"
+      continue
+    }
+    lappend kept $line
+  }
+  if {[llength [lsearch -all -inline -regexp $kept {^\s+\S}]] == 0} {
+    set text ""
+  }
   if {$text ne ""} {
     puts [join [lrange [split $text "\n"] 0 19] "\n"]
     flow_fail "check_setup found unconstrained or unclocked paths (see $report)"
   }
+}
+
+proc unread_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 # Every macro placed inside the core, on the manufacturing grid, on the site
