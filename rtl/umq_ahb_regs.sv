@@ -124,7 +124,10 @@ module umq_ahb_regs
   assign apply_write = write_control && hwdata[0];
 
   // Read data and response
-  assign status_word = {12'd0, core_in_reset, apply_refused, apply_pending, core_status};
+  // The copy of the core fields clears one edge after core_in_reset rises, so
+  // the fields are masked here to read zero in that first cycle as well.
+  assign status_word = {12'd0, core_in_reset, apply_refused, apply_pending,
+                        core_status & {17{!core_in_reset}}};
 
   assign hrdata = ({32{read_seed0}} & seed0)
                 | ({32{read_seed1}} & seed1)
