@@ -78,3 +78,9 @@ reason = "the APPLY outcome holds still while the acknowledge is high, and the f
 scheme = "qualified"
 from = ["u_status_core.snapshot"]
 reason = "the status snapshot changes only while the acknowledge is low, and the fabric takes it on its synchronized acknowledge"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave supports no bursts, so it tells BUSY from IDLE and SEQ from NONSEQ by htrans[1] alone"
