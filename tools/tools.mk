@@ -10,6 +10,7 @@ SYNTH_THREADS = 4
 PNR_THREADS = 4
 SIM_THREADS = 1
 SIM_BUILD_THREADS = 4
+CHECK_BUILD_THREADS = 2
 EQUIV_THREADS = 4
 
 # Synthesis: gatesyn
@@ -28,6 +29,18 @@ SIM_VERSION = $(shell $(SIM) --version 2>/dev/null)
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) \
   -f $(1) --top $(2) --seed $(3) $(4)
+
+# Four-state runs of check-reset and check-scan
+# $(call simulate_four_state,FILES,TOP,SEED)
+simulate_four_state = $(SIM) sim --timescale 1ps/1ps --threads $(SIM_THREADS) \
+  --build-threads $(CHECK_BUILD_THREADS) $(1) --top $(2) --seed $(3)
+# $(call simulate_netlist,FILE_LIST,CELL_MODELS,TOP,PLUSARGS)
+# The kit's models go in as libraries (-v), because a module of the same name
+# in a source file then wins, as our clock gate model must. Specify blocks
+# are off, so every cell switches without delay.
+simulate_netlist = $(SIM) sim --timescale 1ps/1ps --threads $(SIM_THREADS) \
+  --build-threads $(CHECK_BUILD_THREADS) -nospecify $(addprefix -v ,$(2)) \
+  -f $(1) --top $(3) --seed 1 $(4)
 
 # Equivalence: eqcheck, with the reference written by gatesyn
 EQUIV = eqcheck
