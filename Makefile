@@ -111,7 +111,7 @@ $(SIM_DIR)/%.pass: $(SIM_DIR)/inputs.sig
 	@touch $@
 
 # Sign-off
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= checks
 
 signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
@@ -119,6 +119,67 @@ signoff: $(SIGNOFF_NEEDS)
 
 early: | $(EARLY_NEEDS)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/$(TOP).early -j $(SIGNOFF_JOBS)
+
+# Project checks beside sign-off
+# Each ends with a line 'check-NAME: PASS, FAIL or ERROR, figure'. ERROR means
+# that the check could not run. 'checks' runs them all and shows a FAIL whose
+# name is a key of signoff/pending as OPEN.
+CHECKS_DIR := $(BUILD)/checks
+CHECKS := check-reset check-scan check-floorplan check-utilization check-slvt
+PENDING := signoff/pending
+CHECK_PYTHON ?= python3
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_NETLIST ?= $(BUILD)/finish/$(TOP).v
+SCAN_CHAIN_REPORT ?= $(BUILD)/place/place.log
+UTILIZATION_DEF ?= $(BUILD)/place/$(TOP).def
+SLVT_NETLIST ?= $(BUILD)/finish/$(TOP).v
+
+.PHONY: checks check-reset check-scan check-utilization check-slvt
+
+checks:
+	@MAKE='$(MAKE)' checks/run_checks.sh $(CHECKS_DIR) $(PENDING) $(CHECKS)
+
+# $(call sim_verdict,CHECK,LOG,WORD) judges a run whose exit status is in
+# $$status: it passes on exit 0 with the line 'WORD PASS', and its figure is
+# the line before the verdict.
+sim_verdict = figure=$$(grep -B 1 -x '$(3) \(PASS\|FAIL\)' $(2) | head -n 1); \
+  if [ $$status -eq 0 ] && grep -qx '$(3) PASS' $(2); then \
+    echo "$(1): PASS, $$figure"; \
+  elif grep -qx '$(3) FAIL' $(2); then \
+    grep -m 10 -i 'error' $(2); echo "$(1): FAIL, $$figure"; exit 1; \
+  else \
+    tail -n 20 $(2); echo "$(1): ERROR, the simulator stopped with exit $$status, log in $(2)"; exit 1; \
+  fi
+
+RESET_FILES := $(RTL_FILES) $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v \
+  checks/reset_x_tb.sv
+
+check-reset:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; timeout 600 $(call simulate_four_state,$(RESET_FILES),reset_x_tb,1) \
+	  > $(CHECKS_DIR)/reset.log 2>&1 || status=$$?; \
+	  $(call sim_verdict,check-reset,$(CHECKS_DIR)/reset.log,RESET-X)
+
+# Chain lengths and inversions come from the netlist, checked against the
+# chain report of the placement.
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_ARGS = $$(cat $(SCAN_DIR)/chains.args)
+
+check-scan:
+	@test -n '$(CELL_MODELS)' || { echo 'check-scan: ERROR, no cell models under $(FLOW_HOME)'; exit 1; }
+	@$(CHECK_PYTHON) checks/scan_prepare.py $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_DIR) \
+	  $(CELL_MODELS)
+	@printf '%s\n' $(SCAN_NETLIST) $(SCAN_DIR)/flavors.v $(wildcard sim/macros/*.v) \
+	  sim/cells/ICGx1_ASAP7_75t_R.v checks/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@status=0; timeout 600 $(call simulate_netlist,$(SCAN_DIR)/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_ARGS)) \
+	  > $(SCAN_DIR)/shift.log 2>&1 || status=$$?; \
+	  $(call sim_verdict,check-scan,$(SCAN_DIR)/shift.log,SCAN-SHIFT)
+
+check-utilization:
+	@CHECK_DEF=$(UTILIZATION_DEF) FLOW_THREADS=1 $(OPENROAD) -exit -no_splash checks/utilization.tcl
+
+check-slvt:
+	@$(CHECK_PYTHON) checks/slvt_share.py $(SLVT_NETLIST)
 
 # Continuous integration
 ci-function:

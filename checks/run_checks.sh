@@ -1,0 +1,50 @@
+#!/bin/sh
+# Runs the project's own checks in turn and prints one line for each.
+# Usage: run_checks.sh LOG_DIR PENDING CHECK...
+set -u
+log_dir=$1
+pending=$2
+shift 2
+mkdir -p "$log_dir"
+make_command=${MAKE:-make}
+
+# check-clock runs only where the Makefile has it
+checks="$*"
+if ! $make_command -n check-clock 2>&1 | grep -q "No rule to make target 'check-clock'"; then
+  checks="$checks check-clock"
+fi
+
+failed=0
+for check in $checks; do
+  log=$log_dir/$check.log
+  $make_command --no-print-directory "$check" > "$log" 2>&1
+  status=$?
+  line=$(grep -E "^$check: (PASS|FAIL|ERROR)" "$log" | tail -n 1)
+  verdict=$(printf '%s\n' "$line" | sed -E "s/^$check: ([A-Z]+).*/\1/")
+  figure=$(printf '%s\n' "$line" | sed -E "s/^$check: [A-Z]+,? *//")
+
+  # Checks made of rules, such as check-floorplan, give a count instead
+  if [ -n "$line" ] && [ -z "$figure" ]; then
+    rules=$(grep -cE '^[a-z-]+ +(PASS|FAIL)$' "$log")
+    broken=$(grep -E '^[a-z-]+ +FAIL$' "$log" | awk '{ print $1 }' | paste -sd, -)
+    figure="$rules rules${broken:+, failed: $broken}"
+  fi
+
+  # A miss may stand open under its own key, never a check that did not run.
+  if [ $status -eq 0 ] && [ "$verdict" = PASS ]; then
+    result=PASS
+  elif [ $status -ne 0 ] && [ "$verdict" = FAIL ] && [ -f "$pending" ] \
+       && awk -v key="$check" '$1 == key { found = 1 } END { exit !found }' "$pending"; then
+    result=OPEN
+  else
+    result=FAIL
+    failed=1
+    if [ -z "$line" ]; then
+      figure="no verdict, exit $status, log in $log"
+    elif [ "$verdict" = ERROR ]; then
+      figure="could not run: $figure"
+    fi
+  fi
+  printf '%-18s %-5s %s\n' "$check" "$result" "$figure"
+done
+exit $failed
