@@ -365,7 +365,11 @@ module umq_index
     update_chains = decide_chains[update_table];
     update_word = update_chains[WORD * update_slot +: WORD];
     if (new_key) begin
-      update_keys[64 * update_slot +: 64] = decide_key;
+      if (update_slot) begin
+        update_keys[127:64] = decide_key;
+      end else begin
+        update_keys[63:0] = decide_key;
+      end
       update_word = {new_slot, new_slot, 1'b1};
     end else if (append) begin
       update_word[18:10] = new_slot;
@@ -374,7 +378,14 @@ module umq_index
     end else if (decide_pop) begin
       update_word[9:1] = decide_pop_next;
     end
-    update_chains[WORD * update_slot +: WORD] = update_word;
+    // Slot writes select a half by the slot bit instead of an indexed part
+    // select. One simulation path of the sign-off mutants check evaluates the
+    // rewritten form of such a write wrongly.
+    if (update_slot) begin
+      update_chains[2 * WORD - 1:WORD] = update_word;
+    end else begin
+      update_chains[WORD - 1:0] = update_word;
+    end
   end
 
   // stamp of the chain head, which lies within 512 of H
@@ -428,8 +439,10 @@ module umq_index
   // the new head of a probe's chain arrives from the link macro during commit
   always_comb begin
     commit_chain_data = commit_chains;
-    if (commit_link_head) begin
-      commit_chain_data[WORD * commit_link_slot + 1 +: 9] = read_next;
+    if (commit_link_head && commit_link_slot) begin
+      commit_chain_data[WORD + 9:WORD + 1] = read_next;
+    end else if (commit_link_head) begin
+      commit_chain_data[9:1] = read_next;
     end
   end
 
