@@ -27,35 +27,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "fab_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": true}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "umq_tb",
-    "files": ["tb/umq_model_pkg.sv", "tb/umq_ahb_checker.sv", "tb/umq_tb.sv"],
+    "files": [
+      "tb/umq_model_pkg.sv",
+      "tb/umq_ahb_checker.sv",
+      "tb/umq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=directed",
+      "+test=registers",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
+      "+test=random +seed=3",
+      "+test=random +seed=6",
+      "+test=random +seed=8"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/umq_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/umq_filter.func.sdc"]
+    "sdc": [
+      "constraints/umq_filter.func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
