@@ -23,81 +23,6 @@ proc detach_macro_clocks {pin_name} {
   return $detached
 }
 
-# True when the net is reached from its clock port through buffers and
-# inverters only, never through a clock gate.
-proc is_free_running {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[string match "*dbBTerm*" $driver]} {
-      return 1
-    }
-    set source [$driver getInst]
-    if {![is_buffer_or_inverter $source]} {
-      return 0
-    }
-    set net [[lindex [signal_iterms $source INPUT] 0] getNet]
-  }
-  return 0
-}
-
-# Leaf nets of the register tree: nets that reach register clock pins of
-# the domain and run free of clock gates.
-proc leaf_nets {domain} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_register $inst] || [clock_domain $inst] ne $domain} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {[dict exists $leaves $net]} {
-      continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
-      continue
-    }
-    if {[is_free_running $net]} {
-      dict set leaves $net [inst_center [$driver getInst]]
-    }
-  }
-  return $leaves
-}
-
-# Hangs each detached macro clock pin on the leaf of its domain whose driver
-# is nearest.
-proc attach_macro_clocks {detached} {
-  set leaves {}
-  foreach entry $detached {
-    lassign $entry iterm domain
-    if {![dict exists $leaves $domain]} {
-      dict set leaves $domain [leaf_nets $domain]
-    }
-    set candidates [dict get $leaves $domain]
-    if {[dict size $candidates] == 0} {
-      flow_fail "no free-running leaf of $domain for [[$iterm getInst] getName]"
-    }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    dict for {net place} $candidates {
-      lassign $place leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    $iterm connect $best
-    puts [format "clock: %s on %s, %.1f um from its driver" \
-            [[$iterm getInst] getName] [$best getName] [to_microns $best_distance]]
-  }
-}
-
 # Registers next to a port: the first stage behind each input and the last
 # before each output, found through combinational cells.
 proc port_registers {ports} {
@@ -178,4 +103,204 @@ proc report_port_skew {clock_port ports limit} {
   }
   puts "port registers beyond $limit ps of the mean: $over"
   return $over
+}
+
+proc bterm_center {bterm} {
+  set box [$bterm getBBox]
+  return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Column of a point, for column edges listed from west to east
+proc column_index {x edges} {
+  set column 0
+  while {$column < [llength $edges] - 2 && $x >= [lindex $edges [expr {$column + 1}]]} {
+    incr column
+  }
+  return $column
+}
+
+# A clock buffer placed by hand near a point in microns. Detailed placement
+# later moves it to the nearest free site.
+proc add_clock_buffer {name master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    flow_fail "no cell $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_input {inst} {
+  if {[is_clock_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [lindex [signal_iterms $inst INPUT] 0]
+}
+
+proc clock_output {inst} {
+  return [lindex [signal_iterms $inst OUTPUT] 0]
+}
+
+# Clock pins of the registers and macros of one clock port
+proc clock_sinks {clock_port macro_pin} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set pin [expr {[[$inst getMaster] isBlock] ? $macro_pin : "CLK"}]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[clock_source [$iterm getNet]] eq $clock_port} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc sink_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[iterm_name $iterm]] arrival_max_rise]
+}
+
+# Holds a net to a range of routing layers. The database does not keep the
+# router's layer setting, so the range is also kept as a property of the net,
+# from which each later stage that routes sets it again.
+proc hold_net_layers {net layers} {
+  set property [odb::dbStringProperty_find $net routing_layers]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $net routing_layers $layers
+  } else {
+    $property setValue $layers
+  }
+  set_net_routing -layers $layers [get_nets [$net getName]]
+}
+
+proc restore_net_layers {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set property [odb::dbStringProperty_find $net routing_layers]
+    if {$property ne "NULL"} {
+      set_net_routing -layers [$property getValue] [get_nets [$net getName]]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Delays the branches of a clock tree whose sinks all arrive early. Each round
+# times the tree on the given estimate (placement or global_routing) and puts
+# one buffer in front of the highest cell below the tops whose sinks all
+# arrive more than the window before the latest sink, if that cell's own
+# latest sink can take one more step of delay.
+proc pad_early_branches {sinks tops window step buffer_master rounds estimate} {
+  set padded 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -$estimate
+    set early {}
+    set late {}
+    set children {}
+    set latest 0.0
+    foreach sink $sinks {
+      set arrival [sink_arrival $sink]
+      set latest [expr {max($latest, $arrival)}]
+      set net [$sink getNet]
+      set below ""
+      while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
+          break
+        }
+        set inst [$driver getInst]
+        if {$below ne ""} {
+          dict set children $inst $below 1
+        }
+        if {![dict exists $early $inst] || $arrival < [dict get $early $inst]} {
+          dict set early $inst $arrival
+        }
+        if {![dict exists $late $inst] || $arrival > [dict get $late $inst]} {
+          dict set late $inst $arrival
+        }
+        if {[lsearch -exact $tops $inst] >= 0} {
+          break
+        }
+        set below $inst
+        set net [[clock_input $inst] getNet]
+      }
+    }
+    set floor [expr {$latest - $window}]
+    set pending $tops
+    set count 0
+    while {[llength $pending] > 0} {
+      set inst [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {![dict exists $early $inst]} {
+        continue
+      }
+      if {[dict get $early $inst] < $floor && [dict get $late $inst] + $step <= $latest} {
+        # The buffer cannot go in front of a cell under dont_touch, so
+        # that mark is lifted around the insertion.
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set input [clock_input $inst]
+        set pad [insert_buffer -buffer_cell $buffer_master \
+                   -load_pins [get_pins [$inst getName]/[iterm_name $input]] \
+                   -buffer_name clock_pad -net_name clock_pad]
+        $inst setDoNotTouch $kept
+        [[ord::get_db_block] findInst [get_full_name $pad]] setDoNotTouch 1
+        incr count
+      } elseif {[dict exists $children $inst]} {
+        lappend pending {*}[dict keys [dict get $children $inst]]
+      }
+    }
+    puts [format "clock padding: round %d, latest sink %.1f ps, %d buffers" \
+            [expr {$round + 1}] $latest $count]
+    incr padded $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $padded
+}
+
+# Moves each clock gate to the middle of the registers it drives. The placer
+# leaves a gate beside its enable logic, while its registers may spread over
+# half the core, which makes the tree behind it deep.
+proc center_clock_gates {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst] || [$inst isFixed]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [inst_center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2.0)}] \
+      [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+    incr moved
+  }
+  return $moved
 }

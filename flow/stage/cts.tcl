@@ -29,7 +29,7 @@ report_to $stage_dir/clock.rpt {
   report_clock_latency
   report_clock_skew
   report_clock_skew -hold
-  report_port_skew core_clk [port_names {hdr_* probe_* result_*}] 30.0
+  report_port_skew core_clk [port_names {hdr_* probe_* result_* scan_in* scan_out*}] 30.0
 }
 report_paths $stage_dir/timing.rpt ss 20
 write_summary $stage_dir/summary.txt [dict merge [area_summary] [timing_summary]]

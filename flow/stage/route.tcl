@@ -8,6 +8,7 @@ read_constraints $constraints $macro_masters $scan_enable_port
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+restore_net_layers
 
 # global route, then repair on its parasitics
 global_route -congestion_report_file $stage_dir/congestion.rpt
