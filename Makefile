@@ -54,7 +54,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth equiv bench signoff early ci ci-function ci-mutants FORCE
+.PHONY: synth equiv bench signoff early ci ci-function ci-mutants ci-early FORCE
 
 # Synthesis
 # Each stage depends on a signature of its inputs (scripts/signature), which
@@ -134,7 +134,7 @@ SCAN_CHAIN_REPORT ?= $(BUILD)/place/place.log
 UTILIZATION_DEF ?= $(BUILD)/place/$(TOP).def
 SLVT_NETLIST ?= $(BUILD)/finish/$(TOP).v
 
-.PHONY: checks check-reset check-scan check-utilization check-slvt
+.PHONY: checks check-reset check-scan check-utilization check-slvt check-clock
 
 checks:
 	@MAKE='$(MAKE)' checks/run_checks.sh $(CHECKS_DIR) $(PENDING) $(CHECKS)
@@ -181,18 +181,52 @@ check-utilization:
 check-slvt:
 	@$(CHECK_PYTHON) checks/slvt_share.py $(SLVT_NETLIST)
 
+# core_clk insertion delay, skew and port register spread at SS and FF, one
+# session a corner. A corner that ends without a verdict is an ERROR.
+CLOCK_DB ?= $(BUILD)/finish/5_finish.odb
+
+check-clock:
+	@mkdir -p $(CHECKS_DIR)
+	@verdict=PASS; figures=; \
+	for corner in SS FF; do \
+	  log=$(CHECKS_DIR)/clock-$$corner.log; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(PNR) checks/clock_report.tcl > $$log 2>&1; \
+	  sed -n '/^clock report/,$$p' $$log | grep -v '^clock [A-Z]*: '; \
+	  line=$$(grep -E '^clock [A-Z]+: (PASS|FAIL|ERROR)' $$log | tail -n 1); \
+	  case "$$line" in \
+	    *": PASS, "*) ;; \
+	    *": FAIL, "*) [ $$verdict = ERROR ] || verdict=FAIL ;; \
+	    *": ERROR, "*) verdict=ERROR ;; \
+	    *) verdict=ERROR; line="clock $$corner: no verdict, log in $$log" ;; \
+	  esac; \
+	  figures="$$figures$${figures:+; }$${line#clock }"; \
+	done; \
+	echo "check-clock: $$verdict, $$figures"; [ $$verdict = PASS ]
+
 # Continuous integration
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/$(TOP).ci -j $(SIGNOFF_JOBS)
 
 ci-mutants: ci-function
-	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/$(TOP).ci-mutants -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out build/signoff/$(TOP).ci-mutants -j $(SIGNOFF_JOBS)
 
-ci: check-tools ci-mutants
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_NETLIST) EQUIV_NEEDS=place
+ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/$(TOP).ci-early -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan
+
+# Each step stops CI on failure, and the last line counts the steps.
+CI_STEPS := ci-function ci-mutants synth place equiv ci-early check-floorplan
+
+ci: check-tools
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: step $$step failed"; \
+	    echo "ci: $$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 FORCE:
