@@ -8,6 +8,8 @@ read_kit_lefs $platform_dir $flavors $macro_masters
 read_def $build_dir/$stage/$design.def
 
 # The supply nets are hidden, so that cells, macros and pins show.
-save_image -width 1600 -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} $build_dir/$stage/$design.png
+set width [flow_setting FLOW_PICTURE_WIDTH 1600]
+set picture [flow_setting FLOW_PICTURE $build_dir/$stage/$design.png]
+save_image -width $width -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $picture
 exit

@@ -23,9 +23,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The core is sized for 50% utilization (cells, taps and macros over the core
 # area) of the placed scan netlist. placed_area is that sum as last measured
 # at placement (summary.txt of the place stage). The plan's estimate of
-# 17,464 um2 gave a core of 236 by 148 um; the first placed netlist measured
-# 14,330 um2.
-set placed_area 14330.0
+# 17,464 um2 gave a core of 236 by 148 um. The frozen RTL (stash depth 24)
+# measured 14,833 um2, which gives 217.8 by 136.1 um.
+set placed_area 14833.0
 set target_utilization 0.50
 set aspect_ratio 1.6
 set core_margin 2.16
