@@ -114,27 +114,72 @@ the supply margin and must be budgeted there.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both revisions from a clean checkout,
-into ``build/handoff/base/`` and ``build/handoff/narrow/``.
+``make handoff`` writes the views of the finished layout, the same database
+that sign-off reads, into ``build/handoff/umq_filter/``. These are the views
+of the base revision. The narrower revision has no views yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - umq_filter.gds
+     - the full layout, with the SRAM and cell layouts merged in
+   * - umq_filter.lef
+     - the abstract: outline, signal pins, the VDD and VSS straps on M7 and
+       M8 as pins, and obstructions over the whole block up to M8
+   * - umq_filter_SS.lib, umq_filter_TT.lib, umq_filter_FF.lib
+     - a timing model for each corner
+   * - umq_filter.v
+     - the routed, scan-inserted netlist without taps, fillers and decaps
+   * - umq_filter_pg.v
+     - the same netlist with every cell and the supply connections, for LVS
+   * - umq_filter.spef
+     - the extracted parasitics, one file for every corner because the kit
+       has one set of RC rules
+   * - umq_filter.sdc
+     - the functional constraints as the block was timed, with scan_en held
+       low and the reference pins of the port budgets written out
+   * - manifest.txt
+     - the size and MD5 sum of each file above
+
+Each timing model is written in a session that loads its corner alone,
+because with several corners loaded the slow minimum period of core_clk
+ends up in every model. The models are written from the functional
+constraints without their ``set_driving_cell`` lines, since the BUFx2 on
+core_clk would otherwise be counted into every arc. They contain no OCV
+derate, so the chip applies its own. The insertion delay of each clock is a
+clock tree path of the model and counts only where the chip propagates the
+clock. At SS, for example, core_clk to result_data reads about 580 ps with a
+propagated clock and about 310 ps with an ideal one. With ideal clocks and
+several corners in one OpenSTA session, every corner takes off the clock tree
+path of the view read first, so ideal-clock timing must be judged one corner
+at a time.
+
+The models leave out path exceptions that name an end point. fab_rst_n
+therefore has ordinary setup and hold checks against core_clk in the models,
+while the block itself only bounds that path to 2 ns. The chip should time
+fab_rst_n against fab_clk alone.
+
+Before the manifest is written, every view is read back once, and the target
+fails on a missing or empty view or on any of these checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
    * - View
-     - Contents
-   * - GDS
-     - the full layout, with the SRAM and cell layouts merged in
+     - Check
    * - LEF
-     - the abstract, with pins, supply straps and routing obstructions
+     - read in OpenROAD beside the finished DEF. The size equals the die,
+       every port is a pin with the direction and shapes of the layout, and
+       each of the ten macros lies under an obstruction on M2 to M7.
    * - Liberty
-     - a timing model for each corner (SS, TT and FF)
-   * - netlist
-     - the routed, scan-inserted Verilog netlist
-   * - SPEF
-     - the extracted parasitics (the kit has one set of RC rules)
-   * - SDC
-     - the block's constraints for the modes func and shift
+     - all three read in OpenSTA. Every port of the netlist is a pin with
+       its direction and at least one arc, apart from scan_en (held low) and
+       htrans[0] (never read). Both core_clk to result_data and the minimum
+       period of core_clk fall from SS to TT to FF.
 
 Admission and span full
 -----------------------

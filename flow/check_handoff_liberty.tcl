@@ -1,0 +1,195 @@
+# Timing views of the block read back in OpenSTA, against the hand-off netlist
+
+source flow/lib/stage.tcl
+set design [flow_setting FLOW_DESIGN umq_filter]
+set build_dir [flow_setting FLOW_BUILD build/$design]
+set handoff_dir [flow_setting FLOW_HANDOFF build/handoff/$design]
+set netlist $handoff_dir/$design.v
+set corners {SS TT FF}
+
+proc verdict {result figure} {
+  puts "handoff liberty: $result, $figure"
+  exit [expr {$result ne "PASS"}]
+}
+
+# Figures by corner, and whether they fall from SS to TT to FF
+proc by_corner {values} {
+  join [lmap corner $::corners {
+    expr {[dict exists $values $corner] ? [format "%s %.1f ps" $corner [dict get $values $corner]] : "$corner none"}
+  }] ", "
+}
+
+proc falls {values} {
+  foreach corner $::corners {
+    if {![dict exists $values $corner]} {
+      return 0
+    }
+  }
+  expr {[dict get $values FF] < [dict get $values TT] && [dict get $values TT] < [dict get $values SS]}
+}
+
+proc readable {file} {
+  if {![file readable $file] || [file size $file] == 0} {
+    verdict FAIL "$file is missing or empty"
+  }
+}
+
+# ports of the netlist
+readable $netlist
+set input [open $netlist]
+set text [read $input]
+close $input
+set header [string range $text 0 [string first ";\n\n" $text]]
+set declarations [regexp -all -inline -line \
+  {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $header]
+if {[llength $declarations] == 0} {
+  verdict FAIL "no port declarations in $netlist"
+}
+set ports {}
+set port_declarations {}
+set port_names {}
+foreach {line direction msb lsb name} $declarations {
+  lappend port_declarations [string trim $line]
+  lappend port_names $name
+  if {$msb eq ""} {
+    dict set ports $name $direction
+    continue
+  }
+  for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+    dict set ports "$name\[$bit\]" $direction
+  }
+}
+
+# views
+# Each view is read for its own corner, and each must hold every port with
+# its direction and at least one arc. scan_en is held low in the functional
+# constraints, and htrans[0] is never read, so neither has an arc.
+set untimed {scan_en htrans[0]}
+set faults {}
+set periods {}
+define_corners {*}$corners
+foreach corner $corners {
+  set file [flow_setting FLOW_CHECK_LIB_$corner $handoff_dir/${design}_$corner.lib]
+  readable $file
+  if {[catch {read_liberty -corner $corner $file} message]} {
+    verdict FAIL "$file cannot be read: $message"
+  }
+  # A view written with several corners loaded carries the slow minimum
+  # period of core_clk, so that value is compared across the views as well.
+  set input [open $file]
+  set view [read $input]
+  close $input
+  set start [string first {pin("core_clk")} $view]
+  if {$start >= 0} {
+    set start [string first {timing_type : minimum_period;} $view $start]
+  }
+  if {$start < 0 || ![regexp -start $start {values\("([0-9.eE+-]+)"\)} $view -> period]} {
+    lappend faults "$corner: no minimum period on core_clk"
+  } else {
+    dict set periods $corner $period
+  }
+
+  set library [sta::find_liberty ${design}_$corner]
+  if {$library eq "NULL"} {
+    verdict FAIL "$file holds no library ${design}_$corner"
+  }
+  set cell [$library find_liberty_cell $design]
+  if {$cell eq "NULL"} {
+    verdict FAIL "$file holds no cell $design"
+  }
+
+  set arcs {}
+  foreach arc_set [$cell timing_arc_sets] {
+    foreach end [list [$arc_set from] [$arc_set to]] {
+      if {$end ne "NULL"} {
+        dict incr arcs [$end name]
+      }
+    }
+  }
+  set found {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_pwr_gnd]} {
+      continue
+    }
+    set members [list $port]
+    if {[$port is_bus]} {
+      set members {}
+      set bits [$port member_iterator]
+      while {[$bits has_next]} {
+        lappend members [$bits next]
+      }
+      $bits finish
+    }
+    foreach member $members {
+      set name [$member name]
+      dict set found $name 1
+      set direction [sta::liberty_port_direction $member]
+      if {![dict exists $ports $name]} {
+        lappend faults "$corner: $name is not a port of the netlist"
+      } elseif {$direction ne [dict get $ports $name]} {
+        lappend faults "$corner: $name is $direction, an [dict get $ports $name] in the netlist"
+      }
+      if {![dict exists $arcs $name] && $name ni $untimed} {
+        lappend faults "$corner: $name has no arc"
+      }
+    }
+  }
+  $iterator finish
+  foreach name [dict keys $ports] {
+    if {![dict exists $found $name]} {
+      lappend faults "$corner: no pin $name"
+    }
+  }
+}
+
+# clock to output
+# The block is linked into a top of its own, so that each corner times
+# result_data through its own view. The clock is propagated, because the
+# views count the insertion delay only then.
+set wrapper $build_dir/handoff/${design}_view_top.v
+file mkdir [file dirname $wrapper]
+set output [open $wrapper w]
+puts $output "// Generated by flow/check_handoff_liberty.tcl from $netlist"
+puts $output "module ${design}_view_top ([join $port_names {, }]);"
+foreach line $port_declarations {
+  puts $output "  $line"
+}
+set connections [lmap name $port_names { format ".%s(%s)" $name $name }]
+puts $output "  $design u_view ([join $connections {, }]);"
+puts $output "endmodule"
+close $output
+
+if {[catch {read_verilog $wrapper; link_design ${design}_view_top} message]} {
+  verdict FAIL "the views do not link into $wrapper: $message"
+}
+create_clock -name core_clk -period 943 [get_ports core_clk]
+set_propagated_clock [all_clocks]
+set_output_delay 0 -clock core_clk [get_ports result_data*]
+set_load 5 [get_ports result_data*]
+set arrivals {}
+foreach corner $corners {
+  set path [lindex [find_timing_paths -to [get_ports result_data*] -corner $corner -path_delay max] 0]
+  if {$path eq "" || [$path is_unconstrained]} {
+    lappend faults "$corner: no path from core_clk to result_data"
+    continue
+  }
+  dict set arrivals $corner [sta::time_sta_ui [$path data_arrival_time]]
+}
+if {![falls $arrivals]} {
+  lappend faults "clock to result_data does not fall from SS to TT to FF"
+}
+if {![falls $periods]} {
+  lappend faults "minimum period of core_clk does not fall from SS to TT to FF"
+}
+
+set figure "[dict size $ports] ports in [llength $corners] views, clock to result_data\
+  [by_corner $arrivals], minimum period of core_clk [by_corner $periods]"
+if {[llength $faults] > 0} {
+  foreach fault [lrange $faults 0 19] {
+    puts "    $fault"
+  }
+  verdict FAIL "[llength $faults] fault(s), $figure"
+}
+verdict PASS $figure
