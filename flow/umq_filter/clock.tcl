@@ -53,7 +53,9 @@ set trunk [new_net $block core_clk_trunk]
 set taps {}
 foreach x $tap_x {
   set column [llength $taps]
-  set tap [add_clock_buffer core_clk_tap$column BUFx16f_ASAP7_75t_L $x $trunk_y]
+  # The buffer and its net must differ in name, since a netlist reader
+  # refuses a cell and a wire of one name.
+  set tap [add_clock_buffer core_clk_tap${column}_buffer BUFx16f_ASAP7_75t_L $x $trunk_y]
   [clock_input $tap] connect $trunk
   [clock_output $tap] connect [new_net $block core_clk_tap$column]
   lappend taps $tap
