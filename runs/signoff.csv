@@ -1,0 +1,17 @@
+name,figure,value
+umq_filter,bench_exact_cycles_per_op,2
+umq_filter,bench_exact_latency_cycles,5
+umq_filter,bench_wildcard_latency_cycles,70
+umq_filter,cell_area_um2,4210.44
+umq_filter,core_area_um2,29643.1
+umq_filter,die_area_um2,31190.7
+umq_filter,excepted_endpoints,372
+umq_filter,exceptions,16
+umq_filter,hold_slack_ns,0.008036
+umq_filter,max_delays_ns,12.943
+umq_filter,period_ns,0.943
+umq_filter,power_mw,53.5979
+umq_filter,setup_slack_ns,0.046294
+umq_filter,synth_cells,21312
+umq_filter,timed_endpoints,23262
+umq_filter,wire_length_um,323311
