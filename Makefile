@@ -207,7 +207,7 @@ check-clock:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/$(TOP).ci -j $(SIGNOFF_JOBS)
 
-ci-mutants: ci-function
+ci-mutants:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out build/signoff/$(TOP).ci-mutants -j $(SIGNOFF_JOBS)
 
 ci-early: place
