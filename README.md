@@ -59,6 +59,30 @@ names another. Timing is at SS, 0.63 V, 100 C with 5% OCV unless noted.
 | DRC, LVS, routing | clean | no violation, LVS passed, no router marker | signoff-3 |
 | power | not a target | 53.6 mW on the workload, estimate | signoff-3 |
 
+## Known weaknesses
+
+These were found by reasoning or by the runs, and none of them fails a check
+today.
+
+- Thin margins: hold at FF passes by 8.0 ps (signoff-3), and core clock skew
+  at SS is 78.9 ps against 80 ps (freeze-1).
+- The sign-off run's TT parasitics price the 0.16 um clock wire to u_log1
+  like a default-width wire and give its clock pin 62.8 ps of slew (clock-1).
+  The check covers register pins only, so this is not judged.
+- The testbench checks STATUS against a window of recent model values
+  rather than cycle-exactly, does not check the readys during a
+  displacement, and does not bound how soon the readys rise after a core
+  reset (it checks only that they stay low through the index clear). APPLY
+  in the random runs happens only with traffic paused.
+- The equivalence check of the placed netlist treats an X of the RTL as free
+  and does not look for glitches on clocks and resets (two clocks).
+- The hand-off timing models carry no OCV derate, and the maximum delay on
+  `fab_rst_n` into the core domain is dropped from them, so the chip must time
+  that port against `fab_clk` only (`doc/integration.rst`).
+- The testbench and the sign-off command simulate the SRAMs with our own
+  models, which return the stored word on a read and do not model a read in a
+  write cycle.
+
 ## Building
 
 The test command is `make ci`. It runs the testbench, coverage and mutants
@@ -74,7 +98,7 @@ of the placed design and the floorplan rule check. CI calls it from
 | `make equiv` | equivalence of the last netlist with the RTL |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run, then `make checks` |
 | `make checks` | the project's own checks (scan shift, four-state reset, floorplan rules, utilization, SLVT share, clock tree) |
-| `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
+| `make model` | the Murphi models of the messages and the pipeline, outside CI; needs the Debian package rumur (`apt-get install rumur`) |
 | `make handoff` | hand-off views of the finished layout in `build/handoff/umq_filter/` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC), each read back once |
 
 The project needs the installed sign-off command `signoff`, which judges
