@@ -68,7 +68,8 @@ of the Murphi models ``model/umq_pipeline.m`` and ``model/umq_messages.m``.
      - serious
      - Row evaluation is pipelined to take one row a cycle, the log record and
        link word are read together, the result is sent from that read, and
-       the pop runs behind it. The bound is met at 68 cycles.
+       the pop runs behind it. The plan counted 68 cycles, and the RTL takes
+       70 (workload run of signoff-3).
      - wildcard_latency_cycles of +test=workload, and +test=directed with
        that case at H row-aligned and mid-row
    * - R6
