@@ -119,3 +119,14 @@ something have their own page.
      - 27,619
      - 51.1%
      - :doc:`signoff-3`
+   * - signoff-4
+     - db80fb6, fresh clone, make ci then make signoff
+     - whole sign-off and project checks, SIGNOFF PASS
+     - +46.3 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0 (deck), 0 router markers
+     - 27,619
+     - 51.1%
+     - :doc:`signoff-3`

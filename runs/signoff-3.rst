@@ -63,3 +63,11 @@ figures are estimates. ASAP7 has no antenna rules and no LVS deck with
 devices: LVS traced metal and vias to every pin. DRC ran on 69 of 345 windows
 of 10 um, as the sign-off command samples a large die. Hold at FF passes by
 8.0 ps, the thinnest margin of the run.
+
+signoff-4 repeated it from a fresh clone of db80fb6 with an empty build
+folder: ``make ci`` (seven steps passed), then ``make signoff``, which rebuilt
+the layout, ran the whole sign-off and then the project's checks. It ended in
+``SIGNOFF PASS umq_filter: 29 passed`` with the record check comparing the
+figures against ``runs/signoff.csv`` (18 of 18 within 2%), and every project
+check passed with the figures of freeze-1. The layout and every figure were
+the same as in signoff-3.

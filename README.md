@@ -18,8 +18,9 @@ run freeze-1 (`runs/runs.rst`).
 ## Status
 
 The design is signed off: the whole sign-off run signoff-3 (commit
-efb4d5a) ended in SIGNOFF PASS with 28 checks passed, and the project's own
-checks passed on the same build (freeze-1). The RTL is frozen at 046e4a2. The
+efb4d5a) ended in SIGNOFF PASS with 28 checks passed, and signoff-4 repeated
+it from a fresh clone of db80fb6 with `make ci` and `make signoff` (SIGNOFF
+PASS, 29 checks passed, and every project check passed). The RTL is frozen at 046e4a2. The
 figures of the SRAMs rest on typical-only views and on the specification's
 macro power estimates, so timing into and out of them, power and IR drop are
 estimates. Open points are listed in `runs/signoff-3.rst`; the narrower
