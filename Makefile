@@ -29,6 +29,7 @@ FUNC_SDC := constraints/$(TOP).func.sdc
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+include eco/narrow.mk
 
 # Layout results, as flow/flow.mk writes them
 PLACE_NETLIST ?= $(BUILD)/place/$(TOP).v
@@ -113,9 +114,11 @@ $(SIM_DIR)/%.pass: $(SIM_DIR)/inputs.sig
 # Sign-off
 SIGNOFF_CHECKS ?= checks
 
+# Both revisions: the base, its checks, then the narrower ECO revision.
 signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
+	$(MAKE) --no-print-directory narrow-signoff
 
 early: | $(EARLY_NEEDS)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/$(TOP).early -j $(SIGNOFF_JOBS)

@@ -4,6 +4,10 @@ foreach library {stage kit floorplan scan clock checks report} {
   source flow/lib/$library.tcl
 }
 source flow/[flow_setting FLOW_DESIGN umq_filter]/setup.tcl
+# a revision's own settings on top of the design's
+foreach settings [flow_setting FLOW_SETTINGS {}] {
+  source $settings
+}
 if {![info exists stage_corners]} {
   set stage_corners $corners
 }

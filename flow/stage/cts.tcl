@@ -16,7 +16,7 @@ read_constraints $constraints $macro_masters $scan_enable_port
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,7 +15,7 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 global_route -end_incremental
 

@@ -13,5 +13,5 @@ foreach {name master} $resized {
 }
 
 if {[llength $resized] == 0} {
-  repair_timing -setup -hold -hold_margin $hold_margin
+  repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_options
 }

@@ -5,6 +5,11 @@ set core_height [expr {sqrt($placed_area / $target_utilization / $aspect_ratio)}
 set core_width [expr {$core_height * $aspect_ratio}]
 set core_width [snap_down $core_width $site_width]
 set core_height [snap_down $core_height $row_height]
+# A revision with east_trim set takes that share of the width off the east
+# edge, rounded up to whole sites, and keeps the rest of the outline.
+if {[info exists east_trim]} {
+  set core_width [expr {$core_width - [snap_up [expr {$core_width * $east_trim}] $site_width]}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts "core $core_width x $core_height um for $placed_area um2 at $target_utilization"

@@ -59,6 +59,10 @@ foreach flavor $flavors {
 # placement
 set placement_density 0.60
 
+# timing repair
+# Extra options of every repair_timing call after placement.
+set repair_options {}
+
 # fill
 set fill_masters {}
 foreach flavor $flavors {

@@ -1,0 +1,75 @@
+# Narrower revision of umq_filter, an ECO on the base's placed netlist
+
+NARROW_BUILD := build/$(TOP)_narrow
+NARROW_NETLIST := $(BUILD)/place/$(TOP).v
+NARROW_BASE_DB := $(BUILD)/place/2_place.odb
+NARROW_CONFIG := signoff/$(TOP)_narrow.toml
+NARROW_HANDOFF := build/handoff/$(TOP)_narrow
+NARROW_LIBRARY = $(FLOW_LIBRARY) eco/narrow/setup.tcl
+NARROW_ENV = FLOW_BUILD=$(NARROW_BUILD) FLOW_NETLIST=$(NARROW_NETLIST) \
+  NARROW_BASE_DB=$(NARROW_BASE_DB) NARROW_BASE_PINS=$(NARROW_BUILD)/floorplan/base_pins.txt
+
+# Sign-off and the pin check read this stage of the narrow layout.
+NARROW_FINAL ?= finish
+
+.PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish narrow-eco \
+  narrow-handoff narrow-pins narrow-signoff
+
+# $(call narrow_run,STAGE,SCRIPT) runs one stage session on the narrow folder.
+define narrow_run
+	@test -n '$(PNR)' || { echo 'narrow.mk: PNR is not set'; exit 1; }
+	@mkdir -p $(NARROW_BUILD)/$(1)
+	@rm -f $@
+	@echo 'narrow $(1): log in $(NARROW_BUILD)/$(1)/$(1).log'
+	@$(NARROW_ENV) $(PNR) $(2) > $(NARROW_BUILD)/$(1)/$(1).log 2>&1 \
+	  && test -f $@ || { tail -n 40 $(NARROW_BUILD)/$(1)/$(1).log; rm -f $@; exit 1; }
+endef
+
+# The inner make below sets FLOW_BUILD to the narrow folder and must not see
+# these two stages a second time.
+ifneq ($(FLOW_BUILD),$(NARROW_BUILD))
+
+# floorplan, with the signal pins read from the base database
+$(NARROW_BUILD)/floorplan/inputs.md5: $(NARROW_BASE_DB) flow-inputs
+	@$(FLOW_SIGNATURE) $@ $(NARROW_NETLIST) $(NARROW_BASE_DB) $(FLOW_SDC) $(NARROW_LIBRARY) \
+	  eco/narrow/base_pins.tcl eco/narrow/floorplan.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl
+
+$(NARROW_BUILD)/floorplan/1_floorplan.odb: $(NARROW_BUILD)/floorplan/inputs.md5
+	@mkdir -p $(NARROW_BUILD)/floorplan
+	@$(NARROW_ENV) $(PNR) eco/narrow/base_pins.tcl > $(NARROW_BUILD)/floorplan/base_pins.log 2>&1 \
+	  || { tail -n 20 $(NARROW_BUILD)/floorplan/base_pins.log; exit 1; }
+	$(call narrow_run,floorplan,eco/narrow/floorplan.tcl)
+
+narrow-floorplan: $(NARROW_BUILD)/floorplan/1_floorplan.odb
+
+# placement of the frozen netlist, repair buffering and sizing only
+$(NARROW_BUILD)/place/inputs.md5: $(NARROW_BUILD)/floorplan/1_floorplan.odb flow-inputs
+	@$(FLOW_SIGNATURE) $@ $(NARROW_BUILD)/floorplan/1_floorplan.odb $(FLOW_SDC) \
+	  $(NARROW_LIBRARY) eco/narrow/place.tcl
+
+$(NARROW_BUILD)/place/2_place.odb: $(NARROW_BUILD)/place/inputs.md5
+	$(call narrow_run,place,eco/narrow/place.tcl)
+
+narrow-place: $(NARROW_BUILD)/place/2_place.odb
+
+endif
+
+# later stages through flow/flow.mk
+# Clock tree, routing, finish, ECO round and hand-off are the base's own
+# stages, run a second time on the narrow folder. The inner make sources the
+# narrow settings in every stage and counts them in its signatures. The narrow
+# placement is marked old there, so that it never redoes it with the base's
+# placement script.
+narrow-cts narrow-route narrow-finish narrow-eco narrow-handoff: $(NARROW_BUILD)/place/2_place.odb
+	@FLOW_SETTINGS=eco/narrow/setup.tcl $(MAKE) --no-print-directory $(@:narrow-%=%) \
+	  FLOW_BUILD=$(NARROW_BUILD) FLOW_LIBRARY='$(NARROW_LIBRARY)' HANDOFF_DIR=$(NARROW_HANDOFF) \
+	  -o $(NARROW_BUILD)/place/2_place.odb
+
+# pins against the signed-off base layout
+narrow-pins:
+	@$(CHECK_PYTHON) checks/narrow_pins.py $(BUILD)/finish/$(TOP).def \
+	  $(NARROW_BUILD)/$(NARROW_FINAL)/$(TOP).def
+
+narrow-signoff: narrow-$(NARROW_FINAL)
+	$(SIGNOFF) run $(NARROW_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory narrow-pins
