@@ -91,21 +91,21 @@ Pins and outline
      - Placement
    * - west
      - headers and probes (212), M4
-     - 0.672 um pitch over the core height
+     - 0.624 um pitch over the core height
    * - east
      - results (162), M4
-     - 0.336 um pitch, from the south up to the log macros
+     - 0.288 um pitch, from the south up to the log macros
    * - south
      - core_clk, fab_clk, resets, AHB-Lite, scan (107), M5
-     - 1.344 um pitch in the west 60%, core_clk first at the corner
+     - 1.2 um pitch in the west 60%, core_clk first at the corner
    * - north
      - none
      -
 
-The base die is planned at 243.7 by 153.9 um, with the core 2.16 um inside it,
-and is fixed from the measured area at RTL freeze. Signals are routed on M2 to
+The base die is 222.156 by 140.400 um, with the core (217.836 by 136.080 um)
+2.16 um inside it, as fixed from the measured area at RTL freeze. Signals are routed on M2 to
 M7. The supply pins are VDD and VSS straps, vertical on M7 (0.544 um wide) and
-horizontal on M8 (1.6 um wide), every 21.6 um for each net. The chip connects
+horizontal on M8 (1.6 um wide), every 10.8 um for each net. The chip connects
 to the M8 straps from M9 and routes over the block on M9 only. The block meets
 its static IR-drop limit (2% of the supply on each rail) counted from its M8
 pins, so the drop of the chip's own grid down to them is the chip's share of
@@ -116,7 +116,8 @@ Hand-off views
 
 ``make handoff`` writes the views of the finished layout, the same database
 that sign-off reads, into ``build/handoff/umq_filter/``. These are the views
-of the base revision. The narrower revision has no views yet.
+of the base revision. The narrower revision has the same set of files in a
+folder of its own (section Narrower revision).
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +241,48 @@ Narrower revision
 -----------------
 
 The receive DMA to the east may grow, so the block also ships narrower. Its
-east edge is moved in by a twentieth of the core width (12.0 um for the
-planned outline). The result pins keep their order, their pitch and their y
-coordinates on the new east edge. Every other pin, both clock pins included,
-keeps its coordinates, as do the supply straps. The netlist and the
+east edge is moved in by a twentieth of the core width, rounded up to whole
+sites: 202 sites or 10.908 um. The core is then 206.928 by 136.080 um and the
+die 211.248 by 140.400 um. The result pins keep their order, their 0.288 um
+pitch and their y coordinates on the new east edge. Every other signal pin,
+both clock pins included, keeps its coordinates exactly. The supply straps
+keep their positions, the horizontal M8 straps end at the new edge, and the
+easternmost vertical M7 strap of each net falls outside it. The netlist and the
 constraints are those of the base apart from repair buffering and sizing, so
 the two revisions connect alike at the chip level, while their layouts and
 timing views differ. Each revision comes with its own views and is signed off
 under the same limits.
+
+The narrow layout is an ECO on the base. It starts from the base's placed,
+scan-stitched netlist, reads the pin shapes from the base's placed database,
+and redoes the floorplan, placement, clock tree and routing. The base's own
+database and results are not touched, and ``make finish`` still rebuilds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make narrow-floorplan``, ``narrow-place``
+     - the narrow outline with the macros placed again by the base's column
+       rules and the pins copied from the base, then placement of the frozen
+       netlist, in ``build/umq_filter_narrow/``
+   * - ``make narrow-cts``, ``narrow-route``, ``narrow-finish``, ``narrow-eco``
+     - the base's later stages on the narrow folder, with repair limited to
+       buffering and sizing
+   * - ``make narrow-handoff``
+     - the hand-off views of the narrow layout in
+       ``build/handoff/umq_filter_narrow/``, the same files as for the base
+       and read back in the same way
+   * - ``make narrow-pins``
+     - compares the narrow DEF with the base DEF: every signal pin other than
+       a result pin has its base layer and shape, and the result pins lie on
+       the new east edge at their base y coordinates
+   * - ``make narrow-signoff``
+     - the whole sign-off run of ``signoff/umq_filter_narrow.toml``, then
+       the pin comparison
+
+The narrow views carry the same port timing and the same notes as the base
+views above. The file names are the same, so a chip that changes revision
+takes the views from the other folder.

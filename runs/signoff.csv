@@ -15,3 +15,19 @@ umq_filter,setup_slack_ns,0.046294
 umq_filter,synth_cells,21312
 umq_filter,timed_endpoints,23262
 umq_filter,wire_length_um,323311
+umq_filter-narrow,bench_exact_cycles_per_op,2
+umq_filter-narrow,bench_exact_latency_cycles,5
+umq_filter-narrow,bench_wildcard_latency_cycles,70
+umq_filter-narrow,cell_area_um2,4223.21
+umq_filter-narrow,core_area_um2,28158.8
+umq_filter-narrow,die_area_um2,29659.2
+umq_filter-narrow,excepted_endpoints,372
+umq_filter-narrow,exceptions,16
+umq_filter-narrow,hold_slack_ns,0.003894
+umq_filter-narrow,max_delays_ns,12.943
+umq_filter-narrow,period_ns,0.943
+umq_filter-narrow,power_mw,53.5581
+umq_filter-narrow,setup_slack_ns,0.048922
+umq_filter-narrow,synth_cells,21312
+umq_filter-narrow,timed_endpoints,23262
+umq_filter-narrow,wire_length_um,328593

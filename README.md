@@ -23,8 +23,13 @@ it from a fresh clone of db80fb6 with `make ci` and `make signoff` (SIGNOFF
 PASS, 29 checks passed, and every project check passed). The RTL is frozen at 046e4a2. The
 figures of the SRAMs rest on typical-only views and on the specification's
 macro power estimates, so timing into and out of them, power and IR drop are
-estimates. Open points are listed in `runs/signoff-3.rst`; the narrower
-revision of the block is not built yet.
+estimates. Open points are listed in `runs/signoff-3.rst`.
+
+The narrower revision, with the east edge moved in by 10.908 um, is built as
+an ECO on the base's placed netlist (`eco/`) and is signed off too: the whole
+sign-off run signoff-narrow-2 of `signoff/umq_filter_narrow.toml` ended in
+SIGNOFF PASS with 29 checks passed, the frozen logic unchanged, and every pin
+other than a result pin at its base coordinates (`runs/narrow-1.rst`).
 
 One fault of the sign-off command was met. Its mutants check simulates a
 rewritten form of the RTL in which an indexed part-select write becomes a
@@ -59,14 +64,19 @@ names another. Timing is at SS, 0.63 V, 100 C with 5% OCV unless noted.
 | stash depth | 16 planned, 8 to 24 | 24 | place-1 |
 | DRC, LVS, routing | clean | no violation, LVS passed, no router marker | signoff-3 |
 | power | not a target | 53.6 mW on the workload, estimate | signoff-3 |
+| narrower revision | east edge in by 1/20, about 53% | core 206.9 x 136.1 um, 53.8% routed, setup +48.9 ps (SS), hold +3.9 ps (FF) | signoff-narrow-2 |
 
 ## Known weaknesses
 
 These were found by reasoning or by the runs, and none of them fails a check
 today.
 
-- Thin margins: hold at FF passes by 8.0 ps (signoff-3), and core clock skew
-  at SS is 78.9 ps against 80 ps (freeze-1).
+- Thin margins: hold at FF passes by 8.0 ps (signoff-3), and by 3.9 ps in
+  the narrower revision (signoff-narrow-2); core clock skew at SS is 78.9 ps
+  against 80 ps (freeze-1).
+- On the narrower revision only the pin comparison and the clock check of the
+  project's own checks were run. Its netlist and scan chains are the base's,
+  but the scan shift and utilization checks were not repeated on its layout.
 - The sign-off run's TT parasitics price the 0.16 um clock wire to u_log1
   like a default-width wire and give its clock pin 62.8 ps of slew (clock-1).
   The check covers register pins only, so this is not judged.
@@ -97,10 +107,11 @@ of the placed design and the floorplan rule check. CI calls it from
 | `make synth` | synthesis at the slow corner |
 | `make place`, `cts`, `route`, `finish`, `eco` | layout stages; each saves its database under `build/umq_filter/` and reruns only when its inputs change |
 | `make equiv` | equivalence of the last netlist with the RTL |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run, then `make checks` |
+| `make signoff` | every stage from a clean checkout, the whole sign-off run, then `make checks`, then the same for the narrower revision (`make narrow-signoff`) |
 | `make checks` | the project's own checks (scan shift, four-state reset, floorplan rules, utilization, SLVT share, clock tree) |
 | `make model` | the Murphi models of the messages and the pipeline, outside CI; needs the Debian package rumur (`apt-get install rumur`) |
 | `make handoff` | hand-off views of the finished layout in `build/handoff/umq_filter/` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC), each read back once |
+| `make narrow-finish`, `narrow-handoff`, `narrow-signoff` | the narrower revision in `build/umq_filter_narrow/`, its views in `build/handoff/umq_filter_narrow/`, and its whole sign-off run followed by the pin comparison (`doc/integration.rst`) |
 
 The project needs the installed sign-off command `signoff`, which judges
 every result, and the tools listed in `tools/README.rst` (synthesis, layout,
