@@ -100,3 +100,10 @@ max = 6
 [[goal]]
 figure = "bench_wildcard_latency_cycles"
 max = 72
+
+# outline at RTL freeze: 50% utilization at 1.6:1 of the frozen RTL's placed
+# scan netlist (core 217.836 x 136.080 um, die 222.156 x 140.400 um); the
+# narrower revision stays inside it
+[[goal]]
+figure = "die_area_um2"
+max = 31200.0
