@@ -128,19 +128,27 @@ early: | $(EARLY_NEEDS)
 # that the check could not run. 'checks' runs them all and shows a FAIL whose
 # name is a key of signoff/pending as OPEN.
 CHECKS_DIR := $(BUILD)/checks
-CHECKS := check-reset check-scan check-floorplan check-utilization check-slvt
+CHECKS := check-reset check-scan check-floorplan check-utilization check-slvt check-clock
 PENDING := signoff/pending
 CHECK_PYTHON ?= python3
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_NETLIST ?= $(BUILD)/finish/$(TOP).v
 SCAN_CHAIN_REPORT ?= $(BUILD)/place/place.log
 UTILIZATION_DEF ?= $(BUILD)/place/$(TOP).def
+UTILIZATION_TARGET ?= 50.0
+UTILIZATION_RATIO ?= 1.6
 SLVT_NETLIST ?= $(BUILD)/finish/$(TOP).v
 
-.PHONY: checks check-reset check-scan check-utilization check-slvt check-clock
+# The checks judge the layout as it stands. check-floorplan depends on the
+# placement in flow/flow.mk, which is marked old here, so that no check ever
+# runs a layout stage. The command is kept out of the recipes as a variable,
+# so that make -n prints the check runs instead of doing them.
+CHECK_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/place/2_place.odb
+
+.PHONY: checks check-reset check-scan check-utilization check-slvt check-clock check-cases
 
 checks:
-	@MAKE='$(MAKE)' checks/run_checks.sh $(CHECKS_DIR) $(PENDING) $(CHECKS)
+	@MAKE='$(CHECK_MAKE)' checks/run_checks.sh $(CHECKS_DIR) $(PENDING) $(CHECKS)
 
 # $(call sim_verdict,CHECK,LOG,WORD) judges a run whose exit status is in
 # $$status: it passes on exit 0 with the line 'WORD PASS', and its figure is
@@ -154,7 +162,8 @@ sim_verdict = figure=$$(grep -B 1 -x '$(3) \(PASS\|FAIL\)' $(2) | head -n 1); \
     tail -n 20 $(2); echo "$(1): ERROR, the simulator stopped with exit $$status, log in $(2)"; exit 1; \
   fi
 
-RESET_FILES := $(RTL_FILES) $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v \
+RESET_RTL ?= $(RTL_FILES)
+RESET_FILES = $(RESET_RTL) $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v \
   checks/reset_x_tb.sv
 
 check-reset:
@@ -179,7 +188,9 @@ check-scan:
 	  $(call sim_verdict,check-scan,$(SCAN_DIR)/shift.log,SCAN-SHIFT)
 
 check-utilization:
-	@CHECK_DEF=$(UTILIZATION_DEF) FLOW_THREADS=1 $(OPENROAD) -exit -no_splash checks/utilization.tcl
+	@CHECK_DEF=$(UTILIZATION_DEF) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	  UTILIZATION_RATIO=$(UTILIZATION_RATIO) FLOW_THREADS=1 \
+	  $(OPENROAD) -exit -no_splash checks/utilization.tcl
 
 check-slvt:
 	@$(CHECK_PYTHON) checks/slvt_share.py $(SLVT_NETLIST)
@@ -205,6 +216,19 @@ check-clock:
 	  figures="$$figures$${figures:+; }$${line#clock }"; \
 	done; \
 	echo "check-clock: $$verdict, $$figures"; [ $$verdict = PASS ]
+
+# Bad inputs
+# Each case in tests/cases copies a real input of the base or narrow layout,
+# breaks it and runs one check on the copy, which must end in that check's
+# FAIL with the rule the case names. A PASS or an ERROR fails the case.
+CASES_DIR := build/check-cases
+CASE_INPUTS = RTL_FILES='$(RTL_FILES)' SCAN_NETLIST=$(SCAN_NETLIST) PLACE_DEF=$(PLACE_DEF) \
+  UTILIZATION_DEF=$(UTILIZATION_DEF) SLVT_NETLIST=$(SLVT_NETLIST) CLOCK_DB=$(CLOCK_DB) \
+  CLOCK_SPEF=$(dir $(CLOCK_DB))$(TOP).spef NARROW_BUILD=$(NARROW_BUILD) PNR='$(PNR)'
+
+check-cases:
+	@$(CASE_INPUTS) CHECK_MAKE='$(CHECK_MAKE)' tests/run_cases.sh $(CASES_DIR) \
+	  $(sort $(wildcard tests/cases/*.sh))
 
 # Continuous integration
 ci-function:

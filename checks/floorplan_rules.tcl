@@ -3,9 +3,12 @@
 source flow/lib/stage.tcl
 source flow/lib/kit.tcl
 source flow/[flow_setting FLOW_DESIGN umq_filter]/setup.tcl
+foreach settings [flow_setting FLOW_SETTINGS {}] {
+  source $settings
+}
 set layout [flow_setting FLOW_CHECK_DEF $build_dir/place/$design.def]
 if {![file exists $layout]} {
-  puts "check-floorplan: FAIL, $layout not found"
+  puts "check-floorplan: ERROR, $layout not found"
   exit 1
 }
 read_kit $platform_dir $flavors $macro_masters {ss SS}
@@ -66,13 +69,18 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
+# A revision that trims the east edge keeps the base's cells in the smaller
+# core, so its target rises by the same share.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
+if {[info exists east_trim]} {
+  set target [expr {$target / (1.0 - $east_trim)}]
+}
 set tolerance 3.0
 set faults {}
 if {abs($utilization - $target) > $tolerance} {
-  lappend faults [format "%.1f%% of the core, target %.0f%% within %.0f points" \
+  lappend faults [format "%.1f%% of the core, target %.1f%% within %.0f points" \
                     $utilization $target $tolerance]
 }
 rule utilization $faults
@@ -106,7 +114,28 @@ rule keep-outs $faults
 # pin sides
 # The narrower revision moves the east edge in by 5% of the width and keeps
 # every pin but the results where it is, so no other pin may lie there.
-# Macros, cells and the grid are laid out again for it.
+# Macros, cells and the grid are laid out again for it. A revision built on
+# the base's pins (base_pins set) is held to the base die for the south 60%
+# and the east 5%, since those pins have not moved.
+set pin_width $die_width
+if {[info exists base_pins]} {
+  if {[catch {open $base_pins} pin_data]} {
+    puts "check-floorplan: ERROR, base pins $base_pins cannot be read"
+    exit 1
+  }
+  set pin_width ""
+  while {[gets $pin_data line] >= 0} {
+    if {[regexp {^# die (-?\d+) \S+ (-?\d+) \S+} $line -> base_x0 base_x1]} {
+      set pin_width [microns [expr {$base_x1 - $base_x0}]]
+    }
+  }
+  close $pin_data
+  if {$pin_width eq ""} {
+    puts "check-floorplan: ERROR, no die line in $base_pins"
+    exit 1
+  }
+}
+
 proc pin_side {name} {
   if {[regexp {^(hdr|probe)_} $name]} {
     return west
@@ -142,11 +171,11 @@ foreach bterm [$block getBTerms] {
   }
   if {$side eq "south"} {
     lappend south [list $x $name]
-    if {$x > 0.6 * $die_width} {
+    if {$x > 0.6 * $pin_width} {
       lappend faults [format "%s at x %.1f is east of 60%% of the width" $name $x]
     }
   }
-  if {$side ne "east" && $x > 0.95 * $die_width} {
+  if {$side ne "east" && $x > 0.95 * $pin_width} {
     lappend faults [format "%s at x %.1f lies in the east 5%%" $name $x]
   }
   if {$side eq "east"} {
@@ -183,6 +212,9 @@ if {$order ne $expected} {
   lappend faults "result pins are not in bit order from the south"
 }
 rule pin-sides $faults
+if {$pin_width != $die_width} {
+  puts [format "    south 60%% and east 5%% of the base die, %.3f um wide" $pin_width]
+}
 
 # macro orientation
 # Each macro by its wrapper: side and orientation (MY puts the pins on the

@@ -1,21 +1,24 @@
 #!/bin/sh
 # Runs the project's own checks in turn and prints one line for each.
-# Usage: run_checks.sh LOG_DIR PENDING CHECK...
+# Usage: run_checks.sh [--prefix PREFIX] LOG_DIR PENDING CHECK...
+# MAKE is the make command, with any variables that point the checks at
+# another layout. PREFIX goes in front of each check's name in the lines and
+# in the keys of PENDING, so that a revision's misses are listed apart.
 set -u
+prefix=
+if [ "${1:-}" = --prefix ]; then
+  prefix=$2
+  shift 2
+fi
 log_dir=$1
 pending=$2
 shift 2
 mkdir -p "$log_dir"
 make_command=${MAKE:-make}
 
-# check-clock runs only where the Makefile has it
-checks="$*"
-if ! $make_command -n check-clock 2>&1 | grep -q "No rule to make target 'check-clock'"; then
-  checks="$checks check-clock"
-fi
-
 failed=0
-for check in $checks; do
+for check in "$@"; do
+  key=$prefix$check
   log=$log_dir/$check.log
   $make_command --no-print-directory "$check" > "$log" 2>&1
   status=$?
@@ -34,7 +37,7 @@ for check in $checks; do
   if [ $status -eq 0 ] && [ "$verdict" = PASS ]; then
     result=PASS
   elif [ $status -ne 0 ] && [ "$verdict" = FAIL ] && [ -f "$pending" ] \
-       && awk -v key="$check" '$1 == key { found = 1 } END { exit !found }' "$pending"; then
+       && awk -v key="$key" '$1 == key { found = 1 } END { exit !found }' "$pending"; then
     result=OPEN
   else
     result=FAIL
@@ -45,6 +48,6 @@ for check in $checks; do
       figure="could not run: $figure"
     fi
   fi
-  printf '%-18s %-5s %s\n' "$check" "$result" "$figure"
+  printf '%-25s %-5s %s\n' "$key" "$result" "$figure"
 done
 exit $failed

@@ -1,4 +1,4 @@
-# Utilization of the placed scan netlist against the 50% target at RTL freeze
+# Utilization of the placed scan netlist against its target
 
 source flow/lib/stage.tcl
 source flow/lib/kit.tcl
@@ -54,10 +54,16 @@ set utilization [expr {100.0 * $placed_area / $core_area}]
 
 # outline for the target
 # The outline is derived from the area of an earlier placement, so a point
-# either way is allowed.
-set target 50.0
+# either way is allowed. The base is held to 50% at 1.6:1, and a revision
+# gives its own target and aspect ratio.
+set target [flow_setting UTILIZATION_TARGET 50.0]
 set tolerance 1.0
-set ratio 1.6
+set ratio [flow_setting UTILIZATION_RATIO 1.6]
+if {![string is double -strict $target] || ![string is double -strict $ratio]
+    || $target <= 0.0 || $ratio <= 0.0} {
+  puts "check-utilization: ERROR, target $target% or aspect ratio $ratio is not a positive number"
+  exit 1
+}
 set height [expr {sqrt($placed_area / ($target / 100.0) / $ratio)}]
 set width [snap_down [expr {$height * $ratio}] $site_width]
 set height [snap_down $height $row_height]
@@ -68,12 +74,12 @@ puts [format "taps              %.1f um2" $tap_area]
 puts [format "macros            %.1f um2" $macro_area]
 puts [format "core              %.3f x %.3f um, %.1f um2" $core_width $core_height $core_area]
 puts [format "utilization       %.2f%%" $utilization]
-puts [format "outline at %.0f%%    core %.3f x %.3f um (%.1f um2 placed), die %.3f x %.3f um" \
+puts [format "outline at %g%%    core %.3f x %.3f um (%.1f um2 placed), die %.3f x %.3f um" \
         $target $width $height $placed_area \
         [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]]
 
-set figure [format "%.1f%% against %.0f%%, core %.1f x %.1f um for %.0f%% at %.1f:1" \
-              $utilization $target $width $height $target $ratio]
+set figure [format "%.1f%% against %g%%, %g point either way, core %.1f x %.1f um for %g%% at %g:1" \
+              $utilization $target $tolerance $width $height $target $ratio]
 if {abs($utilization - $target) > $tolerance} {
   puts "check-utilization: FAIL, $figure"
   exit 1

@@ -13,7 +13,7 @@ NARROW_ENV = FLOW_BUILD=$(NARROW_BUILD) FLOW_NETLIST=$(NARROW_NETLIST) \
 NARROW_FINAL ?= finish
 
 .PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish narrow-eco \
-  narrow-handoff narrow-pins narrow-signoff
+  narrow-handoff narrow-pins narrow-checks narrow-signoff
 
 # $(call narrow_run,STAGE,SCRIPT) runs one stage session on the narrow folder.
 define narrow_run
@@ -70,6 +70,36 @@ narrow-pins:
 	@$(CHECK_PYTHON) checks/narrow_pins.py $(BUILD)/finish/$(TOP).def \
 	  $(NARROW_BUILD)/$(NARROW_FINAL)/$(TOP).def
 
+# project checks on the narrow layout
+# check-reset simulates the RTL, which both revisions share, so it runs with
+# the base's checks alone. The netlist keeps the chains stitched in the base
+# placement, so check-scan takes the chain report of that placement. The
+# floorplan rules read the narrow settings, which trim the east edge and keep
+# the base's pins. A narrow miss stands open under its name with the prefix
+# narrow- in signoff/pending.
+NARROW_CHECKS := check-scan check-floorplan check-utilization check-slvt check-clock
+NARROW_CHECKS_DIR := $(NARROW_BUILD)/checks
+
+# The frozen netlist as placed fills 52.6% of the narrow core, which is
+# 206.928 x 136.080 um (1.52:1). The base check's point either way applies.
+NARROW_UTILIZATION := 52.6
+NARROW_RATIO := 1.52
+
+NARROW_CHECK_MAKE = $(MAKE) --no-print-directory -o $(NARROW_BUILD)/place/2_place.odb \
+  CHECKS_DIR=$(NARROW_CHECKS_DIR) FLOW_BUILD=$(NARROW_BUILD) FLOW_SETTINGS=eco/narrow/setup.tcl \
+  SCAN_NETLIST=$(NARROW_BUILD)/finish/$(TOP).v SCAN_CHAIN_REPORT=$(BUILD)/place/place.log \
+  UTILIZATION_DEF=$(NARROW_BUILD)/place/$(TOP).def UTILIZATION_TARGET=$(NARROW_UTILIZATION) \
+  UTILIZATION_RATIO=$(NARROW_RATIO) SLVT_NETLIST=$(NARROW_BUILD)/finish/$(TOP).v \
+  CLOCK_DB=$(NARROW_BUILD)/finish/5_finish.odb
+
+narrow-checks:
+	@MAKE='$(NARROW_CHECK_MAKE)' checks/run_checks.sh --prefix narrow- $(NARROW_CHECKS_DIR) \
+	  $(PENDING) $(NARROW_CHECKS)
+
+# The pin comparison runs even when a check fails, so that both are seen.
 narrow-signoff: narrow-$(NARROW_FINAL)
 	$(SIGNOFF) run $(NARROW_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory narrow-pins
+	@status=0; \
+	$(MAKE) --no-print-directory narrow-checks || status=1; \
+	$(MAKE) --no-print-directory narrow-pins || status=1; \
+	exit $$status
