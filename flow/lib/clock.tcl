@@ -274,6 +274,65 @@ proc pad_early_branches {sinks tops window step buffer_master rounds estimate} {
   return $padded
 }
 
+# Delays the SRAM clock branches that arrive more than the window before the
+# latest register. Each SRAM clock pin has a driver of its own at the end of
+# its branch, so one buffer in front of that driver delays the SRAM alone.
+# A branch is padded only while one more step keeps it ahead of the latest
+# register.
+proc pad_macro_branches {macro_sinks registers window step buffer_master rounds estimate} {
+  set padded 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -$estimate
+    set latest 0.0
+    foreach sink $registers {
+      set latest [expr {max($latest, [sink_arrival $sink])}]
+    }
+    set count 0
+    foreach sink $macro_sinks {
+      set arrival [sink_arrival $sink]
+      if {$arrival >= $latest - $window || $arrival + $step > $latest} {
+        continue
+      }
+      set net [$sink getNet]
+      if {[llength [$net getITerms]] != 2} {
+        flow_fail "[$net getName] drives more than [[$sink getInst] getName]"
+      }
+      set inst [[net_driver $net] getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set pad [insert_buffer -buffer_cell $buffer_master \
+                 -load_pins [get_pins [$inst getName]/[iterm_name [clock_input $inst]]] \
+                 -buffer_name clock_macro_pad -net_name clock_macro_pad]
+      $inst setDoNotTouch $kept
+      [[ord::get_db_block] findInst [get_full_name $pad]] setDoNotTouch 1
+      incr count
+    }
+    puts [format "macro clock padding: round %d, latest register %.1f ps, %d buffers" \
+            [expr {$round + 1}] $latest $count]
+    incr padded $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $padded
+}
+
+# Hold uncertainty on the clock pins of the macros, for the repair stages
+# alone. A pin's uncertainty takes the place of its clock's.
+proc set_macro_hold_uncertainty {pin_name uncertainty} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $pin_name] ne "NULL"} {
+      lappend pins [$inst getName]/$pin_name
+    }
+  }
+  if {[llength $pins] == 0} {
+    flow_fail "no macro clock pin $pin_name"
+  }
+  set_clock_uncertainty -hold $uncertainty [get_pins $pins]
+  return [llength $pins]
+}
+
 # Moves each clock gate to the middle of the registers it drives. The placer
 # leaves a gate beside its enable logic, while its registers may spread over
 # half the core, which makes the tree behind it deep.

@@ -96,6 +96,18 @@ proc route_violations {file} {
   return $count
 }
 
+# Nets named by the violations of a router report
+proc violation_nets {file} {
+  set channel [open $file]
+  set names [regexp -all -line -inline {net:([^\s,]+)} [read $channel]]
+  close $channel
+  set nets {}
+  foreach {match name} $names {
+    dict set nets $name 1
+  }
+  return [dict keys $nets]
+}
+
 # Pins and their places for each signal net, to find the nets an edit touched.
 proc net_signatures {} {
   set signatures {}

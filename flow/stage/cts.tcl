@@ -14,6 +14,7 @@ source flow/$design/clock.tcl
 set ::clock_tree_built 1
 read_constraints $constraints $macro_masters $scan_enable_port
 set_propagated_clock [all_clocks]
+set_macro_hold_uncertainty clk $sram_hold_uncertainty
 estimate_parasitics -placement
 
 repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$repair_options

@@ -6,6 +6,7 @@ open_stage $build_dir/finish/5_finish.odb
 set ::clock_tree_built 1
 read_constraints $constraints $macro_masters $scan_enable_port
 set_propagated_clock [all_clocks]
+set_macro_hold_uncertainty clk $sram_hold_uncertainty
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 define_process_corner -ext_model_index 0 X

@@ -125,20 +125,29 @@ detailed_placement
 # The taps share no tree, so the builder cannot balance one against another,
 # and the early branches are padded toward the latest register instead. A
 # branch more than 40 ps ahead of it gets a buffer of about 20 ps, which
-# leaves the rest of the 80 ps skew target to routing. The SRAM branches are
-# never padded. Most of their delay is wire, which does not speed up with the
-# corner, so an SRAM balanced at SS arrives late at FF, where its inputs need
-# 50 ps of hold. The long clock wires come out up to 50 ps faster on global
-# routes than on the placement, so the padding is timed on global routes.
+# leaves the rest of the 80 ps skew target to routing. The long clock wires
+# come out up to 50 ps faster on global routes than on the placement, so the
+# padding is timed on global routes.
 set registers {}
+set macro_sinks {}
 foreach sink [clock_sinks core_clk clk] {
-  if {![[[$sink getInst] getMaster] isBlock]} {
+  if {[[[$sink getInst] getMaster] isBlock]} {
+    lappend macro_sinks $sink
+  } else {
     lappend registers $sink
   }
 }
 global_route
 set padded [pad_early_branches $registers $taps 40.0 20.0 BUFx4_ASAP7_75t_L 8 global_routing]
 puts "clock padding: $padded buffers"
+
+# The builder hangs each SRAM a level or two below its tap, while the
+# registers of the two table columns sit three to five levels down, so those
+# SRAMs arrived up to 79 ps before the latest register. Their branches are
+# padded to within 50 ps of it and no closer, because an SRAM's inputs need
+# 50 ps of hold at FF and the early clock pays for part of it.
+set padded [pad_macro_branches $macro_sinks $registers 50.0 20.0 BUFx4_ASAP7_75t_L 4 global_routing]
+puts "macro clock padding: $padded buffers"
 detailed_placement
 
 # Timing repair may resize or remove buffers placed by hand, which would undo

@@ -75,3 +75,14 @@ foreach flavor $flavors {
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set hold_margin 10.0
+
+# Setup repaired to zero slack on global routes left the narrower layout's
+# SRAM address paths at +16 ps once routed, so routing repairs setup to
+# 20 ps.
+set setup_margin 20.0
+
+# Sign-off extracts the 0.16 um clock wire of each SRAM as a default-width
+# wire, with about 3.4 times its resistance, and so clocks the SRAMs up to
+# 16 ps later at FF than the flow's parasitics do. The repair stages give the
+# SRAM clock pins that much hold uncertainty on top of the constraints' 8 ps.
+set sram_hold_uncertainty 24.0
