@@ -5,6 +5,8 @@ BUILD := build/$(TOP)
 CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff
 SIGNOFF_JOBS := 4
+# For example --record, which writes the run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 # Design facts from design.json
 RTL_FILES := $(shell jq -r '.files[]' design.json)
@@ -116,7 +118,7 @@ SIGNOFF_CHECKS ?= checks
 
 # Both revisions: the base, its checks, then the narrower ECO revision.
 signoff: $(SIGNOFF_NEEDS)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
 	$(MAKE) --no-print-directory narrow-signoff
 

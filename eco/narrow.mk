@@ -98,7 +98,7 @@ narrow-checks:
 
 # The pin comparison runs even when a check fails, so that both are seen.
 narrow-signoff: narrow-$(NARROW_FINAL)
-	$(SIGNOFF) run $(NARROW_CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(NARROW_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	@status=0; \
 	$(MAKE) --no-print-directory narrow-checks || status=1; \
 	$(MAKE) --no-print-directory narrow-pins || status=1; \
