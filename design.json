@@ -65,6 +65,7 @@
       "+test=directed",
       "+test=registers",
       "+test=resets",
+      "+test=apply",
       "+test=random +seed=1",
       "+test=random +seed=3",
       "+test=random +seed=6",

@@ -378,10 +378,15 @@ The AHB-Lite slave decodes ``haddr[11:0]``. Every access is a 32-bit word
      - zero
      -
 
-The fields 9:0 to 16 are copied from the core continuously and may be some
-fabric cycles old. A STATUS value is a consistent snapshot of the core at one
-core cycle. They read zero while core_reset is set, and for the few cycles
-after a fabric reset until the first copy arrives.
+The fields 9:0 to 16 are copied from the core continuously. A STATUS value is
+a consistent snapshot of the core at one core cycle, and that cycle ends at
+most 17 fabric cycles (34 ns) before the end of the read's data phase. The
+bound adds up one refresh of the copy, whose four synchronizer crossings take
+at most three cycles of the receiving clock and one more to answer each (8
+core and 8 fabric cycles, under 12 fabric cycles), the crossing from the
+snapshot to its copy (4 fabric cycles) and the data phase. The fields read
+zero while core_reset is set, and for the few cycles after a fabric reset
+until the first copy arrives.
 
 Responses. The slave answers every transfer (``hsel``, ``hready`` and
 ``htrans`` NONSEQ or SEQ) in the next cycle with OKAY and no wait state, or
@@ -439,9 +444,11 @@ core_rst_n may be asserted at any time. From the assertion, ``hdr_ready``,
 ``probe_ready`` and ``result_valid`` are low, and queued results are lost.
 After release the core clears its index for 256 cycles, so the readys stay low
 for at most 262 core cycles after ``core_rst_n`` rises. A request offered
-earlier simply waits. Seen from the fabric, core_reset is set within three
-fabric cycles of the assertion and clears within three of the release. A
-CONTROL write while core_reset is set gets ERROR.
+earlier simply waits, and the first one waiting is accepted at the latest at
+the first rising edge of core_clk after those 262 cycles. Seen from the
+fabric, core_reset is set within three fabric cycles of the assertion and
+clears within three of the release. A CONTROL write while core_reset is set
+gets ERROR.
 
 fab_rst_n is HRESETn. It is sampled on ``fab_clk``, so the registers take
 their reset values at the first rising edge with it low. From that edge until

@@ -181,9 +181,19 @@ package umq_model_pkg;
       last_set_overflow = 1'b0;
     endfunction
 
+    function umq_model clone();
+      umq_model copy;
+      copy = new this;
+      return copy;
+    endfunction
+
+    function bit is_empty();
+      return live_count == 0 && stash_count() == 0;
+    endfunction
+
     // The core takes new seeds only with an empty log and stash.
     function bit apply(bit [31:0] seed0, bit [31:0] seed1);
-      if (live_count != 0 || stash_count() != 0)
+      if (!is_empty())
         return 1'b0;
       seed[0] = seed0;
       seed[1] = seed1;

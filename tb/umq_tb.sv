@@ -19,11 +19,15 @@ module umq_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
 
-  // Status fields may lag the core by the status handshake and by the
-  // operations still in the pipeline. span_full also lags while the head
-  // pointer walks past removed slots, up to one slot a cycle.
-  localparam realtime STATUS_WINDOW = 150ns;
-  localparam realtime SPAN_FULL_WINDOW = 800ns;
+  // bounds from the interface specification
+  localparam int STATUS_AGE_CYCLES = 17;
+  localparam realtime FABRIC_PERIOD = 2ns;
+  localparam int READY_AFTER_RESET_CYCLES = 262;
+
+  // The core holds issue at most this many core cycles after the fabric
+  // raises the APPLY request: up to three for the two synchronizer flops with
+  // their phase, and one for the registered readys.
+  localparam int APPLY_HOLD_CYCLES = 4;
 
   // run control
   string test_name = "directed";
@@ -34,6 +38,7 @@ module umq_tb;
   int max_errors = 5;
   bit verbose = 1'b0;
   int watchdog_us = 200;
+  int status_age_cycles = STATUS_AGE_CYCLES;
   int stall_limit = 20000;
   bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -184,20 +189,65 @@ module umq_tb;
     bit scan;
     int false_hits;
     bit ready_dropped;
+    bit removal_pending;
     int number;
   } expectation_t;
 
+  // Each accepted request moves the core's state, as the model sees it, by
+  // one step. A step can show in a snapshot from its acceptance on, and shows
+  // for certain from its visible time on. A scan step's visible time is
+  // known only when its result is transferred.
   typedef struct {
-    realtime at;
+    realtime accepted;
+    realtime visible;
+    bit pending;
+    int probe_number;
     core_status_t value;
-  } snapshot_t;
+  } status_step_t;
+
+  typedef struct {
+    realtime visible;
+    bit pending;
+    int probe_number;
+    bit [9:0] head;
+  } head_move_t;
 
   expectation_t expected [$];
-  snapshot_t history [$];
+  status_step_t status_steps [$];
 
-  // acceptance times of probes whose results left recently
-  realtime finished_accepted_at [$];
-  realtime finished_at [$];
+  // The core's head pointer walks past removed slots one a cycle, so
+  // span_full can stay set after the model's head has jumped. The lagging
+  // head starts each walk only once the removal is certain to show.
+  head_move_t head_moves [$];
+  bit [9:0] head_target = '0;
+  bit [9:0] lagging_head = '0;
+  realtime span_full_lingers_until = -1ns;
+
+  // displacement holds, as ranges of sampling edges
+  typedef struct {
+    longint first;
+    longint last;
+    key_t key;
+    int kicks;
+    longint issue;
+    int offered;
+  } hold_t;
+
+  hold_t displacement_holds [$];
+  longint issue_free_edge = 0;
+  int displacement_cycles_checked = 0;
+  int displacement_cycles_offered = 0;
+  int displacements_offered = 0;
+  bit kicks_offered [KICK_LIMIT + 1];
+
+  // ready rise after a core reset
+  bit reset_bound_armed = 1'b0;
+  realtime reset_deadline = 0;
+  bit header_waiting = 1'b0;
+  bit probe_waiting = 1'b0;
+  int reset_bound_checks = 0;
+  int ready_rise_latest = 0;
+
   probe_outcome_t last_outcome;
   bit [9:0] last_stamp = '0;
 
@@ -211,6 +261,7 @@ module umq_tb;
   realtime core_assert_time = 0;
   realtime core_release_time = 0;
   longint last_accept_cycle = -1000;
+  realtime last_accept_time = 0;
   longint last_displacing_cycle = -1000;
   longint last_ready_low_cycle = -1000;
   int probe_number = 0;
@@ -251,13 +302,56 @@ module umq_tb;
     return 14'(receive_counter);
   endfunction
 
-  function automatic void record_status();
-    snapshot_t snapshot;
-    snapshot.at = $realtime;
-    snapshot.value = model.status();
-    history.push_back(snapshot);
-    while (history.size() > 2 && history[1].at < $realtime - 2us)
-      void'(history.pop_front());
+  function automatic realtime core_period();
+    return core_period_ps * 1ps;
+  endfunction
+
+  // time of a later sampling edge, counted like core_cycle
+  function automatic realtime edge_time(longint sample_edge);
+    return $realtime + (sample_edge - core_cycle) * core_period();
+  endfunction
+
+  // A request accepted right behind a displacing insert waits in issue
+  // until the displacement ends.
+  function automatic longint issue_edge();
+    return core_cycle < issue_free_edge ? issue_free_edge : core_cycle;
+  endfunction
+
+  function automatic void add_status_step(core_status_t value, realtime visible, bit pending = 1'b0,
+                                          int probe_number = 0);
+    status_step_t change;
+    change.accepted = $realtime;
+    change.visible = visible;
+    change.pending = pending;
+    change.probe_number = probe_number;
+    change.value = value;
+    status_steps.push_back(change);
+    while (status_steps.size() > 2 && !status_steps[1].pending &&
+           status_steps[1].visible < $realtime - 2 * status_age())
+      void'(status_steps.pop_front());
+  endfunction
+
+  // A scan's removal shows at the latest when its result leaves.
+  function automatic void scan_removal_seen(int number);
+    foreach (status_steps[index])
+      if (status_steps[index].pending && status_steps[index].probe_number == number) begin
+        status_steps[index].pending = 1'b0;
+        status_steps[index].visible = $realtime;
+      end
+    foreach (head_moves[index])
+      if (head_moves[index].pending && head_moves[index].probe_number == number) begin
+        head_moves[index].pending = 1'b0;
+        head_moves[index].visible = $realtime;
+      end
+  endfunction
+
+  function automatic void walk_lagging_head();
+    while (head_moves.size() > 0 && !head_moves[0].pending && head_moves[0].visible <= $realtime)
+      head_target = head_moves.pop_front().head;
+    if (lagging_head != head_target)
+      lagging_head = lagging_head + 10'd1;
+    if (10'(model.tail - lagging_head) >= 10'(LOG_SLOTS))
+      span_full_lingers_until = $realtime + core_period();
   endfunction
 
   function automatic string describe_result(result_t value);
@@ -277,28 +371,30 @@ module umq_tb;
     scan_open = 1'b0;
     result_held = 1'b0;
     last_accept_kind = 0;
-    record_status();
+
+    // the core's state is zero from the assertion on
+    foreach (status_steps[index])
+      if (status_steps[index].pending) begin
+        status_steps[index].pending = 1'b0;
+        status_steps[index].visible = $realtime;
+      end
+    add_status_step(model.status(), $realtime);
+    head_moves.delete();
+    head_target = '0;
+    lagging_head = '0;
+    displacement_holds.delete();
+    issue_free_edge = 0;
+    reset_bound_armed = 1'b0;
     apply_core_reset();
   endfunction
 
   function automatic void core_reset_released();
-    core_snapshot_before_release();
     core_release_cycle = core_cycle;
     core_release_time = $realtime;
-  endfunction
-
-  // The fabric may still show the snapshot taken before the reset for a
-  // short time after release, so it is put back into the history here.
-  snapshot_t snapshot_before_reset;
-  bit have_snapshot_before_reset = 1'b0;
-  function automatic void core_snapshot_before_release();
-    if (have_snapshot_before_reset) begin
-      snapshot_t snapshot;
-      snapshot.at = $realtime;
-      snapshot.value = snapshot_before_reset.value;
-      history.push_back(snapshot);
-    end
-    record_status();
+    reset_bound_armed = 1'b1;
+    reset_deadline = $realtime + READY_AFTER_RESET_CYCLES * core_period();
+    header_waiting = 1'b0;
+    probe_waiting = 1'b0;
   endfunction
 
   function automatic void take_result();
@@ -310,12 +406,8 @@ module umq_tb;
     end
     entry = expected.pop_front();
     results_checked++;
-    finished_accepted_at.push_back(entry.accepted_at);
-    finished_at.push_back($realtime);
-    while (finished_at.size() > 0 && finished_at[0] < $realtime - 1us) begin
-      void'(finished_at.pop_front());
-      void'(finished_accepted_at.pop_front());
-    end
+    if (entry.removal_pending)
+      scan_removal_seen(entry.number);
     if (result_data !== entry.data) begin
       fail($sformatf("result of probe %0d (%h) differs\n  expected %s\n  received %s",
                      entry.number, entry.request, describe_result(entry.data), describe_result(result_data)));
@@ -357,17 +449,45 @@ module umq_tb;
                      kind == 1 ? "header" : "probe"));
     last_accept_kind = kind;
     last_accept_cycle = core_cycle;
+    last_accept_time = $realtime;
   endfunction
 
   function automatic void take_header();
     bit [9:0] given;
+    core_status_t earlier;
+    core_status_t partial;
+    longint issue;
     if (model.span_full())
       fail("header accepted with the log span full");
     if (seeds_uncertain)
       fail("bench: header accepted while the seeds in use are unknown");
     note_accept(1);
+    earlier = model.status();
     given = model.insert(hdr_data);
     last_stamp = given;
+    journal_request(1'b1, hdr_data, 0, '0, model.last_kicks);
+
+    // Both readys stay low from the decide cycle to the end of the kicks.
+    // Kick k lands at edge 2k+1 after issue, and the last evicted key is
+    // placed at edge 2k+2, where the request behind leaves issue.
+    issue = issue_edge();
+    if (model.last_kicks > 0) begin
+      hold_t hold;
+      hold.first = issue + 3;
+      hold.last = issue + 2 * model.last_kicks + 2;
+      hold.key = hdr_data[63:0];
+      hold.kicks = model.last_kicks;
+      hold.issue = issue;
+      hold.offered = 0;
+      displacement_holds.push_back(hold);
+      issue_free_edge = issue + 2 * model.last_kicks + 2;
+      partial = model.status();
+      partial.stash = earlier.stash;
+      partial.overflow = earlier.overflow;
+      add_status_step(partial, edge_time(issue + 4));
+      add_status_step(model.status(), edge_time(issue + 2 * model.last_kicks + 3));
+    end else
+      add_status_step(model.status(), edge_time(issue + 4));
     if (verbose)
       $display("%0.3f ns: header %h stamp %0d, %0d kicks, live %0d, stash %0d", $realtime, hdr_data[63:0], given,
                model.last_kicks, model.live_count, model.stash_count());
@@ -380,7 +500,6 @@ module umq_tb;
       overflows++;
     if (model.stash_count() > stash_peak)
       stash_peak = model.stash_count();
-    record_status();
   endfunction
 
   function automatic void take_probe();
@@ -441,8 +560,23 @@ module umq_tb;
       scan_result_seen = -1;
       scan_early_accept = -1;
     end
+
+    // An exact probe removes its header at edge 3 after issue and frees its
+    // stash entry by edge 4. A scan, and every probe while the overflow flag
+    // is set, removes it before the result is queued.
+    entry.removal_pending = 1'b0;
+    if (outcome.hit) begin
+      head_move_t move;
+      entry.removal_pending = entry.scan || overflow_before;
+      move.pending = entry.removal_pending;
+      move.visible = entry.removal_pending ? 0 : edge_time(issue_edge() + 5);
+      move.probe_number = entry.number;
+      move.head = model.head;
+      head_moves.push_back(move);
+      add_status_step(model.status(), move.visible, move.pending, entry.number);
+    end
     expected.push_back(entry);
-    record_status();
+    journal_request(1'b0, 128'(probe_data), entry.number, outcome.data, 0);
   endfunction
 
   function automatic void check_core_outputs();
@@ -469,6 +603,7 @@ module umq_tb;
       if (result_valid === 1'b1 && scan_open && scan_result_seen < 0 && expected.size() > 0 &&
           expected[0].number == scan_number)
         scan_result_seen = core_cycle;
+      check_displacement_hold();
     end
     if (model.span_full())
       last_span_full_cycle = core_cycle;
@@ -479,6 +614,52 @@ module umq_tb;
     end
     result_held = core_rst_n === 1'b1 && result_valid === 1'b1 && result_ready !== 1'b1;
     held_data = result_data;
+  endfunction
+
+  function automatic void check_displacement_hold();
+    while (displacement_holds.size() > 0 && displacement_holds[0].last < core_cycle)
+      void'(displacement_holds.pop_front());
+    if (displacement_holds.size() == 0 || core_cycle < displacement_holds[0].first)
+      return;
+    displacement_cycles_checked++;
+    if (hdr_valid === 1'b1 && probe_valid === 1'b1) begin
+      displacement_cycles_offered++;
+      displacement_holds[0].offered++;
+    end
+    if (hdr_ready === 1'b1 || probe_ready === 1'b1)
+      fail($sformatf("%s high in cycle %0d after issue of the insert of key %h, which displaces with %0d kicks (both readys low in cycles 2 to %0d)",
+                     hdr_ready === 1'b1 ? string'("hdr_ready") : string'("probe_ready"), core_cycle - 1 - displacement_holds[0].issue,
+                     displacement_holds[0].key, displacement_holds[0].kicks, 2 * displacement_holds[0].kicks + 1));
+    if (core_cycle == displacement_holds[0].last &&
+        displacement_holds[0].offered == displacement_holds[0].last - displacement_holds[0].first + 1) begin
+      displacements_offered++;
+      kicks_offered[displacement_holds[0].kicks] = 1'b1;
+    end
+  endfunction
+
+  // A request waiting from before the bound after a core reset is taken at
+  // the latest at the first edge past it.
+  function automatic void check_ready_rise();
+    if (!reset_bound_armed)
+      return;
+    if (hdr_ready === 1'b1 || probe_ready === 1'b1) begin
+      if (core_cycle - core_release_cycle > ready_rise_latest)
+        ready_rise_latest = int'(core_cycle - core_release_cycle);
+      if (hdr_valid === 1'b1 || probe_valid === 1'b1)
+        reset_bound_checks++;
+      reset_bound_armed = 1'b0;
+    end else if ($realtime > reset_deadline) begin
+      if ((header_waiting && hdr_valid === 1'b1) || (probe_waiting && probe_valid === 1'b1)) begin
+        reset_bound_checks++;
+        fail($sformatf("readys still low %0d core cycles after core_rst_n rose at %0.3f ns, with a %s waiting",
+                       core_cycle - core_release_cycle, core_release_time,
+                       header_waiting ? string'("header") : string'("probe")));
+      end
+      reset_bound_armed = 1'b0;
+    end else begin
+      header_waiting = hdr_valid === 1'b1;
+      probe_waiting = probe_valid === 1'b1;
+    end
   endfunction
 
   // A port counts as steadily offered when its valid was high, and its
@@ -512,6 +693,8 @@ module umq_tb;
     if (judge_core) begin
       check_core_outputs();
       if (core_rst_n === 1'b1) begin
+        check_ready_rise();
+        walk_lagging_head();
         result_taken = result_valid === 1'b1 && result_ready === 1'b1;
         hdr_taken = hdr_valid === 1'b1 && hdr_ready === 1'b1;
         probe_taken = probe_valid === 1'b1 && probe_ready === 1'b1;
@@ -530,13 +713,20 @@ module umq_tb;
         else if (++stall_count > stall_limit)
           fail($sformatf("no transfer for %0d core cycles", stall_limit));
       end
-      if (core_rst_n === 1'b1) begin
-        snapshot_before_reset.at = $realtime;
-        snapshot_before_reset.value = model.status();
-      end
-      have_snapshot_before_reset = 1'b1;
     end
     -> core_sampled;
+  end
+
+  // The readys and result_valid fall with core_rst_n, between clock edges too.
+  always @(negedge core_rst_n) begin : outputs_at_reset
+    #1ps;
+    if (judge_core && core_rst_n === 1'b0 && (hdr_ready !== 1'b0 || probe_ready !== 1'b0 || result_valid !== 1'b0))
+      fail("hdr_ready, probe_ready or result_valid not low 1 ps after core_rst_n fell");
+  end
+
+  always @(posedge hdr_ready or posedge probe_ready or posedge result_valid) begin : outputs_in_reset
+    if (judge_core && core_rst_n === 1'b0 && $realtime > core_assert_time)
+      fail("hdr_ready, probe_ready or result_valid rose while core_rst_n is low");
   end
 
   // ---------------------------------------------------------------------
@@ -716,12 +906,125 @@ module umq_tb;
   bit ahb_done_error [int];
   bit [31:0] ahb_done_data [int];
   int status_reads = 0;
+  int address_phase_id = 0;
+
+  function automatic realtime status_age();
+    return status_age_cycles * FABRIC_PERIOD;
+  endfunction
+
+  // APPLY decision points
+  // The core decides an APPLY at one point of the acceptance order: after
+  // every request accepted before the fabric raised its request, and before
+  // every request accepted once issue is held. Each acceptance in between is
+  // a point where it may decide. A point with an empty model keeps a copy
+  // of it, so that a taken APPLY can be replayed from there on the new seeds.
+  typedef struct {
+    bit empty;
+    umq_model state;
+    int journal_index;
+  } apply_point_t;
+
+  typedef struct {
+    bit header;
+    bit [HEADER_BITS-1:0] data;
+    int number;
+    result_t result;
+    int kicks;
+  } journal_entry_t;
+
+  apply_point_t apply_points [$];
+  journal_entry_t apply_journal [$];
+  bit apply_tracked = 1'b0;
+  realtime apply_hold_by = 0;
+  realtime apply_outcome_at = -1us;
+  int applies_judged = 0;
 
   function automatic void apply_core_reset();
     if (apply_pending_model) begin
       apply_may_refuse = 1'b1;
       core_reset_since_apply = 1'b1;
     end
+    apply_tracked = 1'b0;
+  endfunction
+
+  function automatic void add_apply_point();
+    apply_point_t point;
+    point.empty = model.is_empty();
+    point.state = point.empty ? model.clone() : null;
+    point.journal_index = apply_journal.size();
+    apply_points.push_back(point);
+  endfunction
+
+  function automatic void journal_request(bit header, bit [HEADER_BITS-1:0] data, int number, result_t result,
+                                          int kicks);
+    journal_entry_t entry;
+    if (!apply_tracked)
+      return;
+    entry.header = header;
+    entry.data = data;
+    entry.number = number;
+    entry.result = result;
+    entry.kicks = kicks;
+    apply_journal.push_back(entry);
+    if ($realtime <= apply_hold_by)
+      add_apply_point();
+  endfunction
+
+  // The request rises at the write, or up to six fabric cycles after the
+  // last outcome while that handshake returns to idle. An APPLY written
+  // during or right after a core reset is judged by predict_apply alone.
+  function automatic void start_apply_tracking();
+    realtime request_by;
+    apply_points.delete();
+    apply_journal.delete();
+    apply_tracked = core_rst_n === 1'b1 && core_cycle - core_release_cycle > 300 && !seeds_uncertain;
+    request_by = $realtime;
+    if (apply_outcome_at + 6 * FABRIC_PERIOD > request_by)
+      request_by = apply_outcome_at + 6 * FABRIC_PERIOD;
+    apply_hold_by = request_by + APPLY_HOLD_CYCLES * core_period();
+    if (apply_tracked)
+      add_apply_point();
+  endfunction
+
+  function automatic void judge_tracked_apply(bit refused);
+    int chosen;
+    bit any_busy;
+    umq_model next;
+    applies_judged++;
+    chosen = -1;
+    any_busy = 1'b0;
+    foreach (apply_points[index])
+      if (apply_points[index].empty)
+        chosen = index;
+      else
+        any_busy = 1'b1;
+    if (refused && !any_busy)
+      fail($sformatf("APPLY refused although the log and stash were empty at each of its %0d decision points",
+                     apply_points.size()));
+    if (!refused && chosen < 0)
+      fail($sformatf("APPLY taken although the block held a header at each of its %0d decision points",
+                     apply_points.size()));
+    if (refused || chosen < 0)
+      return;
+
+    // Every point with an empty model gives the same state, as long as
+    // the requests between them leave no trace that depends on the seeds.
+    next = apply_points[chosen].state;
+    void'(next.apply(apply_seed[0], apply_seed[1]));
+    for (int index = apply_points[chosen].journal_index; index < apply_journal.size(); index++) begin
+      if (apply_journal[index].header) begin
+        void'(next.insert(apply_journal[index].data));
+        if (next.last_kicks != apply_journal[index].kicks)
+          fail("bench: an insert behind the APPLY displaces differently on the new seeds");
+      end else begin
+        probe_outcome_t outcome;
+        outcome = next.probe(apply_journal[index].data[PROBE_BITS-1:0]);
+        if (outcome.data != apply_journal[index].result)
+          fail($sformatf("bench: probe %0d behind the APPLY resolves differently on the new seeds",
+                         apply_journal[index].number));
+      end
+    end
+    model = next;
   endfunction
 
   // 0: clear, 1: in reset, 2: either, as the fabric may see it at the
@@ -795,6 +1098,7 @@ module umq_tb;
     apply_must_show_clear = 1'b0;
     refused_model = 1'b0;
     refused_known = 1'b1;
+    apply_tracked = 1'b0;
   endfunction
 
   function automatic void resolve_apply(bit refused);
@@ -802,7 +1106,11 @@ module umq_tb;
     apply_must_show_clear = 1'b0;
     refused_model = refused;
     refused_known = 1'b1;
-    if (!refused) begin
+    apply_outcome_at = $realtime;
+    if (apply_tracked) begin
+      judge_tracked_apply(refused);
+      apply_tracked = 1'b0;
+    end else if (!refused) begin
       if (core_reset_since_apply) begin
         // The reset put the reset seeds back, whatever the core did.
       end else if (!model.apply(apply_seed[0], apply_seed[1]))
@@ -811,12 +1119,10 @@ module umq_tb;
   endfunction
 
   function automatic void check_status_value(bit [31:0] value, realtime read_time);
-    bit okay_occupancy;
-    bit okay_span;
-    bit okay_stash;
-    bit okay_overflow;
     int view;
     int first;
+    int last;
+    bit lingers;
     bit after_fab_reset;
     realtime window_start;
 
@@ -852,8 +1158,11 @@ module umq_tb;
         fail($sformatf("STATUS %h: core_reset set while the core is out of reset", value));
     end
 
-    // Fields copied from the core read zero while core_reset is set, and are
-    // otherwise judged against every value the model held in the recent past.
+    // Fields copied from the core read zero while core_reset is set.
+    // Otherwise they equal, all four together, the core's state after one
+    // step that may have shown at some edge within the age bound. Steps
+    // certain to show before the bound starts are taken as shown, and steps
+    // accepted after the read cannot show.
     if (value[19]) begin
       if (value[16:0] != '0)
         fail($sformatf("STATUS %h: core fields not zero while core_reset is set", value));
@@ -861,45 +1170,32 @@ module umq_tb;
     end
     if (after_fab_reset && value[16:0] == '0)
       return;
-    // A probe changes the status when its removal is done, which for a scan
-    // can be long after its acceptance, so the window reaches back to the
-    // acceptance of every probe still running or finished recently.
-    window_start = read_time - STATUS_WINDOW;
-    foreach (expected[index])
-      if (expected[index].accepted_at - 1ps < window_start)
-        window_start = expected[index].accepted_at - 1ps;
-    foreach (finished_at[index])
-      if (finished_at[index] > read_time - STATUS_WINDOW && finished_accepted_at[index] - 1ps < window_start)
-        window_start = finished_accepted_at[index] - 1ps;
+    window_start = read_time - status_age();
     first = 0;
-    for (int index = 0; index < history.size(); index++)
-      if (history[index].at <= window_start)
-        first = index;
-    okay_occupancy = 1'b0;
-    okay_span = 1'b0;
-    okay_stash = 1'b0;
-    okay_overflow = 1'b0;
-    for (int index = 0; index < history.size(); index++) begin
-      if (index >= first) begin
-        okay_occupancy |= history[index].value.occupancy == int'(value[9:0]);
-        okay_span |= history[index].value.span_full == value[10];
-        okay_stash |= history[index].value.stash == int'(value[15:11]);
-        okay_overflow |= history[index].value.overflow == value[16];
-      end
-      if (value[10] && history[index].value.span_full &&
-          (index + 1 >= history.size() || history[index + 1].at > read_time - SPAN_FULL_WINDOW))
-        okay_span = 1'b1;
+    for (int index = 1; index < status_steps.size(); index++) begin
+      if (status_steps[index].pending || status_steps[index].visible > window_start)
+        break;
+      first = index;
     end
-    if (!okay_occupancy || !okay_span || !okay_stash || !okay_overflow) begin
-      for (int index = 0; index < history.size(); index++)
-        if (history[index].at > read_time - SPAN_FULL_WINDOW)
-          $display("  model at %0.3f ns: occupancy %0d span_full %0d stash %0d overflow %0d", history[index].at,
-                   history[index].value.occupancy, history[index].value.span_full, history[index].value.stash,
-                   history[index].value.overflow);
-      fail($sformatf("STATUS %h: occupancy %0d span_full %0d stash %0d overflow %0d, model has occupancy %0d span_full %0d stash %0d overflow %0d",
-                     value, value[9:0], value[10], value[15:11], value[16], model.live_count,
-                     model.span_full(), model.stash_count(), model.overflow));
+    last = first;
+    for (int index = first; index < status_steps.size(); index++)
+      if (status_steps[index].accepted < read_time)
+        last = index;
+    lingers = span_full_lingers_until >= window_start;
+    for (int index = first; index <= last; index++) begin
+      core_status_t state;
+      state = status_steps[index].value;
+      if (state.occupancy == int'(value[9:0]) && state.stash == int'(value[15:11]) && state.overflow == value[16] &&
+          (state.span_full == value[10] || (value[10] && lingers)))
+        return;
     end
+    for (int index = first; index <= last; index++)
+      $display("  core state %0d: occupancy %0d span_full %0d stash %0d overflow %0d, accepted %0.3f ns, shows by %s",
+               index - first, status_steps[index].value.occupancy, status_steps[index].value.span_full,
+               status_steps[index].value.stash, status_steps[index].value.overflow, status_steps[index].accepted,
+               status_steps[index].pending ? "its result" : $sformatf("%0.3f ns", status_steps[index].visible));
+    fail($sformatf("STATUS %h: occupancy %0d span_full %0d stash %0d overflow %0d matches no core state from %0.3f ns on",
+                   value, value[9:0], value[10], value[15:11], value[16], window_start));
   endfunction
 
   function automatic void complete_data_phase(bit error);
@@ -939,6 +1235,7 @@ module umq_tb;
             refused_known = 1'b1;
             core_reset_since_apply = 1'b0;
             predict_apply();
+            start_apply_tracking();
             if (verbose)
               $display("%0.3f ns: APPLY written, may take %0d, may refuse %0d", $realtime, apply_may_take, apply_may_refuse);
           end
@@ -998,6 +1295,7 @@ module umq_tb;
       data_phase.response = expected_response(hwrite, haddr, hsize);
       data_phase.status_read = 1'b0;
       data_phase.error_first = 1'b0;
+      address_phase_id = data_phase.id;
       if (!hwrite && data_phase.response == RESPONSE_OKAY) begin
         case (haddr)
           ADDR_SEED0: data_phase.read_expected = seed_register[0];
@@ -1260,21 +1558,23 @@ module umq_tb;
   // workload
 
   // Picks the key of the next exact probe: mostly the oldest live header,
-  // so the span stays short, sometimes another live one or a miss.
+  // so the span stays short, sometimes another live one or a miss. With
+  // keep_oldest set the oldest header is never picked.
+  bit keep_oldest = 1'b0;
   function automatic key_t workload_probe_key();
     int pick;
     pick = random_below(100);
     if (model.live_count == 0 || pick < 8)
       return unique_key(12'h7FF);
-    if (pick < 60)
+    if (pick < 60 && !keep_oldest)
       return model.oldest_key();
     for (int tries = 0; tries < 8; tries++) begin
       int age;
       age = random_below(model.span());
-      if (model.live_at_age(age))
+      if (model.live_at_age(age) && !(keep_oldest && model.key_at_age(age) == model.oldest_key()))
         return model.key_at_age(age);
     end
-    return model.oldest_key();
+    return keep_oldest ? unique_key(12'h7FF) : model.oldest_key();
   endfunction
 
   function automatic key_t workload_header_key();
@@ -1527,7 +1827,7 @@ module umq_tb;
       read_status(value);
       if (value[9:0] != 10'(model.live_count))
         fail($sformatf("STATUS %h %0d core cycles after the last change, the log holds %0d headers",
-                       value, int'((STATUS_WINDOW + 50ns) / (core_period_ps * 1ps)), model.live_count));
+                       value, int'((status_age() + 200ns) / core_period()), model.live_count));
     end
   endtask
 
@@ -1659,6 +1959,54 @@ module umq_tb;
     find_row_group(make_key(12'h777, 20'h7_7777, 32'h0), seed0, seed1, 5, group);
     return group;
   endfunction
+
+  // Every slot of the first half is seen by the scan in the first lap after
+  // a core reset, and every removed slot of the second half stays removed
+  // while the next lap refills the first. Sixteen consecutive slots share
+  // one key, and a wildcard probe with another source of the same source
+  // hash misses with one false hit for each live header of the group. The
+  // header in slot 256 holds the head there during the second lap.
+  localparam bit [9:0] CENSUS_HASH = 10'h2A5;
+
+  function automatic key_t census_key(bit [11:0] context_value, bit [9:0] source_high);
+    return make_key(context_value, {source_high, source_high ^ CENSUS_HASH}, 32'hCE00_0000 + 32'(context_value));
+  endfunction
+
+  task automatic census(string label, bit [11:0] first_context, int groups, int live_each);
+    for (int group = 0; group < groups; group++) begin
+      probe_wildcard(census_key(first_context + 12'(group), 10'd0), 1'b0, 1'b1);
+      expect_outcome(label, 1'b0, METHOD_WILDCARD, -1, live_each);
+    end
+  endtask
+
+  task automatic directed_log_census();
+    header_t headers [$];
+    probe_t removals [$];
+    key_t anchor;
+    core_reset_pulse();
+    wait_core_ready();
+    anchor = make_key(12'h4FF, 20'h4_FFFF, 32'hCE00_04FF);
+
+    // first lap, slots 0 to 255, then 256 to 511
+    for (int slot = 0; slot < LOG_SLOTS; slot++)
+      headers.push_back(make_header(slot == 256 ? anchor : census_key(12'h400 + 12'(slot / 16), 10'd1),
+                                    random_payload()));
+    send_headers(headers[0:255]);
+    census("first lap, first half", 12'h400, 16, 16);
+    send_headers(headers[256:511]);
+
+    // every header but the anchor removed, then slots 0 to 255 again
+    for (int slot = 0; slot < LOG_SLOTS; slot++)
+      if (slot != 256)
+        removals.push_back(make_probe(headers[slot][63:0], 1'b0, 1'b0, next_receive_id()));
+    send_probes(removals);
+    headers.delete();
+    for (int slot = 0; slot < 256; slot++)
+      headers.push_back(make_header(census_key(12'h500 + 12'(slot / 16), 10'd1), random_payload()));
+    send_headers(headers);
+    census("second lap, removed slots", 12'h410, 16, 0);
+    drain_log();
+  endtask
 
   // R2, and S1 with the true match in the wrapped lanes of H's row, on a
   // full span from stamp 0
@@ -2043,14 +2391,65 @@ module umq_tb;
     placement_check("applied seeds", applied_group_for(32'h0F0F_1234, 32'hF0F0_5678));
   endtask
 
+  // Displacements with both ports offered in every cycle. Eight keys share
+  // both rows, so the last four take 16 kicks each and go to the stash. The
+  // other keys fill the tables to about 40%, where some inserts displace and
+  // end in a table after fewer kicks.
+  task automatic directed_displacement_offered();
+    key_t group [$];
+    header_t headers [$];
+    bit headers_done;
+    int offered_before;
+    int lengths;
+    string kick_list;
+    drain_log();
+    find_row_group(make_key(12'h3A3, 20'h3_A3A3, 32'h0), model.seed[0], model.seed[1], 8, group);
+    foreach (group[index])
+      headers.push_back(make_header(group[index], random_payload()));
+    for (int index = 0; index < 420; index++)
+      headers.push_back(make_header(unique_key(12'h3A4), random_payload()));
+    offered_before = displacements_offered;
+    foreach (kicks_offered[kicks])
+      kicks_offered[kicks] = 1'b0;
+    headers_done = 1'b0;
+    fork
+      begin
+        send_headers(headers);
+        headers_done = 1'b1;
+      end
+      while (!headers_done) begin
+        probe_data <= make_probe(unique_key(12'h3A5), 1'b0, 1'b0, next_receive_id());
+        probe_valid <= 1'b1;
+        do @(core_sampled); while (!probe_taken);
+        probe_valid <= 1'b0;
+      end
+    join
+    lengths = 0;
+    kick_list = "";
+    foreach (kicks_offered[kicks])
+      if (kicks_offered[kicks]) begin
+        lengths++;
+        kick_list = {kick_list, $sformatf(" %0d", kicks)};
+      end
+    $display("displacements with both ports offered throughout: %0d, kicks%s", displacements_offered - offered_before,
+             kick_list);
+    if (displacements_offered - offered_before < 4 || !kicks_offered[KICK_LIMIT] || lengths < 2)
+      fail($sformatf("bench: %0d displacements of %0d lengths with both ports offered, 4 of 16 kicks and a shorter one needed",
+                     displacements_offered - offered_before, lengths));
+    settle();
+    drain_log();
+  endtask
+
   task automatic run_directed();
     directed_basic();
+    directed_displacement_offered();
     directed_status_follows();
     directed_back_pressure();
     directed_back_to_back_scans();
     directed_span_full();
     directed_apply_after_hole();
     directed_full_span();
+    directed_log_census();
     directed_resume_in_row();
     directed_resume_across_wrap();
     directed_index_limits();
@@ -2124,6 +2523,37 @@ module umq_tb;
     if (accepted_at > 264)
       fail($sformatf("header offered at release accepted %0d cycles later", accepted_at));
     settle();
+  endtask
+
+  // A header, a probe or both wait through a core reset that starts and
+  // ends at any phase of core_clk. The first is taken no later than the
+  // first edge 262 cycles after the release.
+  task automatic ready_rise_after_core_reset();
+    int checks_before;
+    checks_before = reset_bound_checks;
+    for (int round = 0; round < 12; round++) begin
+      int kind;
+      kind = round % 3;
+      settle();
+      #(random_below(core_period_ps) * 1ps);
+      core_rst_n = 1'b0;
+      core_reset_asserted();
+      #(random_below(4 * core_period_ps) * 1ps);
+      fork
+        if (kind != 1) insert_key(unique_key(12'h0E2));
+        if (kind != 0) probe_exact(unique_key(12'h0E3));
+        begin
+          #(16ns + random_below(4 * core_period_ps) * 1ps);
+          core_rst_n = 1'b1;
+          core_reset_released();
+        end
+      join
+      settle();
+      if (model.live_count > 0)
+        drain_log();
+    end
+    if (reset_bound_checks - checks_before != 12)
+      fail($sformatf("bench: %0d of 12 ready rises after a core reset judged", reset_bound_checks - checks_before));
   endtask
 
   // R8: transfers in the first three cycles after the fabric reset
@@ -2257,6 +2687,7 @@ module umq_tb;
     find_row_group(make_key(12'h555, 20'h5_5555, 32'h0), SEED0_RESET, SEED1_RESET, 5, reset_group);
     placement_check("reset seeds after power-on", reset_group);
     first_cycle_after_core_reset();
+    ready_rise_after_core_reset();
     first_cycles_after_fab_reset();
     reset_mid_traffic(1'b1, 1'b0);
     reset_mid_traffic(1'b0, 1'b1);
@@ -2270,6 +2701,207 @@ module umq_tb;
     resets_during_status(1'b0, 1'b1);
     resets_during_status(1'b1, 1'b1);
     placement_check("reset seeds at the end", reset_group);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // APPLY under traffic
+
+  int applies_refused_in_traffic = 0;
+  int applies_refused_insert_in_flight = 0;
+  int applies_taken_probe_in_flight = 0;
+  int applies_taken_scan_in_flight = 0;
+
+  // Queued at a core edge, a transfer is driven at the next fabric edge,
+  // and its data phase ends two fabric cycles later, where the APPLY
+  // request rises. Returns once it is driven, with the time of that end.
+  task automatic queue_apply(output int id, output realtime request_at);
+    @(core_sampled);
+    id = queue_transfer(1'b1, ADDR_CONTROL, 32'h1);
+    @(fab_sampled);
+    request_at = $realtime + 2 * FABRIC_PERIOD;
+  endtask
+
+  task automatic wait_address_phase(int id);
+    while (address_phase_id != id)
+      @(fab_sampled);
+  endtask
+
+  // The group of the seeds in use takes one stash entry, the group of the
+  // other seeds none, so a core on the wrong seeds gives another method.
+  task automatic seed_witness(string label, bit [31:0] other_seed0, bit [31:0] other_seed1);
+    placement_check({label, ", group of the seeds in use"}, applied_group_for(model.seed[0], model.seed[1]));
+    placement_check({label, ", group of the other seeds"}, applied_group_for(other_seed0, other_seed1));
+  endtask
+
+  // One header stays live at the head of the log while both ports stream,
+  // so every decision point holds a header.
+  task automatic apply_refused_in_traffic(bit [31:0] seed0, bit [31:0] seed1);
+    key_t anchor;
+    int start;
+    int at_outcome;
+    drain_log();
+    anchor = make_key(12'hA0A, 20'h0_0A0A, 32'h0000_0A0A);
+    insert_key(anchor);
+    keep_oldest = 1'b1;
+    wildcard_percent = 4;
+    start = headers_accepted + probes_accepted;
+    fork
+      stream(500);
+      begin
+        while (headers_accepted + probes_accepted - start < 150)
+          @(core_sampled);
+        apply_seeds(seed0, seed1, 1'b0);
+        at_outcome = headers_accepted + probes_accepted - start;
+      end
+    join
+    keep_oldest = 1'b0;
+    wildcard_percent = 0;
+    if (at_outcome > 450)
+      fail("bench: the traffic ended before the APPLY outcome");
+    else
+      applies_refused_in_traffic++;
+    drain_log();
+    seed_witness("after an APPLY refused in traffic", seed0, seed1);
+  endtask
+
+  // A header accepted on an empty log just before the fabric raises the
+  // request is still in flight when the core sees it.
+  task automatic apply_refused_insert_in_flight(bit [31:0] seed0, bit [31:0] seed1);
+    key_t key;
+    int id;
+    bit error;
+    bit refused;
+    bit [31:0] data;
+    realtime request_at;
+    drain_log();
+    core_cycles(40);
+    expect_write(ADDR_SEED0, seed0, 1'b0, "seed write");
+    expect_write(ADDR_SEED1, seed1, 1'b0, "seed write");
+    key = placeable_key(12'hA0B);
+    queue_apply(id, request_at);
+    insert_key(key);
+    $display("header accepted %0.2f core cycles before the APPLY request rose", (request_at - last_accept_time) / core_period());
+    if (last_accept_time < request_at)
+      applies_refused_insert_in_flight++;
+    else
+      fail("bench: the header was not accepted before the APPLY request rose");
+    wait_address_phase(id);
+    if ($realtime + FABRIC_PERIOD != request_at)
+      fail("bench: the APPLY write was not driven at the fabric edge after it was queued");
+    wait_transfer(id, error, data);
+    if (error)
+      fail("APPLY got ERROR");
+    wait_apply(refused);
+    if (!refused)
+      fail("APPLY taken with an insert in flight");
+    probe_exact(key);
+    settle();
+    seed_witness("after an APPLY refused with an insert in flight", seed0, seed1);
+  endtask
+
+  // The probe that removes the last header is accepted just before the
+  // fabric raises the request, and misses follow it. Headers are offered
+  // only once issue is held, so they all come after the decision. Four keys
+  // of the new seeds' group go in before the outcome is known, which fill
+  // their rows on either seeds, and the fifth after it.
+  task automatic apply_taken_in_traffic(bit scan_last, bit [31:0] seed0, bit [31:0] seed1);
+    key_t group [$];
+    probe_t drain_probes [$];
+    key_t last_key;
+    bit [31:0] old_seed [2];
+    bit outcome_known;
+    bit refused;
+    bit error;
+    bit [31:0] data;
+    int id;
+    realtime request_at;
+    realtime last_probe_at;
+
+    old_seed = model.seed;
+    group = applied_group_for(seed0, seed1);
+    drain_log();
+    placement_check("before the APPLY", applied_group_for(old_seed[0], old_seed[1]));
+    expect_write(ADDR_SEED0, seed0, 1'b0, "seed write");
+    expect_write(ADDR_SEED1, seed1, 1'b0, "seed write");
+
+    // both ports busy, then every header but the youngest removed back to back
+    wildcard_percent = 4;
+    stream(200);
+    wildcard_percent = 0;
+    if (model.live_count == 0)
+      insert_key(placeable_key(12'hA0D));
+    for (int age = 0; age < model.span() - 1; age++)
+      if (model.live_at_age(age))
+        drain_probes.push_back(make_probe(model.key_at_age(age), 1'b0, 1'b0, next_receive_id()));
+    last_key = model.key_at_age(model.span() - 1);
+    send_probes(drain_probes);
+
+    queue_apply(id, request_at);
+    outcome_known = 1'b0;
+    fork
+      begin
+        if (scan_last)
+          probe_wildcard(last_key, 1'b0, 1'b1);
+        else
+          probe_exact(last_key);
+        last_probe_at = last_accept_time;
+        while (!outcome_known)
+          probe_exact(unique_key(12'h7FE));
+      end
+      begin
+        while ($realtime <= request_at + APPLY_HOLD_CYCLES * core_period())
+          @(core_sampled);
+        for (int index = 0; index < 4; index++)
+          insert_key(group[index]);
+      end
+      begin
+        wait_address_phase(id);
+        if ($realtime + FABRIC_PERIOD != request_at)
+          fail("bench: the APPLY write was not driven at the fabric edge after it was queued");
+        wait_transfer(id, error, data);
+        if (error)
+          fail("APPLY got ERROR");
+        wait_apply(refused);
+        outcome_known = 1'b1;
+      end
+    join
+    if (refused)
+      fail($sformatf("APPLY refused after the last header was removed by %s",
+                     scan_last ? string'("a wildcard probe") : string'("an exact probe")));
+    $display("last header removed by %s accepted %0.2f core cycles before the APPLY request rose",
+             scan_last ? string'("a wildcard probe") : string'("an exact probe"), (request_at - last_probe_at) / core_period());
+    if (last_probe_at >= request_at)
+      fail("bench: the last probe was not accepted before the APPLY request rose");
+    else if (scan_last)
+      applies_taken_scan_in_flight++;
+    else
+      applies_taken_probe_in_flight++;
+
+    // the new seeds from the decision on
+    insert_key(group[4]);
+    if (model.stash_count() != 1 || model.seed[0] != seed0)
+      fail("bench: no key of the new seeds' group is in the stash");
+    foreach (group[index])
+      if (!model.in_stash(group[index]))
+        probe_exact(group[index]);
+    foreach (group[index])
+      if (model.in_stash(group[index])) begin
+        probe_exact(group[index]);
+        expect_outcome("stash key of the new seeds", 1'b1, METHOD_STASH);
+      end
+    settle();
+    drain_log();
+    placement_check("after the APPLY, group of the old seeds", applied_group_for(old_seed[0], old_seed[1]));
+  endtask
+
+  task automatic run_apply();
+    apply_taken_in_traffic(1'b0, 32'h2B2B_0001, 32'h2B2B_0002);
+    apply_refused_in_traffic(32'h3C3C_0001, 32'h3C3C_0002);
+    apply_refused_insert_in_flight(32'h4D4D_0001, 32'h4D4D_0002);
+    apply_taken_in_traffic(1'b1, 32'h5E5E_0001, 32'h5E5E_0002);
+    $display("APPLY refused in traffic %0d, refused with an insert in flight %0d, taken with an exact probe in flight %0d, taken with a scan in flight %0d",
+             applies_refused_in_traffic, applies_refused_insert_in_flight, applies_taken_probe_in_flight,
+             applies_taken_scan_in_flight);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2479,6 +3111,7 @@ module umq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("status_age=%d", status_age_cycles));
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", core_period_ns))
       core_period_ps = int'(core_period_ns * 1000.0);
@@ -2491,11 +3124,10 @@ module umq_tb;
     data_phase = '{default: '0};
     ahb_current = '{default: '0};
     last_outcome = '{default: '0};
-    snapshot_before_reset = '{default: '0};
     foreach (fab_edge_time[index])
       fab_edge_time[index] = 0;
     model = new();
-    record_status();
+    add_status_step(model.status(), 0);
     case (test_name)
       "workload": watchdog_us = 60;
       "random": watchdog_us = 120;
@@ -2511,6 +3143,7 @@ module umq_tb;
       "directed": run_directed();
       "registers": directed_registers();
       "resets": run_resets();
+      "apply": run_apply();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2521,6 +3154,11 @@ module umq_tb;
     $display("methods %0d %0d %0d %0d, %0d displacements, stash peak %0d, %0d overflows, method 3 latency up to %0d",
              method_count[0], method_count[1], method_count[2], method_count[3], displacements, stash_peak, overflows,
              max_method3_latency);
+    $display("%0d displacement cycles checked, %0d of them with both ports offered, %0d displacements offered throughout",
+             displacement_cycles_checked, displacement_cycles_offered, displacements_offered);
+    $display("%0d ready rises after a core reset judged with a request waiting, latest %0d cycles after release",
+             reset_bound_checks, ready_rise_latest);
+    $display("%0d APPLY outcomes judged against their decision points", applies_judged);
     if (error_count == 0)
       $display("BENCH PASS");
     else
