@@ -1,5 +1,5 @@
 checks-1: every project check on a bad input, and the narrow checks
-==================================================================
+===================================================================
 
 Until this run only the pin comparison had been seen to fail on a bad input.
 ``make check-cases`` runs the eight cases in ``tests/cases``. Each copies a
