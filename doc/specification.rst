@@ -576,9 +576,17 @@ result queue entries) are clocked through the 31 instances of
    own BUFx16f driver and a 0.16 um rule on M6 and M7, because the pins sit up
    to 80 um of wire from the nearest row, at the top of the macro channels.
 5. Register branches that arrive more than 40 ps ahead of the latest register
-   get a BUFx4 pad of about 20 ps, timed on global routes. SRAM branches are
-   never padded. Their delay is mostly wire, which does not speed up at FF,
-   where their inputs need 50 ps of hold.
+   get a BUFx4 pad of about 20 ps, timed on global routes.
+6. An SRAM branch that arrives more than 50 ps ahead of the latest register
+   gets a BUFx4 pad in front of its own driver. The SRAMs are left up to
+   50 ps early on purpose, because their inputs need 50 ps of hold at FF.
+   Without this step the builder hung the table SRAMs so high in their
+   columns that they set the skew (run clock-2).
+
+Sign-off extracts the 0.16 um SRAM clock wires as default-width wires and so
+clocks the SRAMs up to 16 ps later at FF than the flow does. The repair
+stages therefore give the SRAM clock pins 16 ps more hold uncertainty than
+the constraints.
 
 The targets are 80 ps of skew and 350 ps of insertion delay at SS, measured by
 our clock script over every ``core_clk`` sink, macros included. The sign-off
@@ -586,7 +594,8 @@ timing check holds every register on a port path to within 47 ps (5% of the
 period) of the mean arrival at every corner. The input registers sit at the
 west end and the result registers at the east end, so the tree is balanced to
 put every port register within 30 ps of the mean at SS and at FF, and the
-clock script reports each one. On run freeze-1 it gave these figures:
+clock script reports each one. On the release run release-1 it gave these
+figures for the base:
 
 .. list-table::
    :header-rows: 1
@@ -596,13 +605,13 @@ clock script reports each one. On run freeze-1 it gave these figures:
      - Skew (ps)
      - Port registers from the mean (ps)
    * - SS
-     - 301.4
-     - 78.9
-     - 14.0
+     - 302.5
+     - 47.4
+     - 15.0
    * - FF
-     - 185.2
-     - 46.9
-     - 9.4
+     - 185.8
+     - 24.2
+     - 9.7
    * - Target
      - 350
      - 80
