@@ -12,7 +12,11 @@ change between the two. check-clock at SS named the pair::
   earliest  222.5 ps  u_chain1.u_macro/clk
 
 and at FF the latest register was ``u_core.u_index.u_stash.tails[156]`` at
-185.2 ps against u_chain1 at 138.3 ps (46.9 ps).
+185.2 ps against u_chain1 at 138.3 ps (46.9 ps). On the narrower revision
+(narrow-2) the pairs were ``u_core.u_index.u_stash.g_key[7].key_q[3]`` at
+286.6 ps against u_sum0 at 225.3 ps at SS, and
+``u_core.u_index.u_stash.g_key[3].key_q[62]`` at 176.8 ps against u_sum0 at
+145.1 ps at FF. In every case an SRAM set the early end.
 
 Both sinks of the SS pair hang on tap 2, the column of table 1. We listed
 every core_clk sink by tap, with its depth below the tap, on freeze-1 and on
@@ -164,8 +168,11 @@ adds the setup margin and the rerouting, which is what was committed in
 In clock-2 the skew pair at SS is ``u_core.u_index.u_stash.g_key[14].key_q[7]``
 (302.5 ps) against u_sum0 (255.1 ps) on the base, and
 ``u_core.u_index.u_stash.g_key[7].key_q[3]`` (288.7 ps) against u_chain1
-(236.0 ps) on the narrower revision. Both hold the 72 ps aim with about
-20 ps to spare.
+(236.0 ps) on the narrower revision. At FF they are
+``u_core.u_index.u_stash.tails[156]`` (185.8 ps) against u_sum0 (161.5 ps),
+and ``u_core.u_results.g_held[2].entry_q[147]`` (176.4 ps) against u_chain1
+(146.7 ps). Both revisions hold the 72 ps aim at SS with about 20 ps to
+spare.
 
 The base gave away 3.1 ps of setup and 1.1 ps of insertion delay, and its
 port registers spread 1.0 ps more. Its worst setup path is now
