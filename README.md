@@ -75,6 +75,9 @@ today.
 
 - Thin margin: hold at FF passes by 8.5 ps on the base and 7.5 ps on the
   narrower revision (release-1).
+- The SRAM clock padding that brought the skew to 47.4 ps cost the base
+  3.1 ps of setup, 1.1 ps of insertion delay and 1.0 ps of port-register
+  spread against signoff-3 (`runs/clock-2.rst`).
 - Sign-off prices the 0.16 um clock wires of the SRAMs like default-width
   wires. The flow allows for it with 16 ps more hold uncertainty at the SRAM
   clock pins during repair, and in the narrower revision one such net, whose
