@@ -36,17 +36,19 @@ include eco/narrow.mk
 # Layout results, as flow/flow.mk writes them
 PLACE_NETLIST ?= $(BUILD)/place/$(TOP).v
 PLACE_DEF ?= $(BUILD)/place/$(TOP).def
+SPARE_NETLIST ?= $(BUILD)/spares/$(TOP).v
+SPARE_DEF ?= $(BUILD)/spares/$(TOP).def
 FINAL_DEF ?= $(BUILD)/finish/$(TOP).def
 FINAL_GDS ?= $(BUILD)/finish/$(TOP).gds
 
-# Sign-off needs the finished layout. The equivalence check proves the last
-# netlist of the flow, or the synthesized one while there is no flow.
+# Sign-off needs the finished layout. The equivalence check proves the placed
+# netlist with its spare cells, or the synthesized one while there is no flow.
 ifneq ($(wildcard flow/flow.mk),)
 SIGNOFF_NEEDS ?= $(SYNTH_NETLIST) finish
-EQUIV_NETLIST ?= $(PLACE_NETLIST)
-EQUIV_NEEDS ?= place
-EARLY_INPUT ?= $(PLACE_DEF)
-EARLY_NEEDS ?= place
+EQUIV_NETLIST ?= $(SPARE_NETLIST)
+EQUIV_NEEDS ?= spares
+EARLY_INPUT ?= $(SPARE_DEF)
+EARLY_NEEDS ?= spares
 else
 SIGNOFF_NEEDS ?= $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -136,16 +138,18 @@ CHECK_PYTHON ?= python3
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_NETLIST ?= $(BUILD)/finish/$(TOP).v
 SCAN_CHAIN_REPORT ?= $(BUILD)/place/place.log
-UTILIZATION_DEF ?= $(BUILD)/place/$(TOP).def
+UTILIZATION_DEF ?= $(SPARE_DEF)
 UTILIZATION_TARGET ?= 50.0
 UTILIZATION_RATIO ?= 1.6
 SLVT_NETLIST ?= $(BUILD)/finish/$(TOP).v
 
 # The checks judge the layout as it stands. check-floorplan depends on the
-# placement in flow/flow.mk, which is marked old here, so that no check ever
-# runs a layout stage. The command is kept out of the recipes as a variable,
+# spare stage in flow/flow.mk, which is marked old here with the placement, so
+# that no check ever runs a layout stage, and it reads the finished layout, so
+# that the spares are seen as they were signed off. The command is kept out of the recipes as a variable,
 # so that make -n prints the check runs instead of doing them.
-CHECK_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/place/2_place.odb
+CHECK_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/place/2_place.odb \
+  -o $(BUILD)/spares/2_spares.odb FLOW_CHECK_DEF=$(FINAL_DEF)
 
 .PHONY: checks check-reset check-scan check-utilization check-slvt check-clock check-cases
 
@@ -225,6 +229,7 @@ check-clock:
 # FAIL with the rule the case names. A PASS or an ERROR fails the case.
 CASES_DIR := build/check-cases
 CASE_INPUTS = RTL_FILES='$(RTL_FILES)' SCAN_NETLIST=$(SCAN_NETLIST) PLACE_DEF=$(PLACE_DEF) \
+  SPARE_DEF=$(SPARE_DEF) \
   UTILIZATION_DEF=$(UTILIZATION_DEF) SLVT_NETLIST=$(SLVT_NETLIST) CLOCK_DB=$(CLOCK_DB) \
   CLOCK_SPEF=$(dir $(CLOCK_DB))$(TOP).spef NARROW_BUILD=$(NARROW_BUILD) PNR='$(PNR)'
 
@@ -239,11 +244,11 @@ ci-function:
 ci-mutants:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out build/signoff/$(TOP).ci-mutants -j $(SIGNOFF_JOBS)
 
-ci-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/$(TOP).ci-early -j $(SIGNOFF_JOBS)
+ci-early: spares
+	$(SIGNOFF) run $(CONFIG) --early $(SPARE_DEF) --out build/signoff/$(TOP).ci-early -j $(SIGNOFF_JOBS)
 
 # Each step stops CI on failure, and the last line counts the steps.
-CI_STEPS := ci-function ci-mutants synth place equiv ci-early check-floorplan
+CI_STEPS := ci-function ci-mutants synth place spares equiv ci-early check-floorplan
 
 ci: check-tools
 	@passed=0; \

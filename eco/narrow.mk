@@ -86,9 +86,10 @@ NARROW_UTILIZATION := 52.6
 NARROW_RATIO := 1.52
 
 NARROW_CHECK_MAKE = $(MAKE) --no-print-directory -o $(NARROW_BUILD)/place/2_place.odb \
+  -o $(NARROW_BUILD)/spares/2_spares.odb FLOW_CHECK_DEF=$(NARROW_BUILD)/$(NARROW_FINAL)/$(TOP).def \
   CHECKS_DIR=$(NARROW_CHECKS_DIR) FLOW_BUILD=$(NARROW_BUILD) FLOW_SETTINGS=eco/narrow/setup.tcl \
   SCAN_NETLIST=$(NARROW_BUILD)/finish/$(TOP).v SCAN_CHAIN_REPORT=$(BUILD)/place/place.log \
-  UTILIZATION_DEF=$(NARROW_BUILD)/place/$(TOP).def UTILIZATION_TARGET=$(NARROW_UTILIZATION) \
+  UTILIZATION_DEF=$(NARROW_BUILD)/spares/$(TOP).def UTILIZATION_TARGET=$(NARROW_UTILIZATION) \
   UTILIZATION_RATIO=$(NARROW_RATIO) SLVT_NETLIST=$(NARROW_BUILD)/finish/$(TOP).v \
   CLOCK_DB=$(NARROW_BUILD)/finish/5_finish.odb
 

@@ -28,7 +28,7 @@ define flow_run
 	  && test -f $@ || { tail -n 40 $(FLOW_BUILD)/$(1)/$(1).log; rm -f $@; exit 1; }
 endef
 
-.PHONY: floorplan place cts route finish eco handoff check-floorplan layout-picture doc-picture flow-inputs
+.PHONY: floorplan place spares cts route finish eco handoff check-floorplan layout-picture doc-picture flow-inputs
 
 flow-inputs:
 
@@ -52,9 +52,19 @@ $(FLOW_BUILD)/place/2_place.odb: $(FLOW_BUILD)/place/inputs.md5
 
 place: $(FLOW_BUILD)/place/2_place.odb
 
+# spare cells
+$(FLOW_BUILD)/spares/inputs.md5: $(FLOW_BUILD)/place/2_place.odb flow-inputs
+	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/place/2_place.odb $(FLOW_LIBRARY) flow/lib/spares.tcl \
+	  flow/stage/spares.tcl
+
+$(FLOW_BUILD)/spares/2_spares.odb: $(FLOW_BUILD)/spares/inputs.md5
+	$(call flow_run,spares)
+
+spares: $(FLOW_BUILD)/spares/2_spares.odb
+
 # clock tree
-$(FLOW_BUILD)/cts/inputs.md5: $(FLOW_BUILD)/place/2_place.odb flow-inputs
-	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/place/2_place.odb $(FLOW_SDC) \
+$(FLOW_BUILD)/cts/inputs.md5: $(FLOW_BUILD)/spares/2_spares.odb flow-inputs
+	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/spares/2_spares.odb $(FLOW_SDC) \
 	  $(FLOW_LIBRARY) flow/stage/cts.tcl flow/$(FLOW_DESIGN)/clock.tcl
 
 $(FLOW_BUILD)/cts/3_cts.odb: $(FLOW_BUILD)/cts/inputs.md5
@@ -185,8 +195,21 @@ integration-tables:
 	  --revision base $(HANDOFF_RUN) $(HANDOFF_DIR) $(FLOW_BUILD) \
 	  --revision narrow $(NARROW_HANDOFF_RUN) $(NARROW_HANDOFF) $(NARROW_BUILD)
 
-# floorplan and scan rules on the placed design
-check-floorplan: $(FLOW_BUILD)/place/2_place.odb
+# Outline and pin shapes of both revisions' abstracts against those of an
+# earlier release, for example
+# make compare-abstracts REFERENCE_HANDOFF=../release-1.0/build/handoff
+.PHONY: compare-abstracts
+compare-abstracts:
+	@test -n '$(REFERENCE_HANDOFF)' || { echo 'compare-abstracts: name REFERENCE_HANDOFF=...'; exit 1; }
+	@status=0; \
+	for revision in $(FLOW_DESIGN):$(HANDOFF_DIR) $(FLOW_DESIGN)_narrow:$(NARROW_HANDOFF); do \
+	  echo "$${revision%%:*}:"; \
+	  $(LAYOUT_PYTHON) flow/compare_abstract.py $(REFERENCE_HANDOFF)/$${revision%%:*}/$(FLOW_DESIGN).lef \
+	    $${revision#*:}/$(FLOW_DESIGN).lef || status=1; \
+	done; exit $$status
+
+# floorplan, spare and scan rules on the placed design with its spares
+check-floorplan: $(FLOW_BUILD)/spares/2_spares.odb
 	$(OPENROAD) -exit -no_splash checks/floorplan_rules.tcl
 
 layout-picture: $(FLOW_BUILD)/place/2_place.odb

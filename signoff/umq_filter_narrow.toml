@@ -13,10 +13,14 @@ gds = "build/umq_filter_narrow/finish/umq_filter.gds"
 # Frozen netlist
 # Only repair buffering and sizing may differ from the base's placed netlist.
 # Pins and outline change on the east edge, so they are not frozen here and
-# checks/narrow_pins.py holds every other pin to its base shape.
+# checks/narrow_pins.py holds every other pin to its base shape. The spare
+# cells come after placement in both revisions, so the start has none, and
+# this revision inserts its own by the base's rule.
 [frozen]
 start = "build/umq_filter/place/umq_filter.v"
 keep = ["ports", "logic"]
+except = ["spare_*"]
+reason = "spare cells, inserted after placement by the base's rule in this outline, with inputs tied off and outputs open; the tied-off spare flops count as added registers"
 
 # Outline of this revision
 [[goal]]

@@ -14,14 +14,24 @@ proc require_constrained {report} {
   # An input that drives nothing (htrans[0], which an AHB-Lite slave without
   # bursts never reads) shows up as an endpoint once the port delays take a
   # reference pin. It has no path to constrain, so it alone is passed over.
+  # Spare flops and clock gates have their clock pins tied off, so their
+  # pins are unclocked until a change connects them.
   set kept {}
+  set spare_pins 0
   foreach line [split $text "\n"] {
     set name [string trim $line]
     if {[string match "  *" $line] && [unread_input $name]} {
       puts "check_setup: $name is an unread input, passed over"
       continue
     }
+    if {[string match "  *" $line] && [tied_spare_pin $name]} {
+      incr spare_pins
+      continue
+    }
     lappend kept $line
+  }
+  if {$spare_pins > 0} {
+    puts "check_setup: $spare_pins pins of tied-off spare cells passed over"
   }
   if {[llength [lsearch -all -inline -regexp $kept {^\s+\S}]] == 0} {
     set text ""
@@ -30,6 +40,31 @@ proc require_constrained {report} {
     puts [join [lrange [split $text "\n"] 0 19] "\n"]
     flow_fail "check_setup found unconstrained or unclocked paths (see $report)"
   }
+}
+
+proc tied_spare_pin {name} {
+  if {![info exists ::spare_prefix] || ![string match "$::spare_prefix*/*" $name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  if {$inst eq "NULL" || ![$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match "*dbBTerm*" $driver]
+        || ![string match "CORE_TIE*" [[[$driver getInst] getMaster] getType]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc unread_input {name} {

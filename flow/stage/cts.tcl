@@ -2,7 +2,7 @@ source flow/stage/common.tcl
 set stage_dir $build_dir/cts
 file mkdir $stage_dir
 
-open_stage $build_dir/place/2_place.odb
+open_stage $build_dir/spares/2_spares.odb
 read_constraints $constraints $macro_masters $scan_enable_port
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

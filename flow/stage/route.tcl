@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 restore_net_layers
 
 # global route, then repair on its parasitics
-global_route -congestion_report_file $stage_dir/congestion.rpt
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design

@@ -42,7 +42,7 @@ set feed [new_net $block core_clk_feed]
 
 # The registers are densest just south of the tall macros, so the trunk runs
 # there.
-set trunk_y 47.0
+set trunk_y $clock_trunk_y
 set middle [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}]
 set driver [add_clock_buffer core_clk_trunk_driver $spine_buffer $middle $trunk_y]
 [clock_input $driver] connect $feed
@@ -94,7 +94,7 @@ foreach net [list $feed $trunk] {
 # gets a plain tree of its own over its registers in the south-west.
 set gated {}
 foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
+  if {[is_clock_gate $inst] && [[clock_output $inst] getNet] ne "NULL"} {
     lappend gated [[clock_output $inst] getNet]
   }
 }

@@ -59,6 +59,36 @@ foreach flavor $flavors {
 # placement
 set placement_density 0.60
 
+# spare cells
+# Clusters of spares for a metal-only change sit on a lattice with rows
+# spare_pitch apart, points two pitches apart along a row, and every other
+# row shifted by a pitch, so that diamonds of that Manhattan radius round the
+# points tile the core. The 30 um reach leaves 4 um for a cluster's spread. A
+# diamond gets a cluster for each spare_dense_cells of its cells, and the
+# fabric registers get clusters of their own.
+set spare_prefix spare_
+set spare_reach 30.0
+set spare_pitch 26.0
+set spare_dense_cells 3000
+set spare_fabric_clusters 4
+set spare_mix {
+  SDFHx1_ASAP7_75t_L 2
+  DFFASRHQNx1_ASAP7_75t_R 1
+  ICGx1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  AO32x1_ASAP7_75t_R 1
+  AO221x1_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_high_pins {SETN RESETN}
+
 # timing repair
 # Extra options of every repair_timing call after placement.
 set repair_options {}
@@ -74,6 +104,10 @@ foreach flavor $flavors {
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
+# The core_clk trunk runs along this row, where the registers are densest,
+# and spares keep spine_clearance away from it.
+set clock_trunk_y 47.0
+set spine_clearance 2.0
 set hold_margin 10.0
 
 # Setup repaired to zero slack on global routes left the narrower layout's
