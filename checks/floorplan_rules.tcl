@@ -1,4 +1,4 @@
-# Floorplan and scan rules of umq_filter, checked on the placed DEF
+# Floorplan, scan and spare cell rules of umq_filter, checked on the DEF with spares
 
 source flow/lib/stage.tcl
 source flow/lib/kit.tcl
@@ -6,15 +6,58 @@ source flow/[flow_setting FLOW_DESIGN umq_filter]/setup.tcl
 foreach settings [flow_setting FLOW_SETTINGS {}] {
   source $settings
 }
-set layout [flow_setting FLOW_CHECK_DEF $build_dir/place/$design.def]
-if {![file exists $layout]} {
-  puts "check-floorplan: ERROR, $layout not found"
+set layout [flow_setting FLOW_CHECK_DEF $build_dir/spares/$design.def]
+set record_file [flow_setting FLOW_SPARE_RECORD $build_dir/spares/spares.txt]
+foreach {kind file} [list layout $layout "spare record" $record_file] {
+  if {![file readable $file]} {
+    puts "check-floorplan: ERROR, $kind $file not found or not readable"
+    exit 1
+  }
+}
+
+# spare record
+# Clusters by number as {domain x y}, and cells by instance as
+# {number master x y} with the lower-left corner in um.
+set record_clusters {}
+set record_cells {}
+set record_faults {}
+set record_input [open $record_file]
+set line_number 0
+set decimal {[-+]?[0-9]+(?:\.[0-9]*)?}
+while {[gets $record_input line] >= 0} {
+  incr line_number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[regexp "^cluster\\s+(\\d\\d)\\s+(core|fab)\\s+($decimal)\\s+($decimal)$" $line -> tag domain x y]} {
+    if {[dict exists $record_clusters $tag]} {
+      lappend record_faults "cluster $tag is recorded twice"
+    }
+    dict set record_clusters $tag [list $domain $x $y]
+  } elseif {[regexp "^cell\\s+(\\d\\d)\\s+(\\S+)\\s+(\\S+)\\s+($decimal)\\s+($decimal)$" $line -> tag name master x y]} {
+    if {[dict exists $record_cells $name]} {
+      lappend record_faults "$name is recorded twice"
+    }
+    dict set record_cells $name [list $tag $master $x $y]
+  } else {
+    puts "check-floorplan: ERROR, line $line_number of $record_file cannot be read: $line"
+    exit 1
+  }
+}
+close $record_input
+
+read_kit $platform_dir $flavors $macro_masters {ss SS}
+if {[catch {read_def $layout} message]} {
+  puts "check-floorplan: ERROR, $layout cannot be read: $message"
   exit 1
 }
-read_kit $platform_dir $flavors $macro_masters {ss SS}
-read_def $layout
 
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  puts "check-floorplan: ERROR, no design in $layout"
+  exit 1
+}
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures 0
 
@@ -49,20 +92,32 @@ proc gates_clock {inst} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
+# Fill and decap cells of a finished layout are left out, as sign-off counts
+# them. Spares are cells too, but their area is kept apart from the logic.
 set macros {}
 set cells {}
+set spares {}
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set master_name [$master getName]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+  } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $master_name]} {
     set tap_area [expr {$tap_area + $area}]
-  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+  } elseif {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}
+            || [string match FILLER* $master_name] || [string match DECAP* $master_name]} {
+    continue
+  } elseif {[string match $spare_prefix* [$inst getName]]} {
+    lappend cells $inst
+    lappend spares $inst
+    set spare_area [expr {$spare_area + $area}]
+  } else {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
   }
@@ -84,8 +139,8 @@ if {abs($utilization - $target) > $tolerance} {
                     $utilization $target $tolerance]
 }
 rule utilization $faults
-puts [format "    %.1f%% (cells %.0f, taps %.0f, macros %.0f of %.0f um2)" \
-        $utilization $cell_area $tap_area $macro_area $core_area]
+puts [format "    %.1f%% (cells %.0f, taps %.0f, macros %.0f of %.0f um2), spares %.0f um2 apart" \
+        $utilization $cell_area $tap_area $macro_area $core_area $spare_area]
 
 # keep-outs
 set faults {}
@@ -230,6 +285,7 @@ set plan {
 }
 set faults {}
 set boxes {}
+set wrapper_macros {}
 foreach {wrapper side orientation} $plan {
   set found {}
   foreach macro $macros {
@@ -242,6 +298,7 @@ foreach {wrapper side orientation} $plan {
     continue
   }
   set macro [lindex $found 0]
+  dict set wrapper_macros $wrapper $macro
   set box [$macro getBBox]
   dict set boxes $wrapper [list [microns [$box xMin]] [microns [$box xMax]]]
   if {[$macro getOrient] ne $orientation} {
@@ -361,6 +418,7 @@ proc feeds_from_other_domain {flop} {
 
 set faults {}
 set scan_flops {}
+set chained_spares {}
 foreach cell $cells {
   if {[$cell findITerm SI] ne "NULL"} {
     dict set scan_flops [$cell getName] 0
@@ -396,6 +454,9 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
       break
     }
     dict set scan_flops $name 1
+    if {[string match $spare_prefix* $name]} {
+      dict set chained_spares $name $chain
+    }
     dict set domains [clock_port $target] 1
     incr count
     set last $target
@@ -415,11 +476,20 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
   dict lappend lengths [lindex [dict keys $domains] 0] $count
   puts "    chain $chain: $count flops on [dict keys $domains]"
 }
+# Spare flops are left unstitched on purpose, and spare-isolation checks
+# that their scan pins are tied.
+set spares_left 0
 dict for {name stitched} $scan_flops {
-  if {!$stitched} {
+  if {$stitched} {
+    continue
+  }
+  if {[string match $spare_prefix* $name]} {
+    incr spares_left
+  } else {
     lappend faults "$name is in no chain"
   }
 }
+puts "    $spares_left spare flops left out"
 dict for {domain counts} $lengths {
   set sorted [lsort -integer $counts]
   if {[lindex $sorted end] - [lindex $sorted 0] > 1} {
@@ -439,6 +509,7 @@ foreach {kind range} [list signal $signal_layers clock $clock_layers] {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -447,17 +518,491 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-      lappend faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+      lappend faults "[$net getName] is routed on [$layer getName]"
       break
     }
   }
 }
 rule routing-layers $faults
+
+# spare cells
+# Every spare is named spare_NN_STEM_K, with NN its cluster, STEM its master's
+# name up to the first underscore in lower case, and the tie cells tielo_0,
+# tielo_1 and tiehi_0.
+proc master_stem {master_name} {
+  return [string tolower [lindex [split $master_name _] 0]]
+}
+
+proc spare_cluster {name} {
+  if {![string match $::spare_prefix* $name]} {
+    return ""
+  }
+  set start [string length $::spare_prefix]
+  return [string range $name $start [expr {$start + 1}]]
+}
+
+proc spare_role {name} {
+  return [string range $name [expr {[string length $::spare_prefix] + 3}] end]
+}
+
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc signal_pins {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq $direction} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
+}
+
+set tie_masters [dict create tielo_0 $spare_tie_low tielo_1 $spare_tie_low tiehi_0 $spare_tie_high]
+set tie_nets [dict create tielo_0 lo_0 tielo_1 lo_1 tiehi_0 hi_0]
+set mix {}
+dict for {master count} $spare_mix {
+  dict incr mix $master $count
+}
+
+# clusters
+set faults {}
+set clusters {}
+foreach inst $spares {
+  set name [$inst getName]
+  if {![regexp {^(\d\d)_(.+)_(\d+)$} [string range $name [string length $spare_prefix] end] \
+          -> tag stem index]} {
+    lappend faults "$name does not name its cluster, master and number"
+    continue
+  }
+  dict lappend clusters $tag $inst
+}
+set complete {}
+set spare_count 0
+dict for {tag members} [lsort -stride 2 -index 0 $clusters] {
+  set found {}
+  set ties {}
+  set cluster_faults {}
+  foreach inst $members {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set role [spare_role $name]
+    if {[dict exists $tie_masters $role]} {
+      dict set ties $role 1
+      if {$master ne [dict get $tie_masters $role]} {
+        lappend cluster_faults "$name is $master, not [dict get $tie_masters $role]"
+      }
+      continue
+    }
+    dict incr found $master
+    if {![string match [master_stem $master]_* $role]} {
+      lappend cluster_faults "$name is $master"
+    }
+  }
+  foreach master [lsort -unique [concat [dict keys $mix] [dict keys $found]]] {
+    set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+    set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    if {$want != $have} {
+      lappend cluster_faults "cluster $tag holds $have $master, not $want"
+    }
+  }
+  foreach role [dict keys $tie_masters] {
+    if {![dict exists $ties $role]} {
+      lappend cluster_faults "cluster $tag has no $spare_prefix${tag}_$role"
+    }
+  }
+  if {![dict exists $record_clusters $tag]} {
+    lappend cluster_faults "cluster $tag is not in the record"
+  }
+  if {[llength $cluster_faults] == 0} {
+    dict set complete $tag [lindex [dict get $record_clusters $tag] 0]
+  }
+  lappend faults {*}$cluster_faults
+  incr spare_count [llength $members]
+}
+if {[llength $spares] == 0} {
+  lappend faults "no $spare_prefix* cells in the layout"
+}
+dict for {tag entry} $record_clusters {
+  if {![dict exists $clusters $tag]} {
+    lappend faults "cluster $tag of the record has no cells in the layout"
+  }
+}
+set fabric_clusters [llength [lsearch -all [dict values $complete] fab]]
+if {$fabric_clusters < $spare_fabric_clusters} {
+  lappend faults "$fabric_clusters complete fab clusters, at least $spare_fabric_clusters wanted"
+}
+rule spare-clusters $faults
+puts [format "    %d clusters (%d complete, %d fab), %d cells with ties, %.1f um2" \
+        [dict size $clusters] [dict size $complete] $fabric_clusters $spare_count $spare_area]
+
+# reach
+# The largest Manhattan distance from a point to any of a cluster's centres
+# is found exactly from the four largest sums and differences of their
+# coordinates.
+set spare_extremes {}
+dict for {tag domain} $complete {
+  set sums {-inf -inf -inf -inf}
+  foreach inst [dict get $clusters $tag] {
+    lassign [cell_center $inst] x y
+    lassign $sums a b c d
+    set sums [list [expr {max($a, $x + $y)}] [expr {max($b, $x - $y)}] \
+                [expr {max($c, $y - $x)}] [expr {max($d, -$x - $y)}]]
+  }
+  dict set spare_extremes $tag [list $domain {*}$sums]
+}
+
+proc nearest_cluster {x y domains} {
+  set best inf
+  set best_tag ""
+  dict for {tag entry} $::spare_extremes {
+    lassign $entry domain a b c d
+    if {$domain ni $domains} {
+      continue
+    }
+    set distance [expr {max($a - $x - $y, $b - $x + $y, $c + $x - $y, $d + $x + $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set best_tag $tag
+    }
+  }
+  return [list $best $best_tag]
+}
+
+set faults {}
+set worst {0.0 "" ""}
+set fabric_worst {0.0 "" ""}
+set fabric_registers 0
+if {[dict size $spare_extremes] == 0} {
+  lappend faults "no complete cluster to reach"
+} else {
+  foreach cell $cells {
+    if {[string match $spare_prefix* [$cell getName]]} {
+      continue
+    }
+    lassign [cell_center $cell] x y
+    lassign [nearest_cluster $x $y {core fab}] distance tag
+    if {$distance > [lindex $worst 0]} {
+      set worst [list $distance [$cell getName] $tag]
+    }
+    if {$distance > $spare_reach} {
+      lappend faults [format "%s at %.1f %.1f is %.1f um from cluster %s, the nearest" \
+                        [$cell getName] $x $y $distance $tag]
+    }
+    set master [$cell getMaster]
+    if {![$master isSequential] || [gates_clock $cell] || [$cell findITerm CLK] eq "NULL"
+        || [clock_port $cell] ne "fab_clk"} {
+      continue
+    }
+    incr fabric_registers
+    lassign [nearest_cluster $x $y fab] distance tag
+    if {$distance > [lindex $fabric_worst 0]} {
+      set fabric_worst [list $distance [$cell getName] $tag]
+    }
+    if {$distance > $spare_reach} {
+      lappend faults [format "fab register %s at %.1f %.1f is %.1f um from fab cluster %s, the nearest" \
+                        [$cell getName] $x $y $distance $tag]
+    }
+  }
+  if {$fabric_registers == 0} {
+    lappend faults "no register is clocked from fab_clk"
+  }
+}
+rule spare-reach $faults
+if {[dict size $spare_extremes] > 0} {
+  puts [format "    worst %.1f um (%s to cluster %s), fab worst %.1f um over %d registers (%s to cluster %s), reach %.1f um" \
+          {*}$worst [lindex $fabric_worst 0] $fabric_registers {*}[lrange $fabric_worst 1 2] $spare_reach]
+}
+
+# ties
+set faults {}
+set loads_checked 0
+foreach inst $spares {
+  set name [$inst getName]
+  set tag [spare_cluster $name]
+  set role [spare_role $name]
+  if {[dict exists $tie_masters $role]} {
+    set output [lindex [signal_pins $inst OUTPUT] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set want $spare_prefix${tag}_[dict get $tie_nets $role]
+    if {[$net getName] ne $want} {
+      lappend faults "$name drives [$net getName], not $want"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend faults "$name drives the port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} {
+        continue
+      }
+      set load_name [$load getName]
+      if {[spare_cluster $load_name] ne $tag || [dict exists $tie_masters [spare_role $load_name]]
+          || [$iterm getIoType] ne "INPUT"} {
+        lappend faults "$name drives $load_name [[$iterm getMTerm] getName], outside cluster $tag"
+      }
+    }
+    continue
+  }
+  foreach iterm [signal_pins $inst INPUT] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend faults "$name $pin is open"
+      continue
+    }
+    incr loads_checked
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other getIoType] in {OUTPUT INOUT}} {
+        lappend drivers [[$other getInst] getName]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend drivers "port [$bterm getName]"
+    }
+    set level [expr {$pin in $spare_high_pins ? "tiehi_0" : "tielo_*"}]
+    if {[llength $drivers] != 1 || ![string match $spare_prefix${tag}_$level [lindex $drivers 0]]} {
+      lappend faults "$name $pin is on [$net getName], driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}],\
+        not by $spare_prefix${tag}_$level alone"
+    }
+  }
+}
+if {[llength $spares] == 0} {
+  lappend faults "no spare to check"
+}
+rule spare-ties $faults
+puts "    $loads_checked spare inputs tied"
+
+# outputs
+set faults {}
+set outputs_checked 0
+foreach inst $spares {
+  if {[dict exists $tie_masters [spare_role [$inst getName]]]} {
+    continue
+  }
+  foreach iterm [signal_pins $inst OUTPUT] {
+    incr outputs_checked
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$others > 0} {
+      lappend faults "[$inst getName] [[$iterm getMTerm] getName] drives [$net getName] with $others other pins"
+    }
+  }
+}
+if {$outputs_checked == 0} {
+  lappend faults "no spare output to check"
+}
+rule spare-outputs $faults
+
+# isolation
+# Nets of the clock trees, from each clock port through buffers, inverters
+# and clock gates.
+set tree_nets {}
+foreach port {core_clk fab_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pending [list [$bterm getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $tree_nets $net]} {
+      continue
+    }
+    dict set tree_nets $net $port
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[gates_clock $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[$load findITerm GCLK] getNet]
+      } elseif {[passes_signal $load]} {
+        set next [[lindex [signal_pins $load OUTPUT] 0] getNet]
+      } else {
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+  }
+}
+
+set faults {}
+if {[dict size $tree_nets] == 0} {
+  lappend faults "no clock net found from core_clk or fab_clk"
+}
+set scan_spares 0
+foreach inst $spares {
+  set name [$inst getName]
+  if {[dict exists $chained_spares $name]} {
+    lappend faults "$name is on scan chain [dict get $chained_spares $name]"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $tree_nets $net]} {
+      lappend faults "$name [[$iterm getMTerm] getName] is on [$net getName] of the [dict get $tree_nets $net] tree"
+    }
+  }
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  incr scan_spares
+  foreach pin {SI SE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      lappend faults "$name has no $pin"
+      continue
+    }
+    set net [$iterm getNet]
+    set tied 0
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          set tied [expr {[[[$other getInst] getMaster] getName] eq $spare_tie_low}]
+        }
+      }
+    }
+    if {!$tied} {
+      lappend faults "$name $pin is not tied low"
+    }
+  }
+  foreach iterm [signal_pins $inst OUTPUT] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend faults "$name [[$iterm getMTerm] getName] is not open"
+    }
+  }
+}
+if {$scan_spares == 0} {
+  lappend faults "no spare scan flop to check"
+}
+rule spare-isolation $faults
+puts "    $scan_spares spare scan flops off the chains, [dict size $tree_nets] clock nets"
+
+# places
+# The core_clk trunk row, with its clearance, and a box of 4 um round the
+# root buffer at the core_clk pin on the south edge of the core stay free.
+set faults {}
+set band_y0 [expr {round(($clock_trunk_y - $spine_clearance) * $unit)}]
+set band_y1 [expr {round(($clock_trunk_y + $row_height + $spine_clearance) * $unit)}]
+set root_margin [expr {round(4.0 * $unit)}]
+set root_pin [$block findBTerm core_clk]
+if {$root_pin eq "NULL"} {
+  lappend faults "no core_clk pin to place the root buffer by"
+  set root_box {}
+} else {
+  set pin_box [$root_pin getBBox]
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set root_box [list [expr {$root_x - $root_margin}] [expr {[$core yMin] - $root_margin}] \
+                  [expr {$root_x + $root_margin}] [expr {[$core yMin] + $root_margin}]]
+}
+set keepout [expr {round($macro_keepout * $unit)}]
+set blocked {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend blocked [list "the keep-out of [$macro getName]" \
+                     [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+                     [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+}
+# A channel runs where the key and chain macros of a table face each other,
+# over the height that both cover. The rows south of the shorter chain macro
+# are open to logic.
+foreach table {0 1} {
+  if {![dict exists $wrapper_macros u_key$table] || ![dict exists $wrapper_macros u_chain$table]} {
+    lappend faults "no channel of table $table to check, its macros were not found"
+    continue
+  }
+  set west [[dict get $wrapper_macros u_key$table] getBBox]
+  set east [[dict get $wrapper_macros u_chain$table] getBBox]
+  lappend blocked [list "the channel of table $table" [$west xMax] \
+                     [expr {max([$west yMin], [$east yMin])}] [$east xMin] \
+                     [expr {min([$west yMax], [$east yMax])}]]
+}
+if {[llength $root_box] == 4} {
+  lappend blocked [list "the core_clk root box" {*}$root_box]
+}
+foreach inst $spares {
+  set box [$inst getBBox]
+  if {[$box yMin] < $band_y1 && $band_y0 < [$box yMax]} {
+    lappend faults [format "%s at y %.3f to %.3f is in the trunk band %.3f to %.3f" [$inst getName] \
+                      [microns [$box yMin]] [microns [$box yMax]] [microns $band_y0] [microns $band_y1]]
+  }
+  foreach area $blocked {
+    lassign $area what x0 y0 x1 y1
+    if {[overlaps $box $x0 $y0 $x1 $y1]} {
+      lappend faults [format "%s at %.3f %.3f is in %s" [$inst getName] \
+                        [microns [$box xMin]] [microns [$box yMin]] $what]
+    }
+  }
+}
+if {[llength $spares] == 0} {
+  lappend faults "no spare to check"
+}
+rule spare-places $faults
+puts [format "    trunk band %.3f to %.3f um, %d areas round the macros and the root buffer" \
+        [microns $band_y0] [microns $band_y1] [llength $blocked]]
+
+# record
+# A spare that was removed, resized or moved after insertion no longer
+# matches its record line. DEF writes the LOCKED cells as FIXED, which reads
+# back as FIRM.
+set faults $record_faults
+dict for {name entry} $record_cells {
+  lassign $entry tag master x y
+  if {[spare_cluster $name] ne $tag} {
+    lappend faults "$name is recorded in cluster $tag"
+  }
+  if {![dict exists $record_clusters $tag]} {
+    lappend faults "$name is in cluster $tag, which the record does not list"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend faults "$name is missing from the layout"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend faults "$name is [[$inst getMaster] getName], recorded as $master"
+  }
+  lassign [$inst getLocation] left bottom
+  if {$left != round($x * $unit) || $bottom != round($y * $unit)} {
+    lappend faults [format "%s is at %.3f %.3f, recorded at %.3f %.3f" $name \
+                      [microns $left] [microns $bottom] $x $y]
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend faults "$name is [$inst getPlacementStatus], not fixed"
+  }
+}
+foreach inst $spares {
+  if {![dict exists $record_cells [$inst getName]]} {
+    lappend faults "[$inst getName] is not in the record"
+  }
+}
+if {[dict size $record_cells] == 0} {
+  lappend faults "the record lists no cells"
+}
+rule spare-record $faults
+puts "    [dict size $record_cells] recorded cells in [dict size $record_clusters] clusters"
 
 if {$failures > 0} {
   puts "check-floorplan: FAIL, $failures rules broken"

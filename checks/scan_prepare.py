@@ -110,12 +110,16 @@ def write_flavor_models(path, cells, models):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def trace_chains(instances, assigns, models, report, scan_in, scan_out):
+def trace_chains(instances, assigns, models, report, scan_in, scan_out, spare_prefix):
     loads = {}
+    drivers = {}
     scan_flops = set()
     for index, (cell, _, pins) in enumerate(instances):
         twin = base_model(cell, models)
         function = models[twin][2] if twin else None
+        for pin, net in pins.items():
+            if twin and models[twin][1].get(pin) == "output":
+                drivers.setdefault(net, []).append(twin)
         if "SI" in pins:
             loads.setdefault(pins["SI"], []).append(("flop", index))
             scan_flops.add(index)
@@ -171,11 +175,22 @@ def trace_chains(instances, assigns, models, report, scan_in, scan_out):
             raise ChainError(f"chain {number} has {flops} flops in the netlist "
                              f"and {expected} in the chain report")
         chains[number] = (domain, flops, inverted)
-    missing = scan_flops - stitched
+    # A spare flop stays off the chains with its SI on a tie cell, a cell
+    # whose model has no inputs, or on a constant.
+    def tied(net):
+        if re.fullmatch(r"1'b[01]", net):
+            return True
+        cells = drivers.get(net, [])
+        return len(cells) == 1 and "input" not in models[cells[0]][1].values()
+
+    spares = {index for index in scan_flops - stitched
+              if instances[index][1].lstrip("\\").startswith(spare_prefix)
+              and tied(instances[index][2]["SI"])}
+    missing = scan_flops - stitched - spares
     if missing:
         names = ", ".join(instances[index][1] for index in sorted(missing)[:5])
         raise ChainError(f"{len(missing)} scan flops lie on no chain ({names})")
-    return chains
+    return chains, len(spares)
 
 
 def main():
@@ -186,13 +201,15 @@ def main():
     parser.add_argument("cell_models", nargs="+", help="the kit's Verilog models")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
 
     try:
         models = read_kit_models(args.cell_models)
         instances, assigns = read_netlist(args.netlist)
         report = read_chain_report(args.chain_report)
-        chains = trace_chains(instances, assigns, models, report, args.scan_in, args.scan_out)
+        chains, spares = trace_chains(instances, assigns, models, report, args.scan_in,
+                                      args.scan_out, args.spare_prefix)
     except (InputError, OSError) as error:
         print(f"check-scan: ERROR, {error}")
         return 1
@@ -208,6 +225,7 @@ def main():
             plusargs.write(f"+chain{number}_length={flops} +chain{number}_invert={int(inverted)}\n")
             print(f"chain {number}: {flops} flops on {domain}, "
                   f"{'inverting' if inverted else 'not inverting'}")
+    print(f"{spares} spare scan flops with a tied SI left out")
     return 0
 
 

@@ -172,7 +172,22 @@ if {$view_corner eq ""} {
     lappend chain_lines "chain $number $domain $scan_in $scan_out $length\
       [expr {$parity ? "inverted" : "true"}]"
   }
-  set stray [lmap {name number} $scan_flops { expr {$number eq "" ? $name : [continue]} }]
+  # Spare flops stay off the chains, with SI on a tie cell.
+  set stray {}
+  set spares_left 0
+  dict for {name number} $scan_flops {
+    if {$number ne ""} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm SI] getNet]
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {[string match $spare_prefix* $name] && $driver ne "" && ![string match "*dbBTerm*" $driver]
+        && [llength [signal_iterms [$driver getInst] INPUT]] == 0} {
+      incr spares_left
+    } else {
+      lappend stray $name
+    }
+  }
   if {[llength $stray] > 0} {
     flow_fail "[llength $stray] scan flops are on no chain, such as [lindex $stray 0]"
   }
@@ -185,7 +200,8 @@ if {$view_corner eq ""} {
   puts $output [join $chain_lines \n]
   puts $output [join $flop_lines \n]
   close $output
-  puts "scan chains: [dict size $scan_flops] flops in [llength $chain_lines] chains"
+  puts "scan chains: [expr {[dict size $scan_flops] - $spares_left}] flops in [llength $chain_lines] chains,\
+    $spares_left spare flops left out"
   exit
 }
 
