@@ -787,6 +787,99 @@ Keep-outs
   5% (x above 206.9 um). Only u_log1, result queue logic and the result pins
   are there, and all three are redone.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a functional change found after the
+base layers are fixed can be made in metal alone. We size them for a fix of
+up to about 40 gates and 8 flops in either clock domain. Every cluster holds
+the same mix, taken from the cells that the routed netlist of release-1 uses
+most and from what such a fix needs:
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Reason
+   * - SDFHx1 (LVT)
+     - 2
+     - the design's flop without reset (5,070 in release-1), used as a plain
+       flop with its scan enable tied low
+   * - DFFASRHQNx1
+     - 1
+     - flop with asynchronous set and clear, as in the reset synchronizers
+   * - ICGx1
+     - 1
+     - the clock gate of ``umq_clock_gate``, for a change that adds a gated
+       register group
+   * - INVx1, BUFx2
+     - 2, 1
+     - the commonest inverter and buffer (3,881 and 3,363)
+   * - NAND2x1, NOR2x1, AOI21x1, OAI21x1
+     - 1 each
+     - two-input NAND and NOR, AOI and OAI, which most small fixes are made of
+   * - XOR2x2
+     - 1
+     - the most used two-input gate (1,378), XNOR with an inverter
+   * - AO32x1, AO221x1
+     - 1 each
+     - the most used complex gates (2,966 and 920)
+   * - TIELOx1, TIEHIx1
+     - 2, 1
+     - ties for the inputs
+
+A cluster thus has 14 spares (3 flops, a clock gate and 10 gates) and three
+tie cells, 17 cells and 2.49 um2, and four clusters hold a fix of 40 gates and
+12 flops.
+
+Every standard cell must lie within 30 um (Manhattan, centre to centre) of
+every cell of one complete cluster, so that a change never wires a spare from
+far away. The clusters sit on a lattice whose points are 52 um apart along a
+row, with rows 26 um apart and every other row shifted by 26 um. The diamonds
+of 26 um Manhattan radius around the points tile the core, and the 4 um left
+of the 30 um are for the spread of a cluster's own cells. The spare stage
+runs after placement, before the clock tree, and places them as follows:
+
+1. The 164 ``fab_clk`` registers in the south-west get four clusters of their
+   own, at the centroids of four equal shares of them ordered by x, so that a
+   fabric fix finds 40 gates and 12 flops by the fabric logic.
+2. A lattice point whose diamond holds at least 150 cells gets a cluster at
+   the cell of its diamond nearest to the point, since the point itself may
+   lie on a macro. A diamond with more than 3,000 cells gets one cluster for
+   every 3,000 instead, at the centroids of equal shares of its cells ordered
+   by x, so the clusters are denser where the logic is.
+3. Cells still out of reach get one more cluster at a time, each where it
+   reaches the most of them, until none is left.
+
+Each spare goes to the free site nearest its cluster's target in the legal
+placement, widest first, so no other cell moves. The rows already leave out
+the macro halos and the channels between facing macros, and the spare stage
+also keeps clear of the clock trunk (y = 45.0 to 49.3 um on the die, the
+trunk row and 2 um either side) and of 4 um round the root buffer at the
+``core_clk`` pin.
+
+Every input of a spare is tied through a tie cell of its own cluster: the
+flops and the clock gate to one TIELO cell, the gates to the other, and the
+set and clear of DFFASRHQN to the TIEHI cell. A change takes a spare by
+cutting its pins from the tie net in metal and wiring them to the fix.
+Outputs are left open. The spare flops and clock gate have their clock pins
+tied low, so they are on no clock tree and in no scan chain, and the tree is
+unchanged until a change connects one. A change that uses a spare flop hangs
+it on the tree by hand, and a spare SDFH stays out of the chains unless the
+change restitches one. The spares and their tie nets are placed as fixed and
+marked dont-touch, so that no repair removes, resizes or moves them. Their
+names (``spare_NN_...``, NN the cluster) and places are recorded when they are
+inserted, and the floorplan rule check holds the finished layout to that
+record and to the rules above.
+
+The outline was fixed at RTL freeze, so utilization keeps counting the
+frozen logic, taps and macros against 50% (52.6% in the narrower outline),
+and the spares are reported apart. Release 1.1 has 33 clusters (561 cells,
+82.3 um2, 0.28% of the core) in the base and 32 (544 cells, 79.8 um2) in the
+narrower revision, about 2% of the routed cells.
+
 Narrower revision
 ~~~~~~~~~~~~~~~~~
 
@@ -797,7 +890,9 @@ y coordinates on the new edge. Every other pin, both clock pins included,
 keeps its coordinates. The scan-inserted netlist and the constraints stay
 frozen apart from repair buffering and sizing, while macros, placement, clock
 tree and routing are redone. The columns keep their order and move west into
-the narrower core, and u_log1 again stands against the new east edge. The
+the narrower core, and u_log1 again stands against the new east edge. Its
+spares are inserted again by the same rule inside its own outline, after its
+placement. The
 frozen netlist as placed in freeze-1 (14,807.7 um2) then fills 52.6% of the
 narrower core, and as routed, with hold buffers and the clock tree
 (15,149.3 um2), 53.8%.
