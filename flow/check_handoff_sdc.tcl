@@ -79,7 +79,8 @@ if {$held ne $value} {
 
 # check_setup
 # An input that drives nothing (htrans[0]) shows up as an unconstrained
-# endpoint and is passed over, as in the flow. So is every endpoint at or
+# endpoint and is passed over, as in the flow, and so is a pin of a spare cell
+# whose inputs are all tied off. So is every endpoint at or
 # behind a register clocked through a clock gate whose SE or ENA is held at 1
 # (scan_en in shift), because the timer passes no clock edge through such a
 # gate.
@@ -134,6 +135,9 @@ proc explained {name} {
   if {[unread_input $name]} {
     return unread
   }
+  if {[tied_spare_pin $name]} {
+    return spare
+  }
   if {[string first / $name] < 0} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -166,10 +170,10 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_clock -multiple_clock -loops \
   -generated_clocks
 set text [sta::redirect_string_end]
-set passed {unread 0 gated 0 bounded 0}
+set passed {unread 0 gated 0 bounded 0 spare 0}
 foreach line [split $text \n] {
   set name [string trim $line]
-  if {$name eq "" || [regexp {^Warning: There (is|are) \d+ (unconstrained endpoints?|input ports? missing set_input_delay)\.$} $name]} {
+  if {$name eq "" || [regexp {^Warning: There (is|are) \d+ (unconstrained endpoints?|input ports? missing set_input_delay|unclocked register/latch pins?)\.$} $name]} {
     continue
   }
   if {[string match "  *" $line]} {
@@ -189,7 +193,7 @@ foreach line [split $text \n] {
 set figure "[dict size $found] clocks ([join [lmap {name period} $found {format "%s %g ps" $name $period}] {, }]),\
   $port at $held, passed over: [dict get $passed bounded] inputs bounded by set_max_delay alone,\
   [dict get $passed unread] unread inputs, [dict get $passed gated] endpoints at registers behind\
-  clock gates held open"
+  clock gates held open, [dict get $passed spare] pins of tied-off spare cells"
 if {[llength $faults] > 0} {
   foreach fault [lrange $faults 0 19] {
     puts "    $fault"

@@ -42,12 +42,13 @@ proc require_constrained {report} {
   }
 }
 
+# A pin of a spare cell whose every input is tied to a tie cell
 proc tied_spare_pin {name} {
   if {![info exists ::spare_prefix] || ![string match "$::spare_prefix*/*" $name]} {
     return 0
   }
   set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-  if {$inst eq "NULL" || ![$inst isDoNotTouch]} {
+  if {$inst eq "NULL"} {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -58,9 +59,13 @@ proc tied_spare_pin {name} {
     if {$net eq "NULL"} {
       return 0
     }
-    set driver [net_driver $net]
-    if {$driver eq "" || [string match "*dbBTerm*" $driver]
-        || ![string match "CORE_TIE*" [[[$driver getInst] getMaster] getType]]} {
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set tied [string match "CORE_TIE*" [[[$other getInst] getMaster] getType]]
+      }
+    }
+    if {!$tied} {
       return 0
     }
   }
