@@ -17,6 +17,9 @@ the freeze-1 base layout and the narrow-2 layout, and ended::
 
   check-cases: 8 passed, 0 failed
 
+The cases were run again, with two more for the spare cells, on the layouts
+of spares-1 (``runs/checks-2.rst``).
+
 .. list-table::
    :header-rows: 1
 
