@@ -159,3 +159,16 @@ Not checked, and open points
 - Hold at FF (+3.9 ps) is thinner than the base's. The figures of the SRAMs
   rest on typical-only views, so timing into them, power and IR drop are
   estimates, as for the base.
+
+Spare cells
+-----------
+
+Since release 1.1 the narrower revision inserts its own spare cells after its
+placement, by the base's rule inside its own outline (32 clusters, 544 cells).
+The frozen comparison still starts from the base's placed netlist, which has
+no spares, because the base inserts its spares after placement as well. It
+would count the 96 tied-off spare flops as added registers, while the spare
+gates and tie cells, which drive nothing, are not counted as changes at all.
+``signoff/umq_filter_narrow.toml`` therefore lists ``spare_*`` under
+``frozen.except``, with its reason, and the check passes with no other change
+in ports or logic (``runs/spares-1.rst``).
