@@ -1,5 +1,213 @@
-Release 1.0 of umq_filter
-=========================
+Releases of umq_filter
+======================
+
+Each release ships the unexpected-message filter ``umq_filter`` in two
+revisions for chip integration: the base, and the narrower revision, whose
+east edge is moved in by 10.908 um as an ECO on the base's placed netlist.
+Both revisions have the same RTL (frozen at 046e4a2). What the views carry
+and what the chip must constrain is described in *Integration of
+umq_filter*.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0fc17bd. It adds spare cells to both layouts,
+ready for a metal-only functional change, and changes nothing else that the
+chip sees: the RTL and the function are those of release 1.0, and the
+outline, the pins and every pin shape of both abstracts equal release 1.0's.
+Release 1.0 stays buildable from its commit, f24498d.
+
+Every figure below comes from the release run release-1.1
+(``runs/release-1.1.rst``), made from a fresh clone of 0fc17bd with an
+empty build folder: ``make ci``, then ``make signoff`` with the sign-off
+command's release bars (``signoff run --release``), then
+``make handoff narrow-handoff``.
+
+What changed
+~~~~~~~~~~~~
+
+- A flow stage between placement and the clock tree inserts clusters of spare
+  cells (specification, section Spare cells). Each cluster holds two SDFHx1,
+  a DFFASRHQNx1, an ICGx1, two INVx1, a BUFx2, NAND2x1, NOR2x1, AOI21x1,
+  OAI21x1, XOR2x2, AO32x1 and AO221x1, and three tie cells, 17 cells and
+  2.49 um2. Every standard cell lies within 30 um of a whole cluster, and
+  the fabric registers have four clusters of their own. Inputs are tied
+  through the cluster's tie cells, outputs are open, and the spare flops and
+  clock gate are on no clock tree and in no scan chain.
+- The base has 33 clusters (561 cells, 82.3 um2) and the narrower revision,
+  which inserts its own by the same rule, 32 (544 cells, 79.8 um2). That is
+  about 2% of the routed cells and 0.28% of each core, counted apart from the
+  utilization of the frozen logic.
+- The floorplan rule check holds the finished layouts to the plan with seven
+  spare rules, the scan check and the hand-off chain file leave the tied-off
+  spare flops out, and the hand-off constraint check passes over their tied
+  clock pins.
+- The netlists, GDS, SPEF and timing models carry the spares, and the clock
+  trees and repair came out differently around them (``runs/spares-1.rst``).
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Base
+     - Narrower revision
+   * - sign-off command, ``--release``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+   * - check-reset (four-state reset, RTL)
+     - PASS, 609 samples, 10 STATUS reads, 0 failures
+     - the same RTL, run once with the base
+   * - check-scan (shift through all eight chains)
+     - PASS, 8 chains of 5,086 flops, 2,594 bits compared
+     - PASS, 8 chains of 5,086 flops, 2,594 bits compared
+   * - check-floorplan (floorplan, spare and scan rules, finished layout)
+     - PASS, 13 rules
+     - PASS, 13 rules, narrow outline
+   * - check-utilization (frozen logic, placed)
+     - PASS, 50.0% against 50%, spares 0.3% apart
+     - PASS, 52.6% against 52.6%, spares 0.3% apart
+   * - check-slvt
+     - PASS, 2.3% SLVT (656 of 28,587 cells)
+     - PASS, 2.3% SLVT (674 of 29,463 cells)
+   * - check-clock, SS
+     - PASS, insertion 281.9 ps, skew 32.1 ps, port registers 14.0 ps
+     - PASS, insertion 288.0 ps, skew 56.3 ps, port registers 11.3 ps
+   * - check-clock, FF
+     - PASS, insertion 174.3 ps, skew 20.9 ps, port registers 8.8 ps
+     - PASS, insertion 177.8 ps, skew 32.4 ps, port registers 7.4 ps
+   * - pin comparison with the base
+     -
+     - PASS, 319 pins in place, 162 result pins moved 10.908 um west with
+       their order and pitch
+   * - hand-off read-back and arc check
+     - PASS
+     - PASS
+   * - abstract against release 1.0 (``make compare-abstracts``)
+     - PASS, outline and all 483 pin shapes equal
+     - PASS, outline and all 483 pin shapes equal
+
+With ``--release`` the sign-off command applies its release bars on top of a
+plain run. Nothing may stand open in ``signoff/pending`` (it holds no rows),
+every fault marked for releases must be caught (none is configured), and the
+record check must compare the run with ``runs/signoff.csv`` rather than
+write it. That check passed its 18 items on each revision, every figure
+equal to its record. Every other check ran as in a plain run, DRC on the
+same sample of windows. The command refuses ``--record`` together with
+``--release``, so ``runs/signoff.csv`` was written by spares-1, a plain run
+with ``--record`` on the same layouts (the finished DEFs of both revisions
+are the same files), and the release run compared against it. Apart from
+the simulation time, every figure of both sign-off reports equals that of
+spares-1.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing is sign-off's, at SS (0.63 V, 100 C) with 5% OCV, in the functional
+mode unless the row says otherwise. Release 1.0's figures are in section
+Release 1.0 below, and the two are compared in ``runs/spares-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Target
+     - Specification
+     - Base
+     - Narrower revision
+   * - core_clk
+     - 943 ps (1.06 GHz)
+     - setup slack +88.2 ps
+     - setup slack +71.0 ps
+   * - hold, every corner
+     - met with 8 ps uncertainty
+     - +7.8 ps (FF), +14.4 ps (TT), +24.1 ps (SS)
+     - +8.4 ps (FF), +17.7 ps (TT), +33.6 ps (SS)
+   * - scan shift
+     - 10 ns on both clocks
+     - setup slack +704.7 ps
+     - setup slack +714.2 ps
+   * - port registers
+     - within 30 ps of the mean arrival
+     - 14.0 ps (SS), 8.8 ps (FF)
+     - 11.3 ps (SS), 7.4 ps (FF)
+   * - core clock skew, every sink
+     - 80 ps
+     - 32.1 ps (SS), 20.9 ps (FF)
+     - 56.3 ps (SS), 32.4 ps (FF)
+   * - insertion delay
+     - 350 ps
+     - 281.9 ps (SS)
+     - 288.0 ps (SS)
+   * - clock-pin slew at TT
+     - 60 ps
+     - 25.7 ps
+     - 26.0 ps
+   * - SLVT share
+     - at most 35% of cells
+     - 2.3%
+     - 2.3%
+   * - die area
+     - at most 31,200 um2
+     - 31,190.7 um2 (222.156 x 140.400 um)
+     - 29,659.2 um2 (211.248 x 140.400 um)
+   * - utilization
+     - 50% at RTL freeze, about 53% for the narrower revision
+     - 50.0% placed without spares, 51.4% routed with them
+     - 52.6% placed without spares, 54.4% routed with them
+   * - spare cells
+     - about 1 to 2% of the cells, every cell within 30 um of a cluster
+     - 33 clusters, 561 cells (2.0%), 82.3 um2, worst reach 28.9 um
+     - 32 clusters, 544 cells (1.8%), 79.8 um2, worst reach 28.3 um
+   * - static IR drop
+     - 2% of each rail
+     - 0.74% (4.7 mV), estimate
+     - 0.92% (5.8 mV), estimate
+   * - DRC, LVS, routing
+     - clean
+     - no violation, LVS passed, no open or short
+     - no violation, LVS passed, no open or short
+   * - coverage and mutants
+     - at least 90% and 85%
+     - 100% of lines and branches, 30 of 30 and 20 of 20 mutants caught
+     - the same RTL and bench
+   * - power
+     - not a target
+     - 53.5 mW on the workload, estimate
+     - 53.6 mW on the workload, estimate
+
+The workload figures (2.00 cycles an operation, 5 cycles exact latency,
+70 cycles wildcard latency) are those of release 1.0, from the same RTL and
+bench.
+
+What was not run, or rests on an estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list of release 1.0 below holds for this release as well, with the DRC
+sample of this run (69 of 345 windows of the base, 66 of 330 of the
+narrower revision). In addition:
+
+- No metal-only change has been made with the spares yet, so how well a real
+  fix routes to them is untested. A spare flop that a change takes must be
+  hung on the clock tree by hand, and a spare SDFH used as a plain flop stays
+  out of the scan chains unless the change restitches one.
+- The worst reach of 28.9 um on the base leaves 1.1 um against the 30 um
+  rule. The rule holds for the finished layout, and a later change that adds
+  cells far from every cluster would break it.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The README lists them as of this release. The thinnest margin is still hold
+at FF, +7.8 ps on the base and +8.4 ps on the narrower revision.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit f24498d. It ships the unexpected-message filter
 ``umq_filter`` in two revisions for chip integration: the base, and the
@@ -15,7 +223,7 @@ then ``make signoff`` (both revisions, the sign-off command and every project
 check), then ``make handoff narrow-handoff``.
 
 What ships
-----------
+~~~~~~~~~~
 
 Each revision is handed off as the views that ``make handoff`` and
 ``make narrow-handoff`` write, in ``build/handoff/umq_filter/`` and
@@ -49,7 +257,7 @@ What the views carry and what the chip must constrain instead is described in
 *Integration of umq_filter*.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +308,7 @@ is configured. The base freezes nothing, while the narrower revision holds
 its ports and logic to the base's placed netlist.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Timing is sign-off's, at SS (0.63 V, 100 C) with 5% OCV, in the functional
 mode unless the row says otherwise.
@@ -183,7 +391,7 @@ mode unless the row says otherwise.
      - 53.6 mW on the workload, estimate
 
 What was not run, or rests on an estimate
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs have typical-only timing views, which sign-off derates by 10% at
   every corner, so every path into or out of a macro is an estimate.
@@ -207,7 +415,7 @@ What was not run, or rests on an estimate
   target.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 The README lists them (section Known weaknesses) as of this release. The
 thinnest margin is hold at FF, +8.5 ps on the base and +7.5 ps on the

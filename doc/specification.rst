@@ -594,7 +594,7 @@ timing check holds every register on a port path to within 47 ps (5% of the
 period) of the mean arrival at every corner. The input registers sit at the
 west end and the result registers at the east end, so the tree is balanced to
 put every port register within 30 ps of the mean at SS and at FF, and the
-clock script reports each one. On the release run release-1 it gave these
+clock script reports each one. On the release run release-1.1 it gave these
 figures for the base:
 
 .. list-table::
@@ -605,13 +605,13 @@ figures for the base:
      - Skew (ps)
      - Port registers from the mean (ps)
    * - SS
-     - 302.5
-     - 47.4
-     - 15.0
+     - 281.9
+     - 32.1
+     - 14.0
    * - FF
-     - 185.8
-     - 24.2
-     - 9.7
+     - 174.3
+     - 20.9
+     - 8.8
    * - Target
      - 350
      - 80
@@ -847,9 +847,9 @@ runs after placement, before the clock tree, and places them as follows:
    fabric fix finds 40 gates and 12 flops by the fabric logic.
 2. A lattice point whose diamond holds at least 150 cells gets a cluster at
    the cell of its diamond nearest to the point, since the point itself may
-   lie on a macro. A diamond with more than 3,000 cells gets one cluster for
-   every 3,000 instead, at the centroids of equal shares of its cells ordered
-   by x, so the clusters are denser where the logic is.
+   lie on a macro. A diamond with 3,000 cells or more gets one more cluster
+   for each 3,000 instead, at the centroids of equal shares of its cells
+   ordered by x, so the clusters are denser where the logic is.
 3. Cells still out of reach get one more cluster at a time, each where it
    reaches the most of them, until none is left.
 
