@@ -15,7 +15,8 @@ Release 1.1 is commit 0fc17bd. It adds spare cells to both layouts,
 ready for a metal-only functional change, and changes nothing else that the
 chip sees: the RTL and the function are those of release 1.0, and the
 outline, the pins and every pin shape of both abstracts equal release 1.0's.
-Release 1.0 stays buildable from its commit, f24498d.
+Release 1.0 stays buildable from its commit, f24498d. Commits after 0fc17bd
+change documents only.
 
 Every figure below comes from the release run release-1.1
 (``runs/release-1.1.rst``), made from a fresh clone of 0fc17bd with an
