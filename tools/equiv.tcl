@@ -1,9 +1,16 @@
-# eqcheck of a umq_filter netlist against the RTL, with scan held off
+# eqcheck of a umq_filter netlist against the RTL, or against another
+# netlist, with scan held off
 # tclsh tools/equiv.tcl THREADS NETLIST STAGES OUT_DIR RTL_FILES..
+# tclsh tools/equiv.tcl THREADS NETLIST - OUT_DIR --golden-netlist GOLDEN
 
 lassign $argv threads netlist stages out_dir
 set netlist [file normalize $netlist]
 set rtl_files [lrange $argv 4 end]
+set golden_netlist ""
+if {[lindex $rtl_files 0] eq "--golden-netlist"} {
+  set golden_netlist [file normalize [lindex $rtl_files 1]]
+  set rtl_files {}
+}
 set top umq_filter
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -28,47 +35,58 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
   lappend libs $lib_dir/$macro.lib
 }
 
-# Reference from the RTL, without the scan outputs
-set lib_words {}
-foreach lib $libs {
-  lappend lib_words --lib $lib
+# Netlist copies with scan_out turned into an inner wire
+proc strip_scan_out {source target} {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  set header_end [string first ";" $text]
+  set header [string range $text 0 $header_end]
+  if {![regsub {,\s*scan_out\s*\)} $header ")" header]} {
+    puts stderr "equiv: no scan_out port in $source"
+    exit 1
+  }
+  set body [string range $text [expr {$header_end + 1}] end]
+  if {![regsub {\n\s*output\s+(\[7:0\]\s+)?scan_out\s*;} $body "\n  wire \[7:0\] scan_out;" body]} {
+    puts stderr "equiv: no scan_out declaration in $source"
+    exit 1
+  }
+  set channel [open $target w]
+  puts -nonewline $channel "$header$body"
+  close $channel
 }
-exec gatesyn ref --top $top {*}$lib_words --remove-port scan_out --threads $threads \
-  --findings $inputs/ref.findings -o $inputs/ref.v {*}$rtl_files >@stdout 2>@stderr
-set channel [open $inputs/ref.findings]
-set findings [string trim [read $channel]]
-close $channel
-if {$findings ne ""} {
-  puts "reference findings:\n$findings"
-}
+strip_scan_out $netlist $inputs/net.v
 
-# An x that the RTL leaves open (a constant x, a read past an array's end,
-# an undriven bit, a full or parallel case) may take any value in the netlist,
-# so the job then treats x in the reference as don't-care.
+# Reference from the RTL, without the scan outputs, or the golden netlist
+# with them turned into a wire as in the candidate. A golden netlist holds no x.
 set golden_x free
-if {[regexp -line {^(x|undriven|full_case|parallel_case)\M} $findings]} {
-  set golden_x dont_care
-  puts "reference holds x, so golden_x is dont_care"
-}
+if {$golden_netlist ne ""} {
+  strip_scan_out $golden_netlist $inputs/ref.v
+  set channel [open $inputs/ref.v.boxes w]
+  puts $channel "// no boxes beyond the macros' Liberty"
+  close $channel
+} else {
+  set lib_words {}
+  foreach lib $libs {
+    lappend lib_words --lib $lib
+  }
+  exec gatesyn ref --top $top {*}$lib_words --remove-port scan_out --threads $threads \
+    --findings $inputs/ref.findings -o $inputs/ref.v {*}$rtl_files >@stdout 2>@stderr
+  set channel [open $inputs/ref.findings]
+  set findings [string trim [read $channel]]
+  close $channel
+  if {$findings ne ""} {
+    puts "reference findings:\n$findings"
+  }
 
-# Netlist copy with scan_out turned into an inner wire
-set channel [open $netlist]
-set text [read $channel]
-close $channel
-set header_end [string first ";" $text]
-set header [string range $text 0 $header_end]
-if {![regsub {,\s*scan_out\s*\)} $header ")" header]} {
-  puts stderr "equiv: no scan_out port in $netlist"
-  exit 1
+  # An x that the RTL leaves open (a constant x, a read past an array's end,
+  # an undriven bit, a full or parallel case) may take any value in the netlist,
+  # so the job then treats x in the reference as don't-care.
+  if {[regexp -line {^(x|undriven|full_case|parallel_case)\M} $findings]} {
+    set golden_x dont_care
+    puts "reference holds x, so golden_x is dont_care"
+  }
 }
-set body [string range $text [expr {$header_end + 1}] end]
-if {![regsub {\n\s*output\s+(\[7:0\]\s+)?scan_out\s*;} $body "\n  wire \[7:0\] scan_out;" body]} {
-  puts stderr "equiv: no scan_out declaration in $netlist"
-  exit 1
-}
-set channel [open $inputs/net.v w]
-puts -nonewline $channel "$header$body"
-close $channel
 
 # Synthesis stages guide the search
 set hints {}

@@ -47,6 +47,8 @@ EQUIV = eqcheck
 EQUIV_VERSION = $(shell $(EQUIV) --version 2>/dev/null) $(SYNTH_VERSION)
 # $(call prove,NETLIST,SYNTH_STAGES,OUT_DIR,RTL_FILES)
 prove = tclsh tools/equiv.tcl $(EQUIV_THREADS) $(1) $(2) $(3) $(4)
+# $(call prove_netlists,NETLIST,GOLDEN_NETLIST,OUT_DIR)
+prove_netlists = tclsh tools/equiv.tcl $(EQUIV_THREADS) $(1) - $(3) --golden-netlist $(2)
 
 # Installed tools
 .PHONY: check-tools
