@@ -338,13 +338,18 @@ The AHB-Lite slave decodes ``haddr[11:0]``. Every access is a 32-bit word
      - hash seed of table 1
    * - 0x008
      - CONTROL
-     - W
+     - RW
      -
-     - bit 0 APPLY
+     - bit 0 APPLY on a write, reads zero
    * - 0x00C
      - STATUS
      - R
      - 0x00080000
+     - fields below
+   * - 0x010
+     - ID
+     - R
+     - 0x00001801
      - fields below
 
 .. list-table:: STATUS
@@ -388,14 +393,34 @@ snapshot to its copy (4 fabric cycles) and the data phase. The fields read
 zero while core_reset is set, and for the few cycles after a fabric reset
 until the first copy arrives.
 
+.. list-table:: ID
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - revision
+     - metal revision, 1 since ID was added and raised by every later metal-only
+       change of the layout
+   * - 12:8
+     - stash_depth
+     - STASH_DEPTH, 24 by default
+   * - 31:13
+     - zero
+     -
+
+A CONTROL read gets OKAY and zero in every state, also while an APPLY is
+pending or the core is in reset, and changes nothing.
+
 Responses. The slave answers every transfer (``hsel``, ``hready`` and
 ``htrans`` NONSEQ or SEQ) in the next cycle with OKAY and no wait state, or
 with a two-cycle ERROR: ``hreadyout`` low and ``hresp`` high, then both high.
 IDLE and BUSY transfers get OKAY and change nothing. ERROR is given to:
 
 - an access whose ``hsize`` is not 2, or whose address is unaligned or not in
-  the table,
-- a read of CONTROL and a write of STATUS,
+  the table (0x014 included),
+- a write of STATUS or ID,
 - a CONTROL write while the core is in reset or an APPLY is pending,
 - a SEED0 or SEED1 write while an APPLY is pending.
 

@@ -115,7 +115,9 @@ module umq_filter
   );
 
   // Register slave
-  umq_ahb_regs u_ahb_regs (
+  umq_ahb_regs #(
+    .STASH_DEPTH (STASH_DEPTH)
+  ) u_ahb_regs (
     .clk           (fab_clk),
     .rst_n         (fab_rst_n),
     .hsel          (hsel),

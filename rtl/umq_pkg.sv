@@ -53,6 +53,11 @@ package umq_pkg;
   localparam logic [11:0] ADDR_SEED1 = 12'h004;
   localparam logic [11:0] ADDR_CONTROL = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_ID = 12'h010;
+
+  // Metal revision in bits 7:0 of ID. Each metal-only change of the layout
+  // increases it.
+  localparam logic [7:0] METAL_REVISION = 8'd1;
   localparam logic [31:0] SEED0_RESET = 32'h5A17_C3E1;
   localparam logic [31:0] SEED1_RESET = 32'h1F0D_8B72;
 

@@ -24,6 +24,13 @@ module umq_tb;
   localparam realtime FABRIC_PERIOD = 2ns;
   localparam int READY_AFTER_RESET_CYCLES = 262;
 
+  // ID register
+  // Address and revision come from the interface specification and not from
+  // the package, so a package that disagrees with it fails the bench.
+  localparam bit [11:0] ID_ADDRESS = 12'h010;
+  localparam bit [7:0] ID_REVISION = 8'd1;
+  localparam bit [31:0] ID_VALUE = {19'd0, 5'(STASH_ENTRIES), ID_REVISION};
+
   // The core holds issue at most this many core cycles after the fabric
   // raises the APPLY request: up to three for the two synchronizer flops with
   // their phase, and one for the registered readys.
@@ -1045,11 +1052,9 @@ module umq_tb;
 
   function automatic int expected_response(bit write, bit [11:0] addr, bit [2:0] size);
     int core_view;
-    if (size != 3'd2 || addr[1:0] != 2'b00 || addr > ADDR_STATUS)
+    if (size != 3'd2 || addr[1:0] != 2'b00 || addr > ID_ADDRESS)
       return RESPONSE_ERROR;
-    if (!write && addr == ADDR_CONTROL)
-      return RESPONSE_ERROR;
-    if (write && addr == ADDR_STATUS)
+    if (write && (addr == ADDR_STATUS || addr == ID_ADDRESS))
       return RESPONSE_ERROR;
     if (!write)
       return RESPONSE_OKAY;
@@ -1300,6 +1305,8 @@ module umq_tb;
         case (haddr)
           ADDR_SEED0: data_phase.read_expected = seed_register[0];
           ADDR_SEED1: data_phase.read_expected = seed_register[1];
+          ADDR_CONTROL: data_phase.read_expected = '0;
+          ID_ADDRESS: data_phase.read_expected = ID_VALUE;
           default: data_phase.status_read = 1'b1;
         endcase
       end
@@ -1348,7 +1355,8 @@ module umq_tb;
     end else begin
       fab_rst_n <= 1'b1;
       if (hready_sampled) begin
-        if (ahb_current_valid && ahb_current.write && ahb_current.trans[1])
+        // A read drives junk on hwdata unless its request gives a value.
+        if (ahb_current_valid && ahb_current.trans[1] && (ahb_current.write || ahb_current.wdata != '0))
           hwdata <= ahb_current.wdata;
         else
           hwdata <= random_word();
@@ -2293,7 +2301,7 @@ module umq_tb;
     bit [31:0] data;
     bit [11:0] bad_addresses [10];
 
-    bad_addresses = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h00D, 12'h010, 12'h014, 12'h100, 12'h800, 12'hFFC};
+    bad_addresses = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h00D, 12'h011, 12'h014, 12'h100, 12'h800, 12'hFFC};
 
     // reset values and write-then-read at once
     reg_read(ADDR_SEED0, value, error);
@@ -2318,7 +2326,7 @@ module umq_tb;
       ids.push_back(queue_transfer(1'b1, bad_addresses[index], 32'h2222_0000));
       ids.push_back(queue_transfer(1'b0, bad_addresses[index], '0));
     end
-    ids.push_back(queue_transfer(1'b0, ADDR_CONTROL, '0));
+    ids.push_back(queue_transfer(1'b1, ID_ADDRESS, 32'hFFFF_FFFF));
     ids.push_back(queue_transfer(1'b1, ADDR_STATUS, 32'hFFFF_FFFF));
     ids.push_back(queue_transfer(1'b0, ADDR_SEED0, '0));
     ids.push_back(queue_transfer(1'b0, ADDR_SEED1, '0, 3'd2, TRANS_NONSEQ, 1'b1, 3));
@@ -2330,9 +2338,12 @@ module umq_tb;
     void'(queue_transfer(1'b1, ADDR_SEED0, 32'h3333_3333, 3'd2, TRANS_IDLE));
     void'(queue_transfer(1'b1, ADDR_SEED0, 32'h4444_4444, 3'd2, TRANS_BUSY));
     void'(queue_transfer(1'b1, ADDR_CONTROL, 32'h1, 3'd2, TRANS_BUSY));
+    void'(queue_transfer(1'b0, ID_ADDRESS, '0, 3'd2, TRANS_IDLE));
+    void'(queue_transfer(1'b0, ID_ADDRESS, '0, 3'd2, TRANS_BUSY));
+    void'(queue_transfer(1'b0, ID_ADDRESS, '0, 3'd2, TRANS_NONSEQ, 1'b0));
     for (int index = 0; index < 6; index++) begin
       void'(queue_transfer(1'b1, ADDR_SEED0, 32'h5555_5555, 3'd2, TRANS_NONSEQ, 1'b0));
-      ids.push_back(queue_transfer(1'b0, ADDR_CONTROL, '0));
+      ids.push_back(queue_transfer(1'b0, index % 2 ? 12'h014 : ADDR_CONTROL, '0));
       void'(queue_transfer(1'b0, ADDR_SEED0, '0, 3'd2, TRANS_NONSEQ, 1'b0));
       ids.push_back(queue_transfer(1'b0, ADDR_SEED0, '0));
     end
@@ -2389,6 +2400,270 @@ module umq_tb;
     if (refused)
       fail("APPLY with an empty log was refused");
     placement_check("applied seeds", applied_group_for(32'h0F0F_1234, 32'hF0F0_5678));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // register map: CONTROL reads and the ID register
+
+  // Each transfer is queued with the response it must get, and a read with
+  // its data unless the model alone judges it (STATUS).
+  typedef struct {
+    int id;
+    string label;
+    bit error;
+    bit check_data;
+    bit [31:0] data;
+    bit got_error;
+    bit [31:0] got_data;
+  } map_transfer_t;
+
+  map_transfer_t map_transfers [$];
+  int map_checked = 0;
+  int control_reads = 0;
+  int status_in_reset = 0;
+
+  function automatic void map_queue(string label, bit write, bit [11:0] addr, bit [2:0] size, bit [31:0] wdata,
+                                    bit error, bit check_data, bit [31:0] data, int idle_before = 0);
+    map_transfer_t transfer;
+    transfer.id = queue_transfer(write, addr, wdata, size, TRANS_NONSEQ, 1'b1, idle_before);
+    transfer.label = label;
+    transfer.error = error;
+    transfer.check_data = check_data;
+    transfer.data = data;
+    map_transfers.push_back(transfer);
+  endfunction
+
+  function automatic void map_read(string label, bit [11:0] addr, bit [31:0] data, int idle_before = 0);
+    map_queue(label, 1'b0, addr, 3'd2, '0, 1'b0, 1'b1, data, idle_before);
+  endfunction
+
+  // hwdata carries all ones in the data phase of a CONTROL read, so a read
+  // taken for a write would raise APPLY.
+  function automatic void map_control_read(string label, int idle_before = 0);
+    map_queue(label, 1'b0, ADDR_CONTROL, 3'd2, 32'hFFFF_FFFF, 1'b0, 1'b1, '0, idle_before);
+    control_reads++;
+  endfunction
+
+  function automatic void map_status(string label);
+    map_queue(label, 1'b0, ADDR_STATUS, 3'd2, '0, 1'b0, 1'b0, '0);
+  endfunction
+
+  function automatic void map_error(string label, bit write, bit [11:0] addr, bit [2:0] size = 3'd2);
+    map_queue(label, write, addr, size, 32'hFFFF_FFFF, 1'b1, 1'b0, '0);
+  endfunction
+
+  task automatic map_finish();
+    foreach (map_transfers[index]) begin
+      wait_transfer(map_transfers[index].id, map_transfers[index].got_error, map_transfers[index].got_data);
+      if (map_transfers[index].got_error != map_transfers[index].error)
+        fail($sformatf("%s: %s, expected %s", map_transfers[index].label,
+                       map_transfers[index].got_error ? "ERROR" : "OKAY", map_transfers[index].error ? "ERROR" : "OKAY"));
+      else if (map_transfers[index].check_data && map_transfers[index].got_data !== map_transfers[index].data)
+        fail($sformatf("%s: read %h, expected %h", map_transfers[index].label, map_transfers[index].got_data,
+                       map_transfers[index].data));
+      map_checked++;
+    end
+  endtask
+
+  // SEED0, SEED1 and STATUS, read once the log and the handshakes are still
+  task automatic registers_snapshot(output bit [31:0] values [3]);
+    bit error;
+    repeat (450) @(fab_sampled);
+    reg_read(ADDR_SEED0, values[0], error);
+    reg_read(ADDR_SEED1, values[1], error);
+    read_status(values[2]);
+  endtask
+
+  task automatic registers_unchanged(string label, bit [31:0] saved [3]);
+    bit [31:0] current [3];
+    registers_snapshot(current);
+    if (current != saved)
+      fail($sformatf("%s: SEED0 %h SEED1 %h STATUS %h, before %h %h %h", label, current[0], current[1], current[2],
+                     saved[0], saved[1], saved[2]));
+  endtask
+
+  // CONTROL reads in the data phase of an APPLY and right behind it, with
+  // STATUS showing the APPLY pending. Returns whether it was refused.
+  task automatic control_reads_during_apply(string label, bit [31:0] seed0, bit [31:0] seed1, output bit refused);
+    expect_write(ADDR_SEED0, seed0, 1'b0, "seed write");
+    expect_write(ADDR_SEED1, seed1, 1'b0, "seed write");
+    map_transfers.delete();
+    map_queue("APPLY", 1'b1, ADDR_CONTROL, 3'd2, 32'h1, 1'b0, 1'b0, '0);
+    map_control_read({label, ", CONTROL behind APPLY"});
+    map_status({label, ", STATUS behind CONTROL"});
+    map_control_read({label, ", CONTROL behind STATUS"});
+    map_read({label, ", ID behind CONTROL"}, ID_ADDRESS, ID_VALUE);
+    map_control_read({label, ", CONTROL behind ID"});
+    map_control_read({label, ", CONTROL behind CONTROL"});
+    map_read({label, ", SEED0 behind CONTROL"}, ADDR_SEED0, seed0);
+    map_status({label, ", STATUS at the end"});
+    map_finish();
+    if (!map_transfers[2].got_data[17])
+      fail($sformatf("%s: STATUS %h two transfers behind the APPLY does not show it pending", label, map_transfers[2].got_data));
+    wait_apply(refused);
+  endtask
+
+  task automatic directed_register_map();
+    bit [31:0] saved [3];
+    bit refused;
+    bit [2:0] sizes [3];
+    int in_reset;
+    int after_reset;
+
+    $display("ID expected %h (revision %0d, stash depth %0d)", ID_VALUE, ID_REVISION, STASH_ENTRIES);
+
+    // Idle
+    registers_snapshot(saved);
+    map_transfers.delete();
+    map_control_read("CONTROL idle");
+    map_control_read("CONTROL behind CONTROL");
+    map_status("STATUS behind CONTROL");
+    map_control_read("CONTROL behind STATUS");
+    map_read("SEED0 behind CONTROL", ADDR_SEED0, saved[0]);
+    map_control_read("CONTROL behind SEED0");
+    map_read("SEED1 behind CONTROL", ADDR_SEED1, saved[1]);
+    map_finish();
+    registers_unchanged("CONTROL reads idle", saved);
+
+    // ID reads
+    map_transfers.delete();
+    map_read("ID", ID_ADDRESS, ID_VALUE);
+    map_read("ID behind ID", ID_ADDRESS, ID_VALUE);
+    map_control_read("CONTROL behind ID");
+    map_read("ID behind CONTROL", ID_ADDRESS, ID_VALUE);
+    map_read("SEED1 behind ID", ADDR_SEED1, saved[1]);
+    map_read("ID behind SEED1", ID_ADDRESS, ID_VALUE);
+    map_status("STATUS behind ID");
+    map_read("ID behind STATUS", ID_ADDRESS, ID_VALUE);
+    map_read("SEED0 behind ID", ADDR_SEED0, saved[0]);
+    map_finish();
+
+    // ERROR on ID and 0x014, each with a read right behind
+    sizes = '{3'd0, 3'd1, 3'd3};
+    map_transfers.delete();
+    map_error("ID write", 1'b1, ID_ADDRESS);
+    map_read("ID behind ID write", ID_ADDRESS, ID_VALUE);
+    map_error("ID write", 1'b1, ID_ADDRESS);
+    map_read("SEED0 behind ID write", ADDR_SEED0, saved[0]);
+    map_error("ID write", 1'b1, ID_ADDRESS);
+    map_status("STATUS behind ID write");
+    foreach (sizes[index]) begin
+      map_error($sformatf("ID read of size %0d", sizes[index]), 1'b0, ID_ADDRESS, sizes[index]);
+      map_read($sformatf("ID behind ID read of size %0d", sizes[index]), ID_ADDRESS, ID_VALUE);
+      map_error($sformatf("ID write of size %0d", sizes[index]), 1'b1, ID_ADDRESS, sizes[index]);
+      map_control_read($sformatf("CONTROL behind ID write of size %0d", sizes[index]));
+      map_error($sformatf("ID read of size %0d", sizes[index]), 1'b0, ID_ADDRESS, sizes[index]);
+      map_read($sformatf("SEED1 behind ID read of size %0d", sizes[index]), ADDR_SEED1, saved[1]);
+    end
+    map_error("read of 014", 1'b0, 12'h014);
+    map_read("ID behind read of 014", ID_ADDRESS, ID_VALUE);
+    map_error("write of 014", 1'b1, 12'h014);
+    map_read("ID behind write of 014", ID_ADDRESS, ID_VALUE);
+    map_error("read of 014", 1'b0, 12'h014);
+    map_control_read("CONTROL behind read of 014");
+    map_error("write of 014", 1'b1, 12'h014);
+    map_read("SEED0 behind write of 014", ADDR_SEED0, saved[0]);
+    map_error("read of 014", 1'b0, 12'h014);
+    map_status("STATUS behind read of 014");
+    map_finish();
+    registers_unchanged("ERROR on ID and 014", saved);
+
+    // APPLY pending, refused with headers in the log
+    for (int index = 0; index < 8; index++)
+      insert_key(placeable_key(12'h0C2));
+    settle();
+    control_reads_during_apply("APPLY refused", 32'h6D61_7030, 32'h6D61_7031, refused);
+    if (!refused)
+      fail("APPLY with headers in the log was taken");
+
+    // Idle again, with apply_refused set
+    registers_snapshot(saved);
+    if (!saved[2][18])
+      fail($sformatf("STATUS %h after a refused APPLY", saved[2]));
+    map_transfers.delete();
+    map_control_read("CONTROL idle, refused");
+    map_status("STATUS behind CONTROL, refused");
+    map_control_read("CONTROL behind STATUS, refused");
+    map_finish();
+    registers_unchanged("CONTROL reads with apply_refused set", saved);
+    drain_log();
+    core_cycles(600);
+
+    // APPLY pending, taken with an empty log
+    control_reads_during_apply("APPLY taken", 32'h6D61_7040, 32'h6D61_7041, refused);
+    if (refused)
+      fail("APPLY with an empty log was refused");
+    placement_check("seeds applied around CONTROL reads", applied_group_for(32'h6D61_7040, 32'h6D61_7041));
+
+    // A CONTROL read in every fabric cycle through a core reset
+    registers_snapshot(saved);
+    map_transfers.delete();
+    fork
+      begin
+        for (int index = 0; index < 60; index++)
+          map_control_read($sformatf("CONTROL read %0d around a core reset", index));
+        map_finish();
+      end
+      begin
+        repeat (4) @(fab_sampled);
+        core_reset_pulse(40ns);
+      end
+    join
+    wait_core_ready();
+    registers_unchanged("CONTROL reads through a core reset", saved);
+
+    // CONTROL, STATUS and ID in turn through another, so that STATUS shows
+    // the core in reset and clear again around the CONTROL reads
+    map_transfers.delete();
+    fork
+      begin
+        for (int index = 0; index < 20; index++) begin
+          map_control_read("CONTROL around a core reset");
+          map_status("STATUS behind CONTROL around a core reset");
+          map_read("ID behind STATUS around a core reset", ID_ADDRESS, ID_VALUE);
+        end
+        map_finish();
+      end
+      begin
+        repeat (4) @(fab_sampled);
+        core_reset_pulse(40ns);
+      end
+    join
+    in_reset = 0;
+    after_reset = 0;
+    for (int index = 1; index < map_transfers.size(); index += 3) begin
+      if (map_transfers[index].got_data[19])
+        in_reset++;
+      else if (in_reset > 0)
+        after_reset++;
+    end
+    status_in_reset += in_reset;
+    if (in_reset < 5 || after_reset < 4)
+      fail($sformatf("bench: %0d STATUS reads showed the core in reset and %0d after it, 5 and 4 needed",
+                     in_reset, after_reset));
+    wait_core_ready();
+    registers_unchanged("CONTROL reads through a second core reset", saved);
+
+    // A CONTROL read in the first, second and third cycle after a fabric reset
+    for (int delay = 0; delay < 3; delay++) begin
+      fab_reset_request = 8;
+      @(fab_sampled);
+      map_transfers.delete();
+      map_control_read($sformatf("CONTROL %0d cycles after fabric reset", delay), delay);
+      map_read("ID behind CONTROL after fabric reset", ID_ADDRESS, ID_VALUE);
+      map_control_read("CONTROL behind ID after fabric reset");
+      map_read("SEED0 behind CONTROL after fabric reset", ADDR_SEED0, SEED0_RESET);
+      map_read("SEED1 after fabric reset", ADDR_SEED1, SEED1_RESET);
+      map_status("STATUS after fabric reset");
+      map_finish();
+      registers_snapshot(saved);
+      if (saved[0] != SEED0_RESET || saved[1] != SEED1_RESET || saved[2][18:17] != 2'b00)
+        fail($sformatf("after fabric reset and CONTROL reads: SEED0 %h SEED1 %h STATUS %h", saved[0], saved[1],
+                       saved[2]));
+    end
+
+    $display("register map: %0d transfers checked, %0d CONTROL reads, %0d STATUS reads showed the core in reset",
+             map_checked, control_reads, status_in_reset);
   endtask
 
   // Displacements with both ports offered in every cycle. Eight keys share
@@ -3141,7 +3416,10 @@ module umq_tb;
     case (test_name)
       "workload": run_workload();
       "directed": run_directed();
-      "registers": directed_registers();
+      "registers": begin
+        directed_registers();
+        directed_register_map();
+      end
       "resets": run_resets();
       "apply": run_apply();
       "random": run_random();
