@@ -29,6 +29,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC := constraints/$(TOP).func.sdc
 
 include tools/tools.mk
+include eco/metal.mk
+
+# The layouts are built from the RTL of release 1.1 (eco/metal.mk).
+FLOW_NETLIST := $(LAYOUT_NETLIST)
 -include flow/flow.mk
 -include model/model.mk
 include eco/narrow.mk
@@ -38,15 +42,19 @@ PLACE_NETLIST ?= $(BUILD)/place/$(TOP).v
 PLACE_DEF ?= $(BUILD)/place/$(TOP).def
 SPARE_NETLIST ?= $(BUILD)/spares/$(TOP).v
 SPARE_DEF ?= $(BUILD)/spares/$(TOP).def
-FINAL_DEF ?= $(BUILD)/finish/$(TOP).def
-FINAL_GDS ?= $(BUILD)/finish/$(TOP).gds
+METAL_PLACED_NETLIST ?= $(BUILD)/metal_placed/$(TOP).v
+FINAL_DEF ?= $(BUILD)/metal/$(TOP).def
+FINAL_GDS ?= $(BUILD)/metal/$(TOP).gds
+FINAL_NETLIST ?= $(BUILD)/metal/$(TOP).v
+FINAL_DB ?= $(BUILD)/metal/6_metal.odb
 
-# Sign-off needs the finished layout. The equivalence check proves the placed
-# netlist with its spare cells, or the synthesized one while there is no flow.
+# Sign-off needs the finished layout with its metal change. The equivalence
+# check proves the placed netlist with the same change made on its spare
+# cells, or the synthesized one while there is no flow.
 ifneq ($(wildcard flow/flow.mk),)
-SIGNOFF_NEEDS ?= $(SYNTH_NETLIST) finish
-EQUIV_NETLIST ?= $(SPARE_NETLIST)
-EQUIV_NEEDS ?= spares
+SIGNOFF_NEEDS ?= $(SYNTH_NETLIST) metal
+EQUIV_NETLIST ?= $(METAL_PLACED_NETLIST)
+EQUIV_NEEDS ?= metal-placed
 EARLY_INPUT ?= $(SPARE_DEF)
 EARLY_NEEDS ?= spares
 else
@@ -80,16 +88,30 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sig
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # Equivalence with the RTL
-equiv: $(BUILD)/equiv/pass
+# The synthesis of the RTL is proved equal to the RTL. With a flow, the placed
+# netlist with the metal change is then proved equal to that synthesis, and
+# both together prove the change against the RTL.
+EQUIV_STEPS := $(BUILD)/equiv/pass $(if $(filter-out $(SYNTH_NETLIST),$(EQUIV_NETLIST)),$(BUILD)/equiv_metal/pass)
 
-$(BUILD)/equiv/inputs.sig: FORCE | $(EQUIV_NEEDS)
+equiv: $(EQUIV_STEPS)
+
+$(BUILD)/equiv/inputs.sig: FORCE | $(SYNTH_NETLIST)
 	@SIGNATURE_EXTRA='$(EQUIV_VERSION)' scripts/signature $@ \
-	  $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.tcl
+	  $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.tcl
 
 $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sig
-	$(call prove,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/equiv,$(RTL_FILES)) \
+	$(call prove,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/equiv,$(RTL_FILES)) \
 	  > $(BUILD)/equiv/equiv.log 2>&1 || { tail -n 30 $(BUILD)/equiv/equiv.log; exit 1; }
 	@tail -n 1 $(BUILD)/equiv/equiv.log
+
+$(BUILD)/equiv_metal/inputs.sig: FORCE | $(EQUIV_NEEDS)
+	@SIGNATURE_EXTRA='$(EQUIV_VERSION)' scripts/signature $@ \
+	  $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.tcl
+
+$(BUILD)/equiv_metal/pass: $(BUILD)/equiv_metal/inputs.sig $(BUILD)/equiv/pass
+	$(call prove_netlists,$(EQUIV_NETLIST),$(SYNTH_NETLIST),$(BUILD)/equiv_metal) \
+	  > $(BUILD)/equiv_metal/equiv.log 2>&1 || { tail -n 30 $(BUILD)/equiv_metal/equiv.log; exit 1; }
+	@tail -n 1 $(BUILD)/equiv_metal/equiv.log
 
 # Testbench runs in the simulator
 SIM_DIR := $(BUILD)/sim
@@ -136,20 +158,23 @@ CHECKS := check-reset check-scan check-floorplan check-utilization check-slvt ch
 PENDING := signoff/pending
 CHECK_PYTHON ?= python3
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-SCAN_NETLIST ?= $(BUILD)/finish/$(TOP).v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAIN_REPORT ?= $(BUILD)/place/place.log
+SCAN_METAL_RECORD ?= $(BUILD)/metal/metal.txt
 UTILIZATION_DEF ?= $(SPARE_DEF)
 UTILIZATION_TARGET ?= 50.0
 UTILIZATION_RATIO ?= 1.6
-SLVT_NETLIST ?= $(BUILD)/finish/$(TOP).v
+SLVT_NETLIST ?= $(FINAL_NETLIST)
 
 # The checks judge the layout as it stands. check-floorplan depends on the
-# spare stage in flow/flow.mk, which is marked old here with the placement, so
-# that no check ever runs a layout stage, and it reads the finished layout, so
-# that the spares are seen as they were signed off. The command is kept out of the recipes as a variable,
-# so that make -n prints the check runs instead of doing them.
+# placed metal change in flow/flow.mk, which is marked old here with the
+# placement and the spares, so that no check ever runs a layout stage. It
+# reads the finished layout with its own metal record, so that the spares are
+# seen as they were signed off. The command is kept out of the recipes as a
+# variable, so that make -n prints the check runs instead of doing them.
 CHECK_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/place/2_place.odb \
-  -o $(BUILD)/spares/2_spares.odb FLOW_CHECK_DEF=$(FINAL_DEF)
+  -o $(BUILD)/spares/2_spares.odb -o $(BUILD)/metal_placed/2_metal.odb \
+  FLOW_CHECK_DEF=$(FINAL_DEF) FLOW_METAL_RECORD=$(BUILD)/metal/metal.txt
 
 .PHONY: checks check-reset check-scan check-utilization check-slvt check-clock check-cases
 
@@ -179,14 +204,15 @@ check-reset:
 	  $(call sim_verdict,check-reset,$(CHECKS_DIR)/reset.log,RESET-X)
 
 # Chain lengths and inversions come from the netlist, checked against the
-# chain report of the placement.
+# chain report of the placement. The flop that the metal record puts into a
+# chain makes that chain one longer.
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_ARGS = $$(cat $(SCAN_DIR)/chains.args)
 
 check-scan:
 	@test -n '$(CELL_MODELS)' || { echo 'check-scan: ERROR, no cell models under $(FLOW_HOME)'; exit 1; }
 	@$(CHECK_PYTHON) checks/scan_prepare.py $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_DIR) \
-	  $(CELL_MODELS)
+	  $(CELL_MODELS) $(if $(SCAN_METAL_RECORD),--metal-record $(SCAN_METAL_RECORD))
 	@printf '%s\n' $(SCAN_NETLIST) $(SCAN_DIR)/flavors.v $(wildcard sim/macros/*.v) \
 	  sim/cells/ICGx1_ASAP7_75t_R.v checks/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	@status=0; timeout 600 $(call simulate_netlist,$(SCAN_DIR)/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_ARGS)) \
@@ -203,7 +229,7 @@ check-slvt:
 
 # core_clk insertion delay, skew and port register spread at SS and FF, one
 # session a corner. A corner that ends without a verdict is an ERROR.
-CLOCK_DB ?= $(BUILD)/finish/5_finish.odb
+CLOCK_DB ?= $(FINAL_DB)
 
 check-clock:
 	@mkdir -p $(CHECKS_DIR)
@@ -229,7 +255,7 @@ check-clock:
 # FAIL with the rule the case names. A PASS or an ERROR fails the case.
 CASES_DIR := build/check-cases
 CASE_INPUTS = RTL_FILES='$(RTL_FILES)' SCAN_NETLIST=$(SCAN_NETLIST) PLACE_DEF=$(PLACE_DEF) \
-  SPARE_DEF=$(SPARE_DEF) \
+  SPARE_DEF=$(SPARE_DEF) FINAL_DEF=$(FINAL_DEF) \
   UTILIZATION_DEF=$(UTILIZATION_DEF) SLVT_NETLIST=$(SLVT_NETLIST) CLOCK_DB=$(CLOCK_DB) \
   CLOCK_SPEF=$(dir $(CLOCK_DB))$(TOP).spef NARROW_BUILD=$(NARROW_BUILD) PNR='$(PNR)'
 
@@ -248,7 +274,8 @@ ci-early: spares
 	$(SIGNOFF) run $(CONFIG) --early $(SPARE_DEF) --out build/signoff/$(TOP).ci-early -j $(SIGNOFF_JOBS)
 
 # Each step stops CI on failure, and the last line counts the steps.
-CI_STEPS := ci-function ci-mutants synth place spares equiv ci-early check-floorplan
+CI_STEPS := ci-function ci-mutants synth layout-synth place spares metal-placed equiv ci-early \
+  check-floorplan
 
 ci: check-tools
 	@passed=0; \

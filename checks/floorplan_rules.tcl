@@ -1,4 +1,4 @@
-# Floorplan, scan and spare cell rules of umq_filter, checked on the DEF with spares
+# Floorplan, scan and spare cell rules of umq_filter, on a DEF with spares and any metal change
 
 source flow/lib/stage.tcl
 source flow/lib/kit.tcl
@@ -46,6 +46,75 @@ while {[gets $record_input line] >= 0} {
   }
 }
 close $record_input
+
+# metal record
+# A layout with a metal-only change comes with the record of its change, and
+# the spares that it lists as taken are held to it instead of the plan. With
+# no record every spare must be free. Names are kept as the database writes
+# them, backslashes included, so each line is split on white space and never
+# read as a Tcl list.
+set metal_file [flow_setting FLOW_METAL_RECORD ""]
+set metal_taken {}
+set metal_pins {}
+set metal_clocks {}
+set metal_chains {}
+set metal_moves {}
+set metal_faults {}
+set metal_revision ""
+if {$metal_file ne ""} {
+  if {![file readable $metal_file]} {
+    puts "check-floorplan: ERROR, metal record $metal_file not found or not readable"
+    exit 1
+  }
+  set shapes {revision 2 taken 6 clock 3 chain 3 moved 5 pin 4 rerouted 2}
+  set metal_input [open $metal_file]
+  set line_number 0
+  while {[gets $metal_input line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    set kind [lindex $fields 0]
+    if {![dict exists $shapes $kind] || [llength $fields] != [dict get $shapes $kind]} {
+      puts "check-floorplan: ERROR, line $line_number of $metal_file cannot be read: $line"
+      exit 1
+    }
+    lassign $fields kind name first second third
+    switch -- $kind {
+      revision {
+        set metal_revision $name
+      }
+      taken {
+        if {[dict exists $metal_taken $name]} {
+          lappend metal_faults "$name is taken twice in the metal record"
+        }
+        dict set metal_taken $name [list $first $second $third]
+      }
+      clock - chain {
+        if {[dict exists [set metal_${kind}s] $name]} {
+          lappend metal_faults "$name has two $kind lines in the metal record"
+        }
+        dict set metal_${kind}s $name $first
+      }
+      moved {
+        lappend metal_moves [list $name $first $second $third]
+      }
+      pin {
+        if {[dict exists $metal_pins $name $first]} {
+          lappend metal_faults "$name $first has two pin lines in the metal record"
+        }
+        dict set metal_pins $name $first $second
+      }
+    }
+  }
+  close $metal_input
+  if {[dict size $metal_taken] == 0} {
+    puts "check-floorplan: ERROR, $metal_file lists no taken spare"
+    exit 1
+  }
+}
 
 read_kit $platform_dir $flavors $macro_masters {ss SS}
 if {[catch {read_def $layout} message]} {
@@ -419,6 +488,7 @@ proc feeds_from_other_domain {flop} {
 set faults {}
 set scan_flops {}
 set chained_spares {}
+set scan_next {}
 foreach cell $cells {
   if {[$cell findITerm SI] ne "NULL"} {
     dict set scan_flops [$cell getName] 0
@@ -454,6 +524,9 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
       break
     }
     dict set scan_flops $name 1
+    if {$last ne ""} {
+      dict set scan_next [$last getName] $name
+    }
     if {[string match $spare_prefix* $name]} {
       dict set chained_spares $name $chain
     }
@@ -758,6 +831,9 @@ foreach inst $spares {
     }
     continue
   }
+  if {[dict exists $metal_taken $name]} {
+    continue
+  }
   foreach iterm [signal_pins $inst INPUT] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -786,13 +862,14 @@ if {[llength $spares] == 0} {
   lappend faults "no spare to check"
 }
 rule spare-ties $faults
-puts "    $loads_checked spare inputs tied"
+puts "    $loads_checked free spare inputs tied"
 
 # outputs
 set faults {}
 set outputs_checked 0
 foreach inst $spares {
-  if {[dict exists $tie_masters [spare_role [$inst getName]]]} {
+  set name [$inst getName]
+  if {[dict exists $tie_masters [spare_role $name]] || [dict exists $metal_taken $name]} {
     continue
   }
   foreach iterm [signal_pins $inst OUTPUT] {
@@ -855,6 +932,9 @@ if {[dict size $tree_nets] == 0} {
 set scan_spares 0
 foreach inst $spares {
   set name [$inst getName]
+  if {[dict exists $metal_taken $name]} {
+    continue
+  }
   if {[dict exists $chained_spares $name]} {
     lappend faults "$name is on scan chain [dict get $chained_spares $name]"
   }
@@ -898,7 +978,172 @@ if {$scan_spares == 0} {
   lappend faults "no spare scan flop to check"
 }
 rule spare-isolation $faults
-puts "    $scan_spares spare scan flops off the chains, [dict size $tree_nets] clock nets"
+puts "    $scan_spares free spare scan flops off the chains, [dict size $tree_nets] clock nets"
+
+# taken spares
+# A spare of the metal record keeps the master and cluster of its spare
+# record line (spare-record checks its place), has every input on the net of
+# its pin line and drives a net. A taken register is on the recorded clock
+# net and just ahead of the recorded flop in its scan chain. Clock tree nets
+# are allowed at that clock pin alone.
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+}
+
+set faults $metal_faults
+set taken_registers 0
+dict for {name entry} $metal_taken {
+  lassign $entry master tag signal
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend faults "$name ($signal) is taken but not in the layout"
+    continue
+  }
+  if {![dict exists $record_cells $name]} {
+    lappend faults "$name ($signal) is taken but is no cell of the spare record"
+    continue
+  }
+  lassign [dict get $record_cells $name] spare_tag spare_master
+  if {$master ne $spare_master || $tag ne $spare_tag} {
+    lappend faults "$name is taken as $master of cluster $tag, a spare $spare_master of cluster $spare_tag"
+  }
+  if {[dict exists $tie_masters [spare_role $name]]} {
+    lappend faults "$name is a tie cell"
+  }
+
+  set recorded [expr {[dict exists $metal_pins $name] ? [dict get $metal_pins $name] : {}}]
+  set inputs {}
+  foreach iterm [signal_pins $inst INPUT] {
+    set pin [[$iterm getMTerm] getName]
+    set have [net_name [$iterm getNet]]
+    dict set inputs $pin 1
+    if {![dict exists $recorded $pin]} {
+      lappend faults "$name $pin is on $have, with no pin line in the metal record"
+    } elseif {$have ne [dict get $recorded $pin]} {
+      lappend faults "$name $pin is on $have, recorded on [dict get $recorded $pin]"
+    }
+  }
+  dict for {pin net} $recorded {
+    if {![dict exists $inputs $pin]} {
+      lappend faults "$name has no input $pin, recorded on $net"
+    }
+  }
+  foreach iterm [signal_pins $inst OUTPUT] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      lappend faults "$name [[$iterm getMTerm] getName] ($signal) drives nothing"
+    }
+  }
+
+  set clock_pin [$inst findITerm CLK]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $tree_nets $net]
+        && !($iterm eq $clock_pin && [dict exists $metal_clocks $name])} {
+      lappend faults "$name [[$iterm getMTerm] getName] is on [$net getName] of the\
+        [dict get $tree_nets $net] tree, which the record does not name"
+    }
+  }
+  if {$clock_pin ne "NULL"} {
+    incr taken_registers
+    set net [$clock_pin getNet]
+    if {![dict exists $metal_clocks $name]} {
+      lappend faults "$name has no clock line in the metal record"
+    } elseif {[net_name $net] ne [dict get $metal_clocks $name]} {
+      lappend faults "$name CLK is on [net_name $net], recorded on [dict get $metal_clocks $name]"
+    } elseif {![dict exists $tree_nets $net]} {
+      lappend faults "$name CLK is on [$net getName], which no clock port reaches"
+    }
+  }
+  if {[$inst findITerm SI] ne "NULL"} {
+    if {![dict exists $metal_chains $name]} {
+      lappend faults "$name has no chain line in the metal record"
+    } elseif {![dict exists $chained_spares $name]} {
+      lappend faults "$name is on no scan chain, recorded ahead of [dict get $metal_chains $name]"
+    } else {
+      set next [expr {[dict exists $scan_next $name] ? [dict get $scan_next $name] : "the scan output"}]
+      if {$next ne [dict get $metal_chains $name]} {
+        lappend faults "$name is ahead of $next on chain [dict get $chained_spares $name],\
+          recorded ahead of [dict get $metal_chains $name]"
+      }
+    }
+  }
+}
+foreach {kind lines} [list clock $metal_clocks chain $metal_chains pin $metal_pins] {
+  foreach name [dict keys $lines] {
+    if {![dict exists $metal_taken $name]} {
+      lappend faults "the metal record has a $kind line for $name, which it does not take"
+    }
+  }
+}
+foreach move $metal_moves {
+  lassign $move name pin old new
+  set inst [$block findInst $name]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+  if {$iterm eq "NULL"} {
+    lappend faults "$name $pin, moved in the metal record, is not in the layout"
+  } elseif {[net_name [$iterm getNet]] ne $new} {
+    lappend faults "$name $pin is on [net_name [$iterm getNet]], recorded as moved from $old to $new"
+  }
+}
+rule spare-taken $faults
+set tie_count 0
+foreach inst $spares {
+  if {[dict exists $tie_masters [spare_role [$inst getName]]]} {
+    incr tie_count
+  }
+}
+set free_count [expr {[llength $spares] - $tie_count - [dict size $metal_taken]}]
+if {$metal_file eq ""} {
+  puts "    no metal record: 0 taken, $free_count free spares and $tie_count tie cells"
+} else {
+  puts "    [dict size $metal_taken] taken spares ($taken_registers with a clock pin), $free_count free spares and\
+    $tie_count tie cells, metal revision $metal_revision of $metal_file"
+}
+
+# unrecorded spares
+# A spare outside the record that is wired like a taken one, with a loaded
+# output, an input off its own cluster's ties, or a place on a chain or a
+# clock tree, is a change that nobody recorded.
+set faults {}
+foreach inst $spares {
+  set name [$inst getName]
+  set tag [spare_cluster $name]
+  if {[dict exists $tie_masters [spare_role $name]] || [dict exists $metal_taken $name]} {
+    continue
+  }
+  set signs {}
+  foreach iterm [signal_pins $inst OUTPUT] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend signs "[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+  foreach iterm [signal_pins $inst INPUT] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other getIoType] in {OUTPUT INOUT}} {
+        lappend drivers [[$other getInst] getName]
+      }
+    }
+    if {[llength [$net getBTerms]] > 0 || [llength $drivers] != 1
+        || ![string match $spare_prefix${tag}_tie* [lindex $drivers 0]]} {
+      lappend signs "[[$iterm getMTerm] getName] on [$net getName]"
+    }
+  }
+  if {[dict exists $chained_spares $name]} {
+    lappend signs "on scan chain [dict get $chained_spares $name]"
+  }
+  if {[llength $signs] > 0} {
+    set reason [expr {$metal_file eq "" ? "no metal record is given" : "the metal record does not take it"}]
+    lappend faults "$name is wired as a taken spare ([join [lrange $signs 0 3] {, }]), but $reason"
+  }
+}
+rule spare-unrecorded $faults
 
 # places
 # The core_clk trunk row, with its clearance, and a box of 4 um round the

@@ -14,6 +14,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_]\w*)\s*\((.*?)\)\
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+(?:\s\[\d+\])?)\s*=\s*(\S+(?:\s\[\d+\])?)\s*;", re.M)
 CHAIN_LINE = re.compile(r"^scan: chain (\d+), (\S+), (\d+) flops", re.M)
+METAL_FIELDS = {"revision": 2, "taken": 6, "clock": 3, "chain": 3, "moved": 5, "pin": 4, "rerouted": 2}
 
 
 class InputError(Exception):
@@ -80,6 +81,35 @@ def read_chain_report(path):
     return chains
 
 
+def plain_name(name):
+    """An instance name as Verilog and the database both mean it: no escapes."""
+    return re.sub(r"\\(.)", r"\1", name.strip().lstrip("\\"))
+
+
+def read_metal_record(path):
+    """Flops that a metal-only change put into the chains, each with the flop now behind it."""
+    if not Path(path).is_file():
+        raise InputError(f"metal record {path} not found")
+    inserted = {}
+    taken = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if METAL_FIELDS.get(fields[0]) != len(fields):
+            raise InputError(f"line {number} of {path} cannot be read: {line}")
+        if fields[0] == "taken":
+            taken.add(plain_name(fields[1]))
+        elif fields[0] == "chain":
+            inserted[plain_name(fields[1])] = plain_name(fields[2])
+    if not taken:
+        raise InputError(f"{path} lists no taken spare")
+    for flop in inserted:
+        if flop not in taken:
+            raise InputError(f"{path} chains {flop}, which it does not take")
+    return inserted
+
+
 def base_model(cell, models):
     """The kit model that simulates a cell: itself, or its RVT twin."""
     if cell in models:
@@ -110,7 +140,7 @@ def write_flavor_models(path, cells, models):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def trace_chains(instances, assigns, models, report, scan_in, scan_out, spare_prefix):
+def trace_chains(instances, assigns, models, report, inserted, scan_in, scan_out, spare_prefix):
     loads = {}
     drivers = {}
     scan_flops = set()
@@ -144,11 +174,13 @@ def trace_chains(instances, assigns, models, report, scan_in, scan_out, spare_pr
         return found
 
     chains = {}
+    orders = {}
     stitched = set()
-    for number, (domain, expected) in sorted(report.items()):
+    for number, (domain, _) in sorted(report.items()):
         net = f"{scan_in}[{number}]"
         inverted = False
         flops = 0
+        order = orders[number] = []
         while True:
             found = scan_loads(net, inverted)
             if len(found) != 1:
@@ -162,6 +194,7 @@ def trace_chains(instances, assigns, models, report, scan_in, scan_out, spare_pr
             if target in stitched:
                 raise ChainError(f"chain {number} meets {instances[target][1]} a second time")
             stitched.add(target)
+            order.append(plain_name(instances[target][1]))
             flops += 1
             pins = instances[target][2]
             if "QN" in pins:
@@ -171,10 +204,29 @@ def trace_chains(instances, assigns, models, report, scan_in, scan_out, spare_pr
                 net = pins["Q"]
             else:
                 raise ChainError(f"chain {number} stops at {instances[target][1]}, which drives nothing")
-        if flops != expected:
-            raise ChainError(f"chain {number} has {flops} flops in the netlist "
-                             f"and {expected} in the chain report")
         chains[number] = (domain, flops, inverted)
+
+    # A flop of the metal record adds one to the chain of the flop that it
+    # was put ahead of. Every other length must match the chain report.
+    added = {}
+    for flop, following in sorted(inserted.items()):
+        found = [(number, order.index(following)) for number, order in orders.items()
+                 if following in order]
+        if not found:
+            raise ChainError(f"{following}, which the metal record puts behind {flop}, lies on no chain")
+        number, position = found[0]
+        ahead = orders[number][position - 1] if position > 0 else f"{scan_in}[{number}]"
+        if ahead != flop:
+            raise ChainError(f"chain {number} has {ahead} ahead of {following}, "
+                             f"the metal record puts {flop} there")
+        added.setdefault(number, []).append(flop)
+    for number, (domain, flops, inverted) in sorted(chains.items()):
+        expected = report[number][1] + len(added.get(number, []))
+        if flops != expected:
+            change = f" and {len(added[number])} from the metal record" if number in added else ""
+            raise ChainError(f"chain {number} has {flops} flops in the netlist "
+                             f"and {report[number][1]} in the chain report{change}")
+
     # A spare flop stays off the chains with its SI on a tie cell, a cell
     # whose model has no inputs, or on a constant.
     def tied(net):
@@ -190,7 +242,7 @@ def trace_chains(instances, assigns, models, report, scan_in, scan_out, spare_pr
     if missing:
         names = ", ".join(instances[index][1] for index in sorted(missing)[:5])
         raise ChainError(f"{len(missing)} scan flops lie on no chain ({names})")
-    return chains, len(spares)
+    return chains, added, len(spares)
 
 
 def main():
@@ -202,14 +254,16 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--metal-record", help="record of the metal-only change, if the netlist has one")
     args = parser.parse_args()
 
     try:
         models = read_kit_models(args.cell_models)
         instances, assigns = read_netlist(args.netlist)
         report = read_chain_report(args.chain_report)
-        chains, spares = trace_chains(instances, assigns, models, report, args.scan_in,
-                                      args.scan_out, args.spare_prefix)
+        inserted = read_metal_record(args.metal_record) if args.metal_record else {}
+        chains, added, spares = trace_chains(instances, assigns, models, report, inserted,
+                                             args.scan_in, args.scan_out, args.spare_prefix)
     except (InputError, OSError) as error:
         print(f"check-scan: ERROR, {error}")
         return 1
@@ -223,8 +277,9 @@ def main():
     with open(out_dir / "chains.args", "w") as plusargs:
         for number, (domain, flops, inverted) in sorted(chains.items()):
             plusargs.write(f"+chain{number}_length={flops} +chain{number}_invert={int(inverted)}\n")
+            extra = f", {', '.join(added[number])} of the metal record included" if number in added else ""
             print(f"chain {number}: {flops} flops on {domain}, "
-                  f"{'inverting' if inverted else 'not inverting'}")
+                  f"{'inverting' if inverted else 'not inverting'}{extra}")
     print(f"{spares} spare scan flops with a tied SI left out")
     return 0
 

@@ -497,6 +497,14 @@ acknowledge is seen.
 The core reset, synchronized into ``fab_clk``, also drives the core_reset bit
 of STATUS and the ERROR of a CONTROL write during a core reset.
 
+ID is wired in. Bits 7:0 are ``METAL_REVISION`` of ``umq_pkg`` and bits 12:8
+the stash depth, and in the layout the bits that read 1 are the read flag of
+ID, ORed into the output buffers of those ``hrdata`` bits. A later metal-only
+change raises ``METAL_REVISION`` by one in the RTL and moves the flag's ORs in
+metal to the bits of the new value (a spare gate for each new bit, a cut for
+each old one), so that software can tell the metal revision of a part from ID
+alone (section Late changes).
+
 Every crossing path (synchronizer inputs and the bundled seeds and snapshot)
 is bounded in both directions with ``set_max_delay -ignore_clock_latency`` of
 one ``core_clk`` period, the shorter of the two, together with
@@ -1223,3 +1231,102 @@ its routed layout in freeze-1 has 27,619 cells. The outline and the clock tree
 described above are those of this netlist. After the freeze, a change to the
 RTL needs a reason from a report, a review or a failing test, and its commit
 names that reason.
+
+
+Late changes
+------------
+
+A change after release is made in metal alone when the spare cells can carry
+it. rtl/ then holds the design as it ships, with the change written as
+ordinary RTL and its reason in the module, and the layout of the release it
+starts from is built again from that release's RTL. The build gets that RTL
+back by applying the change's patch (``eco/metal1.patch``) in reverse to a
+copy of rtl/, and its layouts equal the release's bit for bit. The metal stage
+of the flow then makes the change on the routed database of each revision. It
+finds every net by what it carries (a port's signal after its input buffer,
+the input of the buffer that drives an output port, a pin of a register of
+the RTL, the ``fab_clk`` leaf nearest a spare), takes the nearest free spare
+for each new gate, cuts that spare's tie connections, makes the plan's
+connections, and routes only the nets that it touched. Every cell and place,
+fill included, stays as it was. The same edits run in CI on the placed
+database with its spares, where the equivalence check proves them against the
+changed RTL.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+The first change lets a CONTROL read complete with OKAY and read zero, and
+adds the read-only ID register at 0x010 (interface specification, section
+Registers). Software that dumps the whole map at start-up took a bus fault on
+CONTROL, and could not tell a part with a metal fix from one without.
+
+In the release-1.1 netlist the data-phase flag ``error_first`` takes the
+registered error term, which is already the AND of the transfer, the fabric
+reset and the old error rules. For a CONTROL read or an ID read of a word
+that term is 1 exactly when the transfer is valid, so the change needs no
+other state. It cuts the D pin of ``error_first`` from that net and masks
+the net with a new decode, and it ORs a new read flag into the three output
+buffers of the ``hrdata`` bits that are 1 in 0x00001801 (bits 0, 11 and 12).
+Nothing of the old logic is changed in place. The old error term still feeds
+the accept logic of the other data-phase flags, where it differs from the new
+rule only for a CONTROL or ID read, and neither sets any of those flags, so
+nothing is left dead and nothing changes for the other registers.
+
+.. list-table:: New logic, on 19 spare gates and one spare flop
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Signal
+     - Spare
+     - Function
+   * - any_11_9, any_8_6, any_5_2_1, any_0_size
+     - 4 AO221 (pins paired)
+     - ORs of haddr[11:9], haddr[8:6], haddr[5], haddr[2:1], and of haddr[0],
+       hsize[2] and hsize[0]
+   * - zero_11_6, zero_5_0_size
+     - 2 NOR2
+     - those bits are all zero
+   * - word_low
+     - AO32 (B tied low)
+     - AND of both and hsize[1]: a word access to 0x000, 0x008, 0x010 or
+       0x018
+   * - one_of_3_4
+     - XOR2
+     - exactly one of haddr[3] and haddr[4], so 0x008 or 0x010
+   * - late_miss, late_read
+     - NAND2, NOR2
+     - not such an address; a word read of CONTROL or ID
+   * - error_fixed_n, error_fixed
+     - OAI21, INV
+     - the old error term unless late_read, into ``error_first``
+   * - read_id_next
+     - AO32 (B tied low)
+     - old error term, late_read and haddr[4]: an ID read that is taken
+   * - read_id_n
+     - SDFHx1
+     - the ID read's data-phase flag, inverted at QN
+   * - read_id, rdata_0_fixed
+     - INV, AO32 (pins tripled and paired)
+     - hrdata[0] OR read_id, into its output buffer
+   * - rdata_11_n, rdata_11_fixed, rdata_12_n, rdata_12_fixed
+     - 2 INV, 2 NAND2
+     - hrdata[11] and hrdata[12] OR read_id, into their output buffers
+
+The logic sits between the AHB input buffers (x = 17 to 29 um on the south
+edge), ``error_first`` and the ``hrdata`` buffers (x = 44 to 58 um), so the
+four fabric clusters by the south edge serve it first, each cell from the
+nearest one that still has its type. They give every AO221 and three of the
+four AO32, and keep for a later fabric change 7 SDFH, 4 DFFASRHQN, 4 ICG,
+4 AOI21, 3 OAI21, 3 XOR2, 4 BUF, 4 INV, one each of NAND2, NOR2 and AO32, and
+every core cluster. The farthest connection, from a cluster to an address
+buffer, is under 51 um in either revision (the change's record lists each).
+
+The flag's spare SDFH is clocked from the ``fab_clk`` leaf that drives the
+nearest fabric register, so its skew to the flags beside it is that of one
+leaf. It has no reset pin: its D is 0 during a fabric reset because the old
+error term already includes ``fab_rst_n``, as the RTL's synchronous reset
+asks. It is restitched by metal into the scan chain of that nearest register:
+its SI takes the net that fed that register's SI, its QN feeds that SI, and
+its SE joins the register's scan enable, so scan keeps every functional flop
+and the chain grows by one. The shift hold of that link and the leaf's skew
+are read from sign-off after the change (see the change's run record).

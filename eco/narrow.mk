@@ -10,10 +10,10 @@ NARROW_ENV = FLOW_BUILD=$(NARROW_BUILD) FLOW_NETLIST=$(NARROW_NETLIST) \
   NARROW_BASE_DB=$(NARROW_BASE_DB) NARROW_BASE_PINS=$(NARROW_BUILD)/floorplan/base_pins.txt
 
 # Sign-off and the pin check read this stage of the narrow layout.
-NARROW_FINAL ?= finish
+NARROW_FINAL ?= metal
 
-.PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish narrow-eco \
-  narrow-handoff narrow-pins narrow-checks narrow-signoff
+.PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish narrow-metal narrow-eco \
+  narrow-handoff narrow-pins narrow-checks narrow-signoff narrow-logic
 
 # $(call narrow_run,STAGE,SCRIPT) runs one stage session on the narrow folder.
 define narrow_run
@@ -60,23 +60,24 @@ endif
 # narrow settings in every stage and counts them in its signatures. The narrow
 # placement is marked old there, so that it never redoes it with the base's
 # placement script.
-narrow-cts narrow-route narrow-finish narrow-eco narrow-handoff: $(NARROW_BUILD)/place/2_place.odb
+narrow-cts narrow-route narrow-finish narrow-metal narrow-eco narrow-handoff: $(NARROW_BUILD)/place/2_place.odb
 	@FLOW_SETTINGS=eco/narrow/setup.tcl $(MAKE) --no-print-directory $(@:narrow-%=%) \
 	  FLOW_BUILD=$(NARROW_BUILD) FLOW_LIBRARY='$(NARROW_LIBRARY)' HANDOFF_DIR=$(NARROW_HANDOFF) \
+	  FLOW_LAYOUT_DB=$(NARROW_BUILD)/metal/6_metal.odb \
 	  -o $(NARROW_BUILD)/place/2_place.odb
 
 # pins against the signed-off base layout
 narrow-pins:
-	@$(CHECK_PYTHON) checks/narrow_pins.py $(BUILD)/finish/$(TOP).def \
+	@$(CHECK_PYTHON) checks/narrow_pins.py $(FINAL_DEF) \
 	  $(NARROW_BUILD)/$(NARROW_FINAL)/$(TOP).def
 
 # project checks on the narrow layout
 # check-reset simulates the RTL, which both revisions share, so it runs with
 # the base's checks alone. The netlist keeps the chains stitched in the base
-# placement, so check-scan takes the chain report of that placement. The
-# floorplan rules read the narrow settings, which trim the east edge and keep
-# the base's pins. A narrow miss stands open under its name with the prefix
-# narrow- in signoff/pending.
+# placement, so check-scan takes the chain report of that placement, with the
+# flop that the narrow metal record adds. The floorplan rules read the narrow
+# settings, which trim the east edge and keep the base's pins. A narrow miss
+# stands open under its name with the prefix narrow- in signoff/pending.
 NARROW_CHECKS := check-scan check-floorplan check-utilization check-slvt check-clock
 NARROW_CHECKS_DIR := $(NARROW_BUILD)/checks
 
@@ -86,21 +87,33 @@ NARROW_UTILIZATION := 52.6
 NARROW_RATIO := 1.52
 
 NARROW_CHECK_MAKE = $(MAKE) --no-print-directory -o $(NARROW_BUILD)/place/2_place.odb \
-  -o $(NARROW_BUILD)/spares/2_spares.odb FLOW_CHECK_DEF=$(NARROW_BUILD)/$(NARROW_FINAL)/$(TOP).def \
+  -o $(NARROW_BUILD)/spares/2_spares.odb -o $(NARROW_BUILD)/metal_placed/2_metal.odb \
+  FLOW_CHECK_DEF=$(NARROW_BUILD)/$(NARROW_FINAL)/$(TOP).def \
+  FLOW_METAL_RECORD=$(NARROW_BUILD)/metal/metal.txt \
   CHECKS_DIR=$(NARROW_CHECKS_DIR) FLOW_BUILD=$(NARROW_BUILD) FLOW_SETTINGS=eco/narrow/setup.tcl \
-  SCAN_NETLIST=$(NARROW_BUILD)/finish/$(TOP).v SCAN_CHAIN_REPORT=$(BUILD)/place/place.log \
+  SCAN_NETLIST=$(NARROW_BUILD)/metal/$(TOP).v SCAN_CHAIN_REPORT=$(BUILD)/place/place.log \
+  SCAN_METAL_RECORD=$(NARROW_BUILD)/metal/metal.txt \
   UTILIZATION_DEF=$(NARROW_BUILD)/spares/$(TOP).def UTILIZATION_TARGET=$(NARROW_UTILIZATION) \
-  UTILIZATION_RATIO=$(NARROW_RATIO) SLVT_NETLIST=$(NARROW_BUILD)/finish/$(TOP).v \
-  CLOCK_DB=$(NARROW_BUILD)/finish/5_finish.odb
+  UTILIZATION_RATIO=$(NARROW_RATIO) SLVT_NETLIST=$(NARROW_BUILD)/metal/$(TOP).v \
+  CLOCK_DB=$(NARROW_BUILD)/metal/6_metal.odb
 
 narrow-checks:
 	@MAKE='$(NARROW_CHECK_MAKE)' checks/run_checks.sh --prefix narrow- $(NARROW_CHECKS_DIR) \
 	  $(PENDING) $(NARROW_CHECKS)
 
-# The pin comparison runs even when a check fails, so that both are seen.
+# The pin and logic comparisons run even when a check fails, so that all are
+# seen.
 narrow-signoff: narrow-$(NARROW_FINAL)
 	$(SIGNOFF) run $(NARROW_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	@status=0; \
 	$(MAKE) --no-print-directory narrow-checks || status=1; \
 	$(MAKE) --no-print-directory narrow-pins || status=1; \
+	$(MAKE) --no-print-directory narrow-logic || status=1; \
 	exit $$status
+
+# The narrower revision's changed netlist against the base's placed one with
+# the same change: only repair buffering, sizing and the spares that serve
+# the change may differ.
+narrow-logic: narrow-$(NARROW_FINAL) metal-placed
+	$(SIGNOFF) run signoff/$(TOP)_narrow_logic.toml --only frozen \
+	  --out build/signoff/$(TOP)-narrow-logic -j $(SIGNOFF_JOBS)

@@ -109,8 +109,8 @@ if {$source eq "block"} {
   if {$corner ni $view_corners} {
     verdict FAIL "corner '$corner' is none of $view_corners"
   }
-  set layout $build_dir/finish/5_finish.odb
-  set parasitics $build_dir/finish/$design.spef
+  set layout [flow_setting FLOW_LAYOUT_DB $build_dir/metal/6_metal.odb]
+  set parasitics [file dirname $layout]/$design.spef
   foreach file [list $layout $parasitics] {
     if {![file readable $file]} {
       verdict FAIL "$file not found"

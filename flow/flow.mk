@@ -28,7 +28,7 @@ define flow_run
 	  && test -f $@ || { tail -n 40 $(FLOW_BUILD)/$(1)/$(1).log; rm -f $@; exit 1; }
 endef
 
-.PHONY: floorplan place spares cts route finish eco handoff check-floorplan layout-picture doc-picture \
+.PHONY: floorplan place spares cts route finish metal metal-placed eco handoff check-floorplan layout-picture doc-picture \
   spare-picture flow-inputs
 
 flow-inputs:
@@ -95,6 +95,30 @@ $(FLOW_BUILD)/finish/5_finish.odb: $(FLOW_BUILD)/finish/inputs.md5
 
 finish: $(FLOW_BUILD)/finish/5_finish.odb
 
+# metal-only change on the finished database, and the same edits on the
+# placed database with its spares, which CI proves against the RTL
+METAL_INPUTS = $(FLOW_BUILD)/spares/spares.txt $(FLOW_SDC) $(FLOW_LIBRARY) \
+  flow/stage/metal.tcl flow/$(FLOW_DESIGN)/metal_change.tcl
+
+$(FLOW_BUILD)/metal/inputs.md5: $(FLOW_BUILD)/finish/5_finish.odb flow-inputs
+	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/finish/5_finish.odb $(METAL_INPUTS) flow/gds_merge.py
+
+$(FLOW_BUILD)/metal/6_metal.odb: $(FLOW_BUILD)/metal/inputs.md5
+	$(call flow_run,metal)
+	$(LAYOUT_PYTHON) flow/gds_merge.py $(FLOW_BUILD)/metal/$(FLOW_DESIGN).def \
+	  $(FLOW_BUILD)/metal/$(FLOW_DESIGN).gds
+
+metal: $(FLOW_BUILD)/metal/6_metal.odb
+
+$(FLOW_BUILD)/metal_placed/inputs.md5: $(FLOW_BUILD)/spares/2_spares.odb flow-inputs
+	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/spares/2_spares.odb $(METAL_INPUTS) \
+	  flow/stage/metal_placed.tcl
+
+$(FLOW_BUILD)/metal_placed/2_metal.odb: $(FLOW_BUILD)/metal_placed/inputs.md5
+	$(call flow_run,metal_placed)
+
+metal-placed: $(FLOW_BUILD)/metal_placed/2_metal.odb
+
 # ECO on the finished database
 $(FLOW_BUILD)/eco/inputs.md5: $(FLOW_BUILD)/finish/5_finish.odb flow-inputs
 	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/finish/5_finish.odb $(FLOW_SDC) \
@@ -108,7 +132,8 @@ $(FLOW_BUILD)/eco/6_eco.odb: $(FLOW_BUILD)/eco/inputs.md5
 eco: $(FLOW_BUILD)/eco/6_eco.odb
 
 # hand-off views
-# They come from the finished database, which sign-off reads as well. One
+# They come from the layout that sign-off reads, the finished database with
+# its metal-only change. One
 # session writes the layout views, one more each mode's constraints and one
 # each timing corner. Every view is then read back once, the timing views are
 # compared with the block's own timing at each corner, and the manifest is
@@ -123,9 +148,13 @@ HANDOFF_VIEWS := $(FLOW_DESIGN).gds $(FLOW_DESIGN).lef $(HANDOFF_CORNERS:%=$(FLO
 HANDOFF_LOGS := $(FLOW_BUILD)/handoff
 STA ?= sta
 
-$(HANDOFF_LOGS)/inputs.md5: $(FLOW_BUILD)/finish/5_finish.odb flow-inputs
-	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/finish/5_finish.odb $(FLOW_BUILD)/finish/$(FLOW_DESIGN).gds \
-	  $(FLOW_BUILD)/finish/$(FLOW_DESIGN).spef $(HANDOFF_CONSTRAINTS) /opt/signoff/sdc.tcl \
+FLOW_LAYOUT_DB ?= $(FLOW_BUILD)/metal/6_metal.odb
+FLOW_LAYOUT_DIR = $(dir $(FLOW_LAYOUT_DB))
+export FLOW_LAYOUT_DB
+
+$(HANDOFF_LOGS)/inputs.md5: $(FLOW_LAYOUT_DB) flow-inputs
+	@$(FLOW_SIGNATURE) $@ $(FLOW_LAYOUT_DB) $(FLOW_LAYOUT_DIR)$(FLOW_DESIGN).gds \
+	  $(FLOW_LAYOUT_DIR)$(FLOW_DESIGN).spef $(HANDOFF_CONSTRAINTS) /opt/signoff/sdc.tcl \
 	  $(FLOW_LIBRARY) flow/stage/handoff.tcl $(wildcard flow/check_handoff_*.tcl)
 
 # The manifest names the commit that the views were made from, read before
@@ -138,7 +167,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LOGS)/inputs.md5
 	  changed=$$(git status --porcelain | cut -c4- | paste -sd ' ' -); \
 	  echo "# commit $$commit, working tree $${changed:+dirty: }$${changed:-clean}" > $(HANDOFF_LOGS)/source.txt
 	@echo 'handoff: logs in $(HANDOFF_LOGS)'
-	@cp $(FLOW_BUILD)/finish/$(FLOW_DESIGN).gds $(HANDOFF_DIR)/
+	@cp $(FLOW_LAYOUT_DIR)$(FLOW_DESIGN).gds $(HANDOFF_DIR)/
 	@FLOW_HANDOFF=$(HANDOFF_DIR) $(PNR) flow/stage/handoff.tcl > $(HANDOFF_LOGS)/layout.log 2>&1 \
 	  || { tail -n 40 $(HANDOFF_LOGS)/layout.log; exit 1; }
 	@for mode in $(HANDOFF_MODES); do \
@@ -209,9 +238,15 @@ compare-abstracts:
 	    $${revision#*:}/$(FLOW_DESIGN).lef || status=1; \
 	done; exit $$status
 
-# floorplan, spare and scan rules on the placed design with its spares
-check-floorplan: $(FLOW_BUILD)/spares/2_spares.odb
-	$(OPENROAD) -exit -no_splash checks/floorplan_rules.tcl
+# floorplan, spare and scan rules on the placed design with its spares and
+# metal change, the taken spares held to its record. A layout without the
+# change is judged with FLOW_METAL_RECORD= (none), and every spare is free.
+FLOW_CHECK_DEF ?= $(FLOW_BUILD)/metal_placed/$(FLOW_DESIGN).def
+FLOW_METAL_RECORD ?= $(FLOW_BUILD)/metal_placed/metal.txt
+
+check-floorplan: $(FLOW_BUILD)/metal_placed/2_metal.odb
+	FLOW_CHECK_DEF=$(FLOW_CHECK_DEF) FLOW_METAL_RECORD=$(FLOW_METAL_RECORD) \
+	  $(OPENROAD) -exit -no_splash checks/floorplan_rules.tcl
 
 layout-picture: $(FLOW_BUILD)/place/2_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl

@@ -2,10 +2,19 @@
 include = "signoff/umq_filter.limits.toml"
 design = "design.json"
 
+# The layout is release 1.1's with metal revision 1, and synth is the
+# synthesis of the changed RTL, against which the edited netlist is proved.
 [files]
 synth = "build/umq_filter/synth/umq_filter.v"
-def = "build/umq_filter/finish/umq_filter.def"
-gds = "build/umq_filter/finish/umq_filter.gds"
+def = "build/umq_filter/metal/umq_filter.def"
+gds = "build/umq_filter/metal/umq_filter.gds"
+
+# Metal-only change
+# Cells and their places, fill included, pins and outline stay those of
+# release 1.1, which the flow builds again as the finished layout.
+[frozen]
+start = "build/umq_filter/finish/umq_filter.def"
+keep = ["base_layers", "pins", "outline", "ports"]
 
 # Modes
 [[mode]]

@@ -1,26 +1,25 @@
 # Sign-off of the narrower revision of umq_filter
 # The limits are the base's. The layout is an ECO on the base's placed,
-# scan-stitched netlist with the east edge moved in by 10.908 um.
+# scan-stitched netlist with the east edge moved in by 10.908 um, with metal
+# revision 1 on top.
 include = "signoff/umq_filter.limits.toml"
 name = "umq_filter-narrow"
 design = "design.json"
 
 [files]
 synth = "build/umq_filter/synth/umq_filter.v"
-def = "build/umq_filter_narrow/finish/umq_filter.def"
-gds = "build/umq_filter_narrow/finish/umq_filter.gds"
+def = "build/umq_filter_narrow/metal/umq_filter.def"
+gds = "build/umq_filter_narrow/metal/umq_filter.gds"
 
-# Frozen netlist
-# Only repair buffering and sizing may differ from the base's placed netlist.
-# Pins and outline change on the east edge, so they are not frozen here and
-# checks/narrow_pins.py holds every other pin to its base shape. The spare
-# cells come after placement in both revisions, so the start has none, and
-# this revision inserts its own by the base's rule.
+# Metal-only change
+# The narrower revision takes metal revision 1 with its own spares. Cells and
+# their places, fill included, pins and outline stay those of its release-1.1
+# layout, which the flow builds again as its finished layout. That its logic
+# still differs from the base's only in repair buffering, sizing and the
+# spares that serve the change is shown by make narrow-logic.
 [frozen]
-start = "build/umq_filter/place/umq_filter.v"
-keep = ["ports", "logic"]
-except = ["spare_*"]
-reason = "spare cells, inserted after placement by the base's rule in this outline, with inputs tied off and outputs open; the tied-off spare flops count as added registers"
+start = "build/umq_filter_narrow/finish/umq_filter.def"
+keep = ["base_layers", "pins", "outline", "ports"]
 
 # Outline of this revision
 [[goal]]

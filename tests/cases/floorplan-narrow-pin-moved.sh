@@ -12,6 +12,6 @@ awk '/^ *- scan_out\[7\] \+ NET/ { pin = 1 }
      { print }' "$real" > "$copy"
 changed_lines "$real" "$copy" 1
 
-expect_fail check-floorplan '^pin-sides +FAIL$' FLOW_CHECK_DEF="$copy" FLOW_BUILD="$NARROW_BUILD" \
-  FLOW_SETTINGS=eco/narrow/setup.tcl -o "$NARROW_BUILD/place/2_place.odb" \
-  -o "$NARROW_BUILD/spares/2_spares.odb"
+expect_fail check-floorplan '^pin-sides +FAIL$' FLOW_CHECK_DEF="$copy" FLOW_METAL_RECORD= \
+  FLOW_BUILD="$NARROW_BUILD" FLOW_SETTINGS=eco/narrow/setup.tcl -o "$NARROW_BUILD/place/2_place.odb" \
+  -o "$NARROW_BUILD/spares/2_spares.odb" -o "$NARROW_BUILD/metal_placed/2_metal.odb"

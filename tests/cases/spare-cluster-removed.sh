@@ -32,4 +32,5 @@ read cells nets < "$case_dir/removed.txt"
 changed_lines "$SPARE_DEF" "$copy" 2
 describe "$SPARE_DEF without cluster $tag ($cells cells, $nets tie nets)"
 
-expect_fail check-floorplan '^spare-record +FAIL$' FLOW_CHECK_DEF="$copy" FLOW_SPARE_RECORD="$record"
+expect_fail check-floorplan '^spare-record +FAIL$' FLOW_CHECK_DEF="$copy" FLOW_SPARE_RECORD="$record" \
+  FLOW_METAL_RECORD=

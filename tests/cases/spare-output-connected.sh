@@ -22,4 +22,5 @@ awk -v pin="( $spare Y )" '
 changed_lines "$SPARE_DEF" "$copy" 1
 describe "$SPARE_DEF with Y of $spare joined to the net $(cat "$case_dir/net.txt")"
 
-expect_fail check-floorplan '^spare-outputs +FAIL$' FLOW_CHECK_DEF="$copy" FLOW_SPARE_RECORD="$record"
+expect_fail check-floorplan '^spare-outputs +FAIL$' FLOW_CHECK_DEF="$copy" FLOW_SPARE_RECORD="$record" \
+  FLOW_METAL_RECORD=
