@@ -1241,7 +1241,7 @@ it. rtl/ then holds the design as it ships, with the change written as
 ordinary RTL and its reason in the module, and the layout of the release it
 starts from is built again from that release's RTL. The build gets that RTL
 back by applying the change's patch (``eco/metal1.patch``) in reverse to a
-copy of rtl/, and its layouts equal the release's bit for bit. The metal stage
+copy of rtl/, and its layouts equal the release's byte for byte. The metal stage
 of the flow then makes the change on the routed database of each revision. It
 finds every net by what it carries (a port's signal after its input buffer,
 the input of the buffer that drives an output port, a pin of a register of
@@ -1264,12 +1264,18 @@ In the release-1.1 netlist the data-phase flag ``error_first`` takes the
 registered error term, which is already the AND of the transfer, the fabric
 reset and the old error rules. For a CONTROL read or an ID read of a word
 that term is 1 exactly when the transfer is valid, so the change needs no
-other state. It cuts the D pin of ``error_first`` from that net and masks
-the net with a new decode, and it ORs a new read flag into the three output
-buffers of the ``hrdata`` bits that are 1 in 0x00001801 (bits 0, 11 and 12).
+other state. Four pins are cut from their nets: the D pin of
+``error_first``, which then takes the error term masked by a new decode, and
+the inputs of the output buffers of the three ``hrdata`` bits that are 1 in
+0x00001801 (bits 0, 11 and 12), which then take their old signal ORed with a
+new read flag. The new logic joins the outputs of the input buffers of
+``haddr``, ``hsize`` and ``hwrite``, the error term and the three old
+``hrdata`` signals, and the flag's flop joins a ``fab_clk`` leaf, a scan
+enable net and a scan chain (below).
+
 Nothing of the old logic is changed in place. The old error term still feeds
 the accept logic of the other data-phase flags, where it differs from the new
-rule only for a CONTROL or ID read, and neither sets any of those flags, so
+rule only for a CONTROL or ID read, and neither read sets any of those flags, so
 nothing is left dead and nothing changes for the other registers.
 
 .. list-table:: New logic, on 19 spare gates and one spare flop
@@ -1318,8 +1324,13 @@ four fabric clusters by the south edge serve it first, each cell from the
 nearest one that still has its type. They give every AO221 and three of the
 four AO32, and keep for a later fabric change 7 SDFH, 4 DFFASRHQN, 4 ICG,
 4 AOI21, 3 OAI21, 3 XOR2, 4 BUF, 4 INV, one each of NAND2, NOR2 and AO32, and
-every core cluster. The farthest connection, from a cluster to an address
-buffer, is under 51 um in either revision (the change's record lists each).
+every core cluster. Each cluster has one AO221, so the four ORs of the
+address spread over all four clusters, and the farthest connection, from the
+AO221 of the easternmost cluster to the buffers of haddr[0] and hsize, is
+50.5 um in the base and 48.2 um in the narrower revision (the change's record
+lists each spare's distance). That is more than the 30 um of the spare rule,
+which bounds where clusters sit, and costs nothing here, as these paths have
+over 360 ps of setup slack on the 2 ns fabric clock.
 
 The flag's spare SDFH is clocked from the ``fab_clk`` leaf that drives the
 nearest fabric register, so its skew to the flags beside it is that of one
@@ -1329,4 +1340,7 @@ asks. It is restitched by metal into the scan chain of that nearest register:
 its SI takes the net that fed that register's SI, its QN feeds that SI, and
 its SE joins the register's scan enable, so scan keeps every functional flop
 and the chain grows by one. The shift hold of that link and the leaf's skew
-are read from sign-off after the change (see the change's run record).
+are read from sign-off after the change: both links of the chain hold at FF
+with 15.8 ps or more in either revision, and the spread of the ``fab_clk``
+sinks stayed at 2.2 ps (base) and 1.6 ps (narrower revision) at SS (run
+record eco-1).

@@ -102,7 +102,7 @@ class Revision:
 
     # The core is the extent of the rows of the finished layout.
     def read_core(self):
-        path = os.path.join(self.build, 'finish', f'{self.design}.def')
+        path = os.path.join(self.build, 'metal', f'{self.design}.def')
         rows = []
         unit = None
         with open(read_path(path)) as handle:

@@ -7,14 +7,14 @@ umq_filter,core_area_um2,29643.1
 umq_filter,die_area_um2,31190.7
 umq_filter,excepted_endpoints,372
 umq_filter,exceptions,16
-umq_filter,hold_slack_ns,0.007777
+umq_filter,hold_slack_ns,0.00769
 umq_filter,max_delays_ns,12.943
 umq_filter,period_ns,0.943
-umq_filter,power_mw,53.524
+umq_filter,power_mw,53.5281
 umq_filter,setup_slack_ns,0.088232
-umq_filter,synth_cells,21312
-umq_filter,timed_endpoints,23262
-umq_filter,wire_length_um,327239
+umq_filter,synth_cells,21207
+umq_filter,timed_endpoints,23266
+umq_filter,wire_length_um,327878
 umq_filter-narrow,bench_exact_cycles_per_op,2
 umq_filter-narrow,bench_exact_latency_cycles,5
 umq_filter-narrow,bench_wildcard_latency_cycles,70
@@ -23,11 +23,11 @@ umq_filter-narrow,core_area_um2,28158.8
 umq_filter-narrow,die_area_um2,29659.2
 umq_filter-narrow,excepted_endpoints,372
 umq_filter-narrow,exceptions,16
-umq_filter-narrow,hold_slack_ns,0.00842
+umq_filter-narrow,hold_slack_ns,0.008398
 umq_filter-narrow,max_delays_ns,12.943
 umq_filter-narrow,period_ns,0.943
-umq_filter-narrow,power_mw,53.554
+umq_filter-narrow,power_mw,53.5585
 umq_filter-narrow,setup_slack_ns,0.071045
-umq_filter-narrow,synth_cells,21312
-umq_filter-narrow,timed_endpoints,23262
-umq_filter-narrow,wire_length_um,331819
+umq_filter-narrow,synth_cells,21207
+umq_filter-narrow,timed_endpoints,23266
+umq_filter-narrow,wire_length_um,332464

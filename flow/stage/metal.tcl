@@ -203,7 +203,7 @@ require_constrained $stage_dir/check_setup.rpt
 report_paths $stage_dir/timing.rpt ss 20
 write_summary $stage_dir/summary.txt [dict merge [area_summary] [timing_summary] \
   [dict create ir_drop_pct $ir_drop router_violations $violations router_seconds $route_seconds \
-     nets_rerouted [llength $rerouted] spares_taken [llength $taken]]]
+     nets_touched [llength $rerouted] spares_taken [llength $taken]]]
 save_stage $stage_dir 6_metal.odb $design
 write_sdc $stage_dir/$design.sdc
 if {$violations > 0} {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Worst setup and hold slack of chosen endpoint groups in two sign-off runs."""
+"""Worst setup and hold slack of chosen endpoint groups, and the clock arrival
+at the sinks of each clock, in two sign-off runs."""
 
 import argparse
 import csv
@@ -10,28 +11,33 @@ from pathlib import Path
 # Endpoint groups of the register-map change, as sign-off names the pins
 GROUPS = [
     ("hrdata ports", ["hrdata[*]"], []),
-    ("from haddr, hsize, hwrite", [], ["haddr[*]", "hsize[*]", "hwrite"]),
     ("error_first D", ["u_ahb_regs.error_first*/D"], []),
+    ("spare flops D", ["spare_*/D"], []),
     ("other AHB flags D", ["u_ahb_regs.read_*/D", "u_ahb_regs.write_*/D"], []),
     ("every endpoint", ["*"], []),
 ]
 CORNERS = ["SS", "FF"]
 
 
-def read_slacks(run, mode, corner):
+def read_table(run, mode, corner):
     path = Path(run) / "timing" / mode / corner / "sta.tsv"
     if not path.is_file():
-        sys.exit(f"compare_slack: {path} not found")
+        sys.exit(f"compare_timing: {path} not found")
     rows = []
+    sinks = {}
     with path.open() as table:
         for row in csv.reader(table, delimiter="\t"):
             if row and row[0] == "slack":
                 if len(row) < 6:
-                    sys.exit(f"compare_slack: short slack row in {path}: {row}")
+                    sys.exit(f"compare_timing: short slack row in {path}: {row}")
                 rows.append((row[1], float(row[4]), row[5], row[6] if len(row) > 6 else ""))
-    if not rows:
-        sys.exit(f"compare_slack: no slack rows in {path}")
-    return rows
+            elif row and row[0] == "sink":
+                if len(row) < 4:
+                    sys.exit(f"compare_timing: short sink row in {path}: {row}")
+                sinks.setdefault(row[1], []).append(float(row[3]) * 1000.0)
+    if not rows or not sinks:
+        sys.exit(f"compare_timing: no slack or sink rows in {path}")
+    return rows, sinks
 
 
 def pattern_regex(patterns):
@@ -63,9 +69,11 @@ def main():
     groups = GROUPS + [(label, [pattern], []) for label, pattern in args.extra]
 
     print(f"{'group':28} {'corner':6} {'side':5} {'before':>8} {'after':>8} {'change':>8}")
+    arrivals = []
     for corner in CORNERS:
-        before = read_slacks(args.before, args.mode, corner)
-        after = read_slacks(args.after, args.mode, corner)
+        before, sinks_before = read_table(args.before, args.mode, corner)
+        after, sinks_after = read_table(args.after, args.mode, corner)
+        arrivals.append((corner, sinks_before, sinks_after))
         for label, ends, starts in groups:
             for side, name in (("max", "setup"), ("min", "hold")):
                 old = worst(before, side, ends, starts)
@@ -73,6 +81,18 @@ def main():
                 text = [f"{value:8.1f}" if value is not None else f"{'-':>8}" for value in (old, new)]
                 change = f"{new - old:+8.1f}" if old is not None and new is not None else f"{'-':>8}"
                 print(f"{label:28} {corner:6} {name:5} {text[0]} {text[1]} {change}")
+
+    print()
+    print(f"{'clock arrival at sinks':28} {'corner':6} {'':5} {'before':>17} {'after':>17}")
+    for corner, sinks_before, sinks_after in arrivals:
+        for clock in sorted(sinks_after):
+            text = []
+            for sinks in (sinks_before, sinks_after):
+                values = sinks.get(clock, [])
+                text.append(f"{len(values):4} {max(values) - min(values):5.1f} {max(values):6.1f}"
+                            if values else f"{'-':>17}")
+            print(f"{clock:28} {corner:6} {'':5} {text[0]} {text[1]}")
+    print("(sinks, spread and latest arrival in ps; the spread is over every sink of the clock)")
 
 
 if __name__ == "__main__":
