@@ -117,6 +117,25 @@ package umq_model_pkg;
     end
   endfunction
 
+  // As above, with tags that differ from the base in every bit position, so
+  // the keys of one group disagree in all of their upper 32 bits.
+  function automatic void find_spread_group(key_t base, bit [31:0] seed0, bit [31:0] seed1,
+                                            int count, ref key_t keys[$]);
+    bit [7:0] row0;
+    bit [7:0] row1;
+    key_t candidate;
+    keys.delete();
+    keys.push_back(base);
+    row0 = row_hash(base, seed0, 1'b0);
+    row1 = row_hash(base, seed1, 1'b1);
+    candidate = base;
+    while (keys.size() < count) begin
+      candidate[63:32] = candidate[63:32] + 32'h9E37_79B1;
+      if (row_hash(candidate, seed0, 1'b0) == row0 && row_hash(candidate, seed1, 1'b1) == row1)
+        keys.push_back(candidate);
+    end
+  endfunction
+
   typedef struct {
     result_t data;
     bit hit;

@@ -228,6 +228,7 @@ module umq_tb;
   head_move_t head_moves [$];
   bit [9:0] head_target = '0;
   bit [9:0] lagging_head = '0;
+  longint head_moved_cycle = 0;
   realtime span_full_lingers_until = -1ns;
 
   // displacement holds, as ranges of sampling edges
@@ -303,6 +304,8 @@ module umq_tb;
   int max_method3_latency = 0;
   int exact_latency_count = 0;
   int wildcard_latency_count = 0;
+  int scans_bounded = 0;
+  int held_probes_bounded = 0;
 
   function automatic bit [13:0] next_receive_id();
     receive_counter++;
@@ -355,6 +358,8 @@ module umq_tb;
   function automatic void walk_lagging_head();
     while (head_moves.size() > 0 && !head_moves[0].pending && head_moves[0].visible <= $realtime)
       head_target = head_moves.pop_front().head;
+    if (lagging_head != head_target || head_moves.size() > 0)
+      head_moved_cycle = core_cycle;
     if (lagging_head != head_target)
       lagging_head = lagging_head + 10'd1;
     if (10'(model.tail - lagging_head) >= 10'(LOG_SLOTS))
@@ -389,6 +394,7 @@ module umq_tb;
     head_moves.delete();
     head_target = '0;
     lagging_head = '0;
+    head_moved_cycle = core_cycle;
     displacement_holds.delete();
     issue_free_edge = 0;
     reset_bound_armed = 1'b0;
@@ -509,17 +515,47 @@ module umq_tb;
       stash_peak = model.stash_count();
   endfunction
 
+  // Summary rows that a scan reads when its first candidate confirms, or
+  // when it finds nothing. Reading starts at H's row and stops three rows
+  // after the row of the oldest match, at the row of T - 1, or after 64
+  // rows. Six more cycles take the last row to the result's transfer.
+  function automatic int scan_rows(bit [9:0] head, bit [9:0] tail, probe_outcome_t outcome);
+    int span;
+    int lane;
+    int reach;
+    int rows;
+    span = int'(10'(tail - head));
+    lane = int'(head[2:0]);
+    reach = (span == 0) ? 0 : (span + lane - 1) / 8;
+    rows = reach + 1;
+    if (outcome.hit) begin
+      int age;
+      age = int'(10'(outcome.data[HEADER_BITS + STATUS_STAMP_LSB +: STAMP_BITS] - head));
+      if ((age + lane) / 8 + 4 < rows)
+        rows = (age + lane) / 8 + 4;
+    end
+    return rows > 64 ? 64 : rows;
+  endfunction
+
   function automatic void take_probe();
     expectation_t entry;
     probe_outcome_t outcome;
     bit overflow_before;
     bit idle;
     int base;
+    bit [9:0] head_before;
+    bit [9:0] tail_before;
+    bit head_settled;
 
     if (expected.size() >= RESULT_DEPTH)
       fail("probe accepted with four results reserved");
     idle = expected.size() == 0 && core_cycle - last_accept_cycle >= 12 && core_cycle - last_displacing_cycle > 60;
     overflow_before = model.overflow;
+    head_before = model.head;
+    tail_before = model.tail;
+    // The pop behind a scan clears its valid bit a few cycles after the result
+    // leaves, so the block's head may still walk a while after the lagging one.
+    head_settled = head_moves.size() == 0 && lagging_head == model.head && core_cycle - head_moved_cycle > 8;
     note_accept(2);
     outcome = model.probe(probe_data);
     last_outcome = outcome;
@@ -544,7 +580,10 @@ module umq_tb;
 
     if (is_exact_probe(probe_data) && outcome.method != METHOD_OVERFLOW) begin
       if (!overflow_before) begin
-        if (core_cycle - last_displacing_cycle <= 42)
+        if (core_cycle < issue_free_edge) begin
+          entry.bound = int'(issue_free_edge - core_cycle) + 5;
+          held_probes_bounded++;
+        end else if (core_cycle - last_displacing_cycle <= 42)
           entry.bound = 42;
         else begin
           entry.bound = 6;
@@ -557,6 +596,10 @@ module umq_tb;
       if (idle) begin
         entry.bound = base + 72 * outcome.false_hits;
         entry.idle_scan = 1'b1;
+        if (head_settled && outcome.false_hits == 0) begin
+          entry.bound = scan_rows(head_before, tail_before, outcome) + base - 66;
+          scans_bounded++;
+        end
       end else if (core_cycle - last_displacing_cycle > 60)
         entry.bound = base + 72 * outcome.false_hits + 12;
     end
@@ -1518,7 +1561,8 @@ module umq_tb;
   key_t reset_group [$];
 
   // Five keys that share both rows under the seeds in use produce one
-  // stash entry, and other seeds almost never do.
+  // stash entry, and other seeds almost never do. The groups are spread
+  // over every tag bit, so a single seed bit that differs splits them.
   task automatic placement_check(string label, key_t group [$]);
     int stashed;
     foreach (group[index])
@@ -1811,6 +1855,25 @@ module umq_tb;
     settle();
   endtask
 
+  // Only a probe with both wildcards is an oldest-entry probe. With one of
+  // them and a tag field of all ones, the context still has to match.
+  task automatic directed_tag_all_ones();
+    header_t older;
+    header_t younger;
+    older = make_header(make_key(12'h0C1, 20'h4_4444, 32'h0000_0001), random_payload());
+    younger = make_header(make_key(12'h0C2, 20'h4_4444, 32'h0000_0002), random_payload());
+    send_headers('{older, younger});
+    probe_wildcard(make_key(12'h0C2, 20'h4_4444, 32'hFFFF_FFFF), 1'b0, 1'b1);
+    expect_record("any_tag with a tag of all ones", younger);
+    older = make_header(make_key(12'h0C3, 20'h0_0001, 32'hFFFF_FFFF), random_payload());
+    younger = make_header(make_key(12'h0C4, 20'h0_0002, 32'hFFFF_FFFF), random_payload());
+    send_headers('{older, younger});
+    probe_wildcard(make_key(12'h0C4, 20'h0_0003, 32'hFFFF_FFFF), 1'b1, 1'b0);
+    expect_record("any_source with a tag of all ones", younger);
+    settle();
+    drain_log();
+  endtask
+
   // STATUS follows the core once it is quiet, whatever the spacing of the
   // last two changes before it.
   task automatic directed_status_follows();
@@ -1964,7 +2027,7 @@ module umq_tb;
 
   function automatic key_list_t applied_group_for(bit [31:0] seed0, bit [31:0] seed1);
     key_t group [$];
-    find_row_group(make_key(12'h777, 20'h7_7777, 32'h0), seed0, seed1, 5, group);
+    find_spread_group(make_key(12'h777, 20'h7_7777, 32'h0), seed0, seed1, 5, group);
     return group;
   endfunction
 
@@ -2150,6 +2213,93 @@ module umq_tb;
     expect_outcome("scan resumes across the wrap", 1'b1, METHOD_WILDCARD, int'(target_stamp), 1);
     settle(40);
     drain_log();
+  endtask
+
+  // A full log whose youngest entry lies in H's own row, below H, for H at
+  // each lane of the last row. Each round takes the oldest header, which
+  // moves H on by one, and refills the slot it leaves as the youngest.
+  task automatic directed_wrapped_lanes();
+    key_t target;
+    int fillers;
+    drain_log();
+    fillers = (LOG_SLOTS - 8 - int'(model.tail[8:0]) + LOG_SLOTS) % LOG_SLOTS;
+    if (fillers > 0) begin
+      fill_unique(fillers);
+      drain_log();
+    end
+    fill_unique(LOG_SLOTS - 1);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane > 0) begin
+        bit [9:0] oldest;
+        oldest = model.head;
+        probe_oldest();
+        expect_outcome("oldest header of a full log", 1'b1, METHOD_WILDCARD, int'(oldest));
+      end
+      target = placeable_key(12'hE10 + 12'(lane));
+      insert_key(target);
+      settle(80);
+      if (int'(model.head[2:0]) != lane || !model.span_full())
+        fail($sformatf("bench: head %0d, span %0d for lane %0d", model.head, model.span(), lane));
+      probe_wildcard(target, 1'b0, 1'b1);
+      expect_outcome("youngest below H in its row", 1'b1, METHOD_WILDCARD, int'(model.tail - 10'd1));
+      settle(40);
+    end
+    drain_log();
+  endtask
+
+  // No summary entry from before a core reset is seen after it. The log is
+  // filled once from stamp 0, so every slot keeps an entry with the stamp
+  // that the slot takes again in the first lap after the reset. An
+  // oldest-entry probe on the empty log must then miss at every tail slot
+  // of that lap.
+  task automatic directed_stale_entries();
+    core_reset_pulse();
+    wait_core_ready();
+    fill_unique(LOG_SLOTS, 2000);
+    settle();
+    core_reset_pulse();
+    wait_core_ready();
+    for (int slot = 0; slot < LOG_SLOTS; slot++) begin
+      key_t key;
+      probe_oldest();
+      expect_outcome("empty log in the first lap after a core reset", 1'b0, METHOD_WILDCARD);
+      key = placeable_key(12'hB05);
+      insert_key(key);
+      probe_exact(key);
+    end
+    settle();
+  endtask
+
+  // Every stash entry holds a key and then its complement, so each key bit
+  // of each entry is seen at 0 and at 1. The complements share their rows
+  // under the complemented seeds, because the hash takes the key XOR the
+  // seed, and they take the same entries in the same order. Their tags
+  // differ in every bit, so the group also breaks up if a seed bit is lost.
+  task automatic stash_census_pass(bit [31:0] seed0, bit [31:0] seed1, key_t group [$]);
+    drain_log();
+    core_cycles(600);
+    apply_seeds(seed0, seed1, 1'b1);
+    foreach (group[index])
+      insert_key(group[index]);
+    settle();
+    check_status_settled("stash census", group.size(), 0, STASH_ENTRIES, 0);
+    foreach (group[index])
+      probe_exact(group[index]);
+    settle();
+  endtask
+
+  task automatic directed_stash_census();
+    key_t group [$];
+    key_t inverse [$];
+    bit [31:0] seed0;
+    bit [31:0] seed1;
+    seed0 = 32'h3C5A_96E1;
+    seed1 = 32'hA5C3_1E78;
+    find_spread_group(make_key(12'h6C5, 20'h6_C5C5, 32'h0), seed0, seed1, STASH_ENTRIES + 4, group);
+    foreach (group[index])
+      inverse.push_back(~group[index]);
+    stash_census_pass(seed0, seed1, group);
+    stash_census_pass(~seed0, ~seed1, inverse);
   endtask
 
   // R6 and the overflow cases, with chosen seeds and keys
@@ -2400,6 +2550,40 @@ module umq_tb;
     if (refused)
       fail("APPLY with an empty log was refused");
     placement_check("applied seeds", applied_group_for(32'h0F0F_1234, 32'hF0F0_5678));
+  endtask
+
+  // STATUS read in every fabric cycle while the occupancy steps up and down
+  // at changing spacings, so that each change is seen at many phases of the
+  // status handshake. Every read is held to the age bound.
+  task automatic status_in_every_cycle();
+    key_t keys [$];
+    bit reading;
+    int reads_before;
+    drain_log();
+    reads_before = status_reads;
+    reading = 1'b1;
+    fork
+      while (reading) begin
+        if (ahb_queue.size() < 2)
+          void'(queue_transfer(1'b0, ADDR_STATUS, '0));
+        @(fab_sampled);
+      end
+      begin
+        for (int step = 0; step < 160; step++) begin
+          if (step % 40 < 20) begin
+            keys.push_back(placeable_key(12'h0D3));
+            insert_key(keys[keys.size() - 1]);
+          end else
+            probe_exact(keys.pop_front());
+          core_cycles(17 + (step * 7) % 41);
+        end
+        reading = 1'b0;
+      end
+    join
+    ahb_queue.delete();
+    repeat (4) @(fab_sampled);
+    settle();
+    $display("STATUS in every cycle: %0d reads", status_reads - reads_before);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2717,6 +2901,7 @@ module umq_tb;
 
   task automatic run_directed();
     directed_basic();
+    directed_tag_all_ones();
     directed_displacement_offered();
     directed_status_follows();
     directed_back_pressure();
@@ -2729,6 +2914,9 @@ module umq_tb;
     directed_resume_across_wrap();
     directed_index_limits();
     full_log_wildcard(6, 1'b1);
+    directed_wrapped_lanes();
+    directed_stash_census();
+    directed_stale_entries();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2882,6 +3070,19 @@ module umq_tb;
     placement_check("after APPLY around core reset", model.seed[0] == SEED0_RESET ? reset_group : applied_group_for(32'h9999_0001, 32'h9999_0002));
   endtask
 
+  // APPLY written while the core clears its index after a reset. It must be
+  // taken, and is decided in the first cycle after the clear.
+  task automatic apply_during_index_clear();
+    core_reset_pulse();
+    while (core_reset_view(0) != 0)
+      @(fab_sampled);
+    if (core_cycle - core_release_cycle > 200)
+      fail("bench: the APPLY after the core reset came too late for the index clear");
+    apply_seeds(32'h8E8E_0001, 32'h8E8E_0002, 1'b1);
+    wait_core_ready();
+    placement_check("after APPLY during the index clear", applied_group_for(32'h8E8E_0001, 32'h8E8E_0002));
+  endtask
+
   // S3, and the fabric reset in each cycle of the APPLY handshake
   task automatic resets_during_apply(bit core, bit log_empty);
     bit error;
@@ -2957,9 +3158,27 @@ module umq_tb;
     end
   endtask
 
+  // STATUS read in every fabric cycle around a core reset long enough for
+  // the state before it to fall out of the age bound. Once core_reset reads
+  // clear, the fields must show the empty core and not the copy from before.
+  task automatic status_around_long_reset();
+    int ids [$];
+    bit error;
+    bit [31:0] data;
+    for (int index = 0; index < 5; index++)
+      insert_key(placeable_key(12'h0D2));
+    settle();
+    check_status_settled("before a long core reset", 5, 0, 0, 0);
+    for (int index = 0; index < 90; index++)
+      ids.push_back(queue_transfer(1'b0, ADDR_STATUS, '0));
+    core_reset_pulse(120ns);
+    wait_transfer(ids[ids.size() - 1], error, data);
+    wait_core_ready();
+  endtask
+
   task automatic run_resets();
     reset_group.delete();
-    find_row_group(make_key(12'h555, 20'h5_5555, 32'h0), SEED0_RESET, SEED1_RESET, 5, reset_group);
+    find_spread_group(make_key(12'h555, 20'h5_5555, 32'h0), SEED0_RESET, SEED1_RESET, 5, reset_group);
     placement_check("reset seeds after power-on", reset_group);
     first_cycle_after_core_reset();
     ready_rise_after_core_reset();
@@ -2968,6 +3187,7 @@ module umq_tb;
     reset_mid_traffic(1'b0, 1'b1);
     reset_mid_traffic(1'b1, 1'b1);
     apply_around_core_reset();
+    apply_during_index_clear();
     resets_during_apply(1'b1, 1'b1);
     resets_during_apply(1'b1, 1'b0);
     resets_during_apply(1'b0, 1'b1);
@@ -2975,6 +3195,7 @@ module umq_tb;
     resets_during_status(1'b1, 1'b0);
     resets_during_status(1'b0, 1'b1);
     resets_during_status(1'b1, 1'b1);
+    status_around_long_reset();
     placement_check("reset seeds at the end", reset_group);
   endtask
 
@@ -2985,6 +3206,7 @@ module umq_tb;
   int applies_refused_insert_in_flight = 0;
   int applies_taken_probe_in_flight = 0;
   int applies_taken_scan_in_flight = 0;
+  int applies_behind_outcome = 0;
 
   // Queued at a core edge, a transfer is driven at the next fabric edge,
   // and its data phase ends two fabric cycles later, where the APPLY
@@ -3169,14 +3391,68 @@ module umq_tb;
     placement_check("after the APPLY, group of the old seeds", applied_group_for(old_seed[0], old_seed[1]));
   endtask
 
+  // An APPLY written as soon as the last outcome has returned. The first is
+  // taken on an empty log, a header goes in once the core has decided it,
+  // and the second, written in the first cycles after the first's outcome,
+  // must be refused. CONTROL writes that get ERROR while the first is
+  // pending alternate with STATUS reads, which give the bench the first
+  // outcome before the accepted write completes. Such a pair takes three
+  // fabric cycles, so the offset moves the pairs against the outcome.
+  task automatic apply_behind_outcome(bit [31:0] seed0, bit [31:0] seed1, int offset);
+    key_t key;
+    int id;
+    int attempts [$];
+    bit error;
+    bit refused;
+    bit accepted;
+    bit [31:0] data;
+    realtime request_at;
+    drain_log();
+    core_cycles(40);
+    expect_write(ADDR_SEED0, seed0, 1'b0, "seed write");
+    expect_write(ADDR_SEED1, seed1, 1'b0, "seed write");
+    key = placeable_key(12'hA0E);
+    queue_apply(id, request_at);
+    accepted = 1'b0;
+    fork
+      begin
+        while ($realtime <= request_at + APPLY_HOLD_CYCLES * core_period())
+          @(core_sampled);
+        insert_key(key);
+      end
+      begin
+        wait_transfer(id, error, data);
+        if (error)
+          fail("APPLY got ERROR");
+        repeat (offset % 3) @(fab_sampled);
+        while (!accepted) begin
+          if (ahb_queue.size() < 2) begin
+            void'(queue_transfer(1'b0, ADDR_STATUS, '0));
+            attempts.push_back(queue_transfer(1'b1, ADDR_CONTROL, 32'h1));
+          end
+          @(fab_sampled);
+          while (attempts.size() > 0 && ahb_done_error.exists(attempts[0]))
+            accepted |= !ahb_done_error[attempts.pop_front()];
+        end
+        ahb_queue.delete();
+        wait_apply(refused);
+        if (!refused)
+          fail("APPLY written right after an outcome was taken with a header in the log");
+      end
+    join
+    applies_behind_outcome++;
+  endtask
+
   task automatic run_apply();
+    for (int offset = 0; offset < 6; offset++)
+      apply_behind_outcome(32'h6F6F_0001 + 32'(offset), 32'h6F6F_0002, offset);
     apply_taken_in_traffic(1'b0, 32'h2B2B_0001, 32'h2B2B_0002);
     apply_refused_in_traffic(32'h3C3C_0001, 32'h3C3C_0002);
     apply_refused_insert_in_flight(32'h4D4D_0001, 32'h4D4D_0002);
     apply_taken_in_traffic(1'b1, 32'h5E5E_0001, 32'h5E5E_0002);
-    $display("APPLY refused in traffic %0d, refused with an insert in flight %0d, taken with an exact probe in flight %0d, taken with a scan in flight %0d",
+    $display("APPLY refused in traffic %0d, refused with an insert in flight %0d, taken with an exact probe in flight %0d, taken with a scan in flight %0d, written behind an outcome %0d",
              applies_refused_in_traffic, applies_refused_insert_in_flight, applies_taken_probe_in_flight,
-             applies_taken_scan_in_flight);
+             applies_taken_scan_in_flight, applies_behind_outcome);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3419,6 +3695,7 @@ module umq_tb;
       "registers": begin
         directed_registers();
         directed_register_map();
+        status_in_every_cycle();
       end
       "resets": run_resets();
       "apply": run_apply();
@@ -3437,6 +3714,8 @@ module umq_tb;
     $display("%0d ready rises after a core reset judged with a request waiting, latest %0d cycles after release",
              reset_bound_checks, ready_rise_latest);
     $display("%0d APPLY outcomes judged against their decision points", applies_judged);
+    $display("%0d scans held to their rows read, %0d probes held behind a displacement to its end", scans_bounded,
+             held_probes_bounded);
     if (error_count == 0)
       $display("BENCH PASS");
     else
