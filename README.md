@@ -124,6 +124,10 @@ today.
   Extra draws put two there (both caught), and the rest of the new lines are
   covered by 30 faults made by hand, of which the bench caught 29 and the
   thirtieth cannot change an output (`runs/tb-2.rst`).
+- Ten extra draws of the mutants check (seeds 2 to 11) met the bars every
+  time, but 25 distinct mutants in older logic survive them, down from 41
+  with new directed checks. They stand as misses and are not yet classified
+  (`runs/tb-3.rst`).
 - The equivalence check of CI proves the change in two steps, the synthesis
   against the RTL and the changed netlist against the synthesis, because a
   one-step proof ended without an answer.
