@@ -125,9 +125,16 @@ today.
   covered by 30 faults made by hand, of which the bench caught 29 and the
   thirtieth cannot change an output (`runs/tb-2.rst`).
 - Ten extra draws of the mutants check (seeds 2 to 11) met the bars every
-  time, but 25 distinct mutants in older logic survive them, down from 41
-  with new directed checks. They stand as misses and are not yet classified
-  (`runs/tb-3.rst`).
+  time, and their 41 distinct survivors in older logic were read one by one:
+  13 are now caught by new directed checks, 14 change no output that the
+  interface allows, and 14 change only what the specifications leave open
+  (`runs/tb-3.rst`). The last class includes three that let STATUS copy a
+  snapshot that is still changing, which the bench cannot see in simulation.
+- The bench's own set-up check in the apply run (that the APPLY write was
+  driven at the fabric edge after it was queued) reads the current time
+  rather than the address phase's, and failed once on a mutant that only
+  changes which ready is raised while both ports are idle
+  (`runs/tb-3.rst`, Open points).
 - The equivalence check of CI proves the change in two steps, the synthesis
   against the RTL and the changed netlist against the synthesis, because a
   one-step proof ended without an answer.
