@@ -4,9 +4,202 @@ Releases of umq_filter
 Each release ships the unexpected-message filter ``umq_filter`` in two
 revisions for chip integration: the base, and the narrower revision, whose
 east edge is moved in by 10.908 um as an ECO on the base's placed netlist.
-Both revisions have the same RTL (frozen at 046e4a2). What the views carry
+Releases 1.0 and 1.1 have the same RTL (frozen at 046e4a2), and release
+1.2 adds one late change to it. What the views carry
 and what the chip must constrain is described in *Integration of
 umq_filter*.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 55b89ae, metal revision 1 of both revisions of release
+1.1. It changes
+the register map and nothing else that the chip sees: a CONTROL read now
+completes with OKAY and reads zero in every state, and the read-only ID
+register at 0x010 reads 0x00001801 (metal revision 1 in bits 7:0, the stash
+depth of 24 in bits 12:8), as the interface specification's section
+Registers gives. A write of ID, an access to ID whose ``hsize`` is not 2 and
+every address outside the table still get ERROR. The change was made in the
+metal and via layers alone, with spare cells, on the layouts of release 1.1:
+every cell and its place, fill included, the outline and every pin shape of
+both abstracts equal release 1.1's. Releases 1.0 (f24498d) and 1.1 (0fc17bd)
+stay buildable from their commits. Commits after 55b89ae change documents
+only.
+
+Every figure below comes from the release run release-1.2
+(``runs/release-1.2.rst``), made from a fresh clone of the release commit
+with an empty build folder: ``make ci``, then ``make signoff`` with the
+sign-off command's release bars (``signoff run --release``), then ``make
+handoff narrow-handoff`` and ``make compare-abstracts`` against the views of
+release 1.1. The paths through the change and the figures before and after
+it are in ``runs/eco-1.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- rtl/ holds the design as it ships, with the change in
+  ``umq_ahb_regs`` and ``umq_pkg`` as ordinary RTL and its reason in the
+  module. The layouts are built from the RTL of release 1.1, which the build
+  gets back from ``eco/metal1.patch``, and equal the release run
+  release-1.1's byte for byte before the change.
+- A new flow stage, ``metal``, makes the change on the routed database of
+  each revision (specification, section Late changes). Each revision takes
+  19 spare gates and one spare SDFH from its four fabric clusters, cuts
+  their ties, joins them to the AHB input buffers, ``error_first`` and the
+  output buffers of hrdata[0], hrdata[11] and hrdata[12], hangs the flop on
+  the nearest ``fab_clk`` leaf and restitches it into scan chain 7. The
+  router took the 48 touched nets again with every other wire in place, and
+  in the narrower revision moved four more nets' wires.
+- Sign-off's frozen check holds base layers, pins, outline and ports of each
+  revision to its release-1.1 layout: 0 cells added, removed, resized or
+  moved, 48 nets rerouted in the base and 52 in the narrower revision. The
+  equivalence check proves each changed netlist against the synthesis of the
+  changed RTL, and ``make narrow-logic`` shows that the narrower revision's
+  logic still differs from the base's only in repair buffering, sizing and
+  the spares that serve the change.
+- The floorplan check tells taken spares from free ones by the change's
+  record, the scan check follows the restitched chain, which now has 163
+  flops and inverts, and the hand-off chain file lists the new flop.
+- The late clock-to-output arcs of hrdata[0], hrdata[11] and hrdata[12]
+  are longer by up to 70 ps at SS, and the early ones of hrdata[11] and
+  hrdata[12] shorter by up to 25 ps (*Integration of umq_filter*, section
+  Metal revision 1). No arc was added or removed.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Base
+     - Narrower revision
+   * - sign-off command, ``--release``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+   * - frozen against release 1.1
+     - base layers, pins, outline and ports unchanged; 48 nets rerouted
+     - base layers, pins, outline and ports unchanged; 52 nets rerouted
+   * - check-reset (four-state reset, RTL)
+     - PASS, 609 samples, 10 STATUS reads, 0 failures
+     - the same RTL, run once with the base
+   * - check-scan (shift through all eight chains)
+     - PASS, 8 chains of 5,087 flops, 2,593 bits compared
+     - PASS, 8 chains of 5,087 flops, 2,593 bits compared
+   * - check-floorplan (floorplan, spare and scan rules, changed layout)
+     - PASS, 15 rules, 20 spares taken and 442 free
+     - PASS, 15 rules, 20 spares taken and 428 free, narrow outline
+   * - check-utilization (frozen logic, placed)
+     - PASS, 50.0% against 50%, spares 0.3% apart
+     - PASS, 52.6% against 52.6%, spares 0.3% apart
+   * - check-slvt
+     - PASS, 2.3% SLVT (656 of 28,587 cells)
+     - PASS, 2.3% SLVT (674 of 29,463 cells)
+   * - check-clock, SS
+     - PASS, insertion 282.0 ps, skew 32.1 ps, port registers 14.0 ps
+     - PASS, insertion 288.0 ps, skew 56.3 ps, port registers 11.1 ps
+   * - check-clock, FF
+     - PASS, insertion 174.3 ps, skew 20.9 ps, port registers 8.8 ps
+     - PASS, insertion 177.8 ps, skew 32.4 ps, port registers 7.4 ps
+   * - pin comparison with the base
+     -
+     - PASS, 319 pins in place, 162 result pins moved 10.908 um west with
+       their order and pitch
+   * - logic against the base (``make narrow-logic``)
+     -
+     - PASS, frozen logic with the spares and the new flop's two chain
+       neighbours excepted
+   * - hand-off read-back and arc check
+     - PASS
+     - PASS
+   * - abstract against release 1.1 (``make compare-abstracts``)
+     - PASS, outline and all 483 pin shapes equal
+     - PASS, outline and all 483 pin shapes equal
+
+The release bars add the record check, which compares the run with
+``runs/signoff.csv``, the check that nothing stands open in
+``signoff/pending`` (it holds no rows), and the faults marked for releases
+(none is configured). The command refuses ``--record`` together with
+``--release``, so ``runs/signoff.csv`` was written by eco-1, a run with
+``--record`` on each revision on the same layouts, before the release
+commit. The record check passed its 18 items on each revision. The finished
+and changed DEFs and netlists of the release run have the same checksums as
+eco-1's (``runs/release-1.2.rst``).
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing is sign-off's, at SS (0.63 V, 100 C) with 5% OCV, in the functional
+mode unless the row says otherwise. Rows that the change did not move are
+those of release 1.1 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Target
+     - Specification
+     - Base
+     - Narrower revision
+   * - core_clk
+     - 943 ps (1.06 GHz)
+     - setup slack +88.2 ps
+     - setup slack +71.0 ps
+   * - hold, every corner
+     - met with 8 ps uncertainty
+     - +7.7 ps (FF), +14.4 ps (TT), +24.1 ps (SS)
+     - +8.4 ps (FF), +17.6 ps (TT), +33.7 ps (SS)
+   * - scan shift
+     - 10 ns on both clocks
+     - setup slack +704.5 ps
+     - setup slack +714.2 ps
+   * - register map
+     - CONTROL read OKAY and zero, ID 0x00001801
+     - bench and gate-level simulation of the changed netlist pass
+     - gate-level simulation of the changed netlist passes
+   * - metal-only change
+     - cells and places, fill included, as in release 1.1
+     - 0 cells added, removed, resized or moved
+     - 0 cells added, removed, resized or moved
+   * - static IR drop
+     - 2% of each rail
+     - 0.74% (4.7 mV), estimate
+     - 0.92% (5.8 mV), estimate
+   * - DRC, LVS, routing
+     - clean
+     - no violation, LVS passed, no open or short
+     - no violation, LVS passed, no open or short
+   * - coverage and mutants
+     - at least 90% and 85%
+     - 100% of lines and branches, 30 of 30 and 20 of 20 mutants caught
+     - the same RTL and bench
+   * - power
+     - not a target
+     - 53.5 mW on the workload, estimate
+     - 53.6 mW on the workload, estimate
+
+What was not run, or rests on an estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lists of releases 1.1 and 1.0 below hold for this release as well,
+except that a metal-only change has now been made with the spares. In
+addition:
+
+- The change used every AO221 of the fabric clusters, and its address ORs
+  reach up to 50.5 um, more than the 30 um that the spare rule gives for
+  cluster placement (with over 360 ps of setup slack).
+- The router of the narrower revision moved the wires of four untouched nets
+  (``make metal-routes``). Sign-off passes them.
+- The sign-off command's own mutant draw put no mutant on the new RTL lines,
+  which rest on extra draws and on faults made by hand (``runs/tb-2.rst``).
+  Ten extra draws left survivors in older logic, which are read one by one
+  in ``runs/tb-3.rst``: none stands as a miss, but 28 of the 41 are taken
+  as changing no allowed output or only what the specifications leave open.
+- DRC is sampled as before, and the unjudged markers of the rules that stock
+  blocks break too grew by 4 and 7. They were not read one by one.
 
 Release 1.1
 -----------

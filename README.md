@@ -19,15 +19,21 @@ release 1.2 keeps. `doc/spares.png`
 
 ## Status
 
-Release 1.2 is described in `doc/release.rst`. It is metal revision 1 of
+Release 1.2 is commit 55b89ae, described in `doc/release.rst`; the commits
+after it change documents only. It is metal revision 1 of
 both revisions of release 1.1 (0fc17bd): a CONTROL read now completes with
 OKAY and reads zero, and the new read-only ID register at 0x010 gives the
 metal revision and the stash depth (0x00001801). The change was made in
 metal and vias alone, with spare cells: every cell and its place, fill
 included, the outline and every pin are those of release 1.1. Both revisions
-are signed off (SIGNOFF PASS, 30 checks passed on the base and 30 on the
-narrower revision), with every project check passing on both
-(`runs/eco-1.rst`).
+are signed off: the release run release-1.2, from a fresh clone of 55b89ae
+with an empty build folder, ran `make ci` (ten steps passed), then
+`make signoff` with the sign-off command's release bars, which ended in
+SIGNOFF PASS for the base and for the narrower revision (30 checks passed
+each) with every project check and the narrow pin and logic comparisons
+passing, then `make handoff narrow-handoff` and the comparison of both
+abstracts with release 1.1's (`runs/release-1.2.rst`). Its figures equal
+those of eco-1, the run that first signed the change off (`runs/eco-1.rst`).
 
 rtl/ holds the design as it ships, with the change as ordinary RTL. The
 layouts start from the RTL of release 1.1, which the build gets back by
@@ -65,7 +71,7 @@ bit, the same logic in a form every tool reads alike (`runs/signoff-1.rst`).
 ## Targets and measured results
 
 Figures are from eco-1 on the base, the run that signed off metal revision 1
-(`runs/eco-1.rst`). The narrower revision's figures are in
+(`runs/eco-1.rst`); the release run release-1.2 gave the same. The narrower revision's figures are in
 `doc/release.rst`. Timing is at SS, 0.63 V, 100 C with 5% OCV unless noted.
 
 | Target | Specification | Measured | Run |
