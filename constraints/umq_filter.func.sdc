@@ -1,7 +1,18 @@
 # umq_filter, functional mode (ps, fF)
 
+# Grade
+# The core period and the port budgets are the grade's, from the grade table.
+# UMQ_GRADE names the grade; without it, the base grade.
+source constraints/umq_filter.grades.tcl
+set grade [umq_grade_name]
+set core_period [umq_grade_value $grade core_period]
+set ingress_budget [umq_grade_value $grade ingress_budget]
+set result_budget [umq_grade_value $grade result_budget]
+# The core scan ports get 30% of the core period, rounded up to whole ps.
+set core_scan_budget [expr {int(ceil(0.3 * $core_period))}]
+
 # Clocks
-create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 2000 [get_ports fab_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -32,17 +43,17 @@ set fabric [at_mean_arrival fab_clk]
 # Header and probe ports
 set ingress_inputs [get_ports {hdr_valid hdr_data probe_valid probe_data}]
 set ingress_outputs [get_ports {hdr_ready probe_ready}]
-set_input_delay {*}$core -max 380 $ingress_inputs
+set_input_delay {*}$core -max $ingress_budget $ingress_inputs
 set_input_delay {*}$core -min 0 $ingress_inputs
-set_output_delay {*}$core -max 380 $ingress_outputs
+set_output_delay {*}$core -max $ingress_budget $ingress_outputs
 set_output_delay {*}$core -min 0 $ingress_outputs
 
 # Result port
 set result_inputs [get_ports result_ready]
 set result_outputs [get_ports {result_valid result_data}]
-set_input_delay {*}$core -max 425 $result_inputs
+set_input_delay {*}$core -max $result_budget $result_inputs
 set_input_delay {*}$core -min 0 $result_inputs
-set_output_delay {*}$core -max 425 $result_outputs
+set_output_delay {*}$core -max $result_budget $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
 # AHB-Lite slave
@@ -60,9 +71,9 @@ set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_i
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set fabric_scan_inputs [get_ports {scan_in[7]}]
 set fabric_scan_outputs [get_ports {scan_out[7]}]
-set_input_delay {*}$core -max 283 $core_scan_inputs
+set_input_delay {*}$core -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 283 $core_scan_outputs
+set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$fabric -max 600 $fabric_scan_inputs
 set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
@@ -73,7 +84,7 @@ set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 # core_rst_n only clears the reset synchronizers, whose release is timed by
 # their own flops. We bound its spread to one core period, so that both
 # domains and the gated readys see the assertion within a cycle.
-set_max_delay -ignore_clock_latency 943 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # The assertion is asynchronous, so there is no hold check to meet.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -82,11 +93,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # handshake into a two-flop synchronizer, or a word held stable until its
 # handshake completes, so we bound it by the shorter period instead of
 # cutting it.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # A synchronizer takes any arrival, so a crossing has no hold check.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The seed words and the handshake into the core follow the same rule.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # As above, no hold check into a synchronizer.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # fab_rst_n also clears the core side's reset synchronizer. Half the fabric

@@ -13,7 +13,7 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export FLOW_DESIGN FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) flow/stage/common.tcl \
-  flow/$(FLOW_DESIGN)/setup.tcl
+  flow/$(FLOW_DESIGN)/setup.tcl constraints/$(FLOW_DESIGN).grades.tcl
 FLOW_SIGNATURE = SIGNATURE_EXTRA='$(PNR) $(FLOW_THREADS)' scripts/signature
 
 # $(call flow_run,STAGE) runs flow/stage/STAGE.tcl and keeps its log. The
@@ -243,8 +243,9 @@ compare-abstracts:
 # change is judged with FLOW_METAL_RECORD= (none), and every spare is free.
 FLOW_CHECK_DEF ?= $(FLOW_BUILD)/metal_placed/$(FLOW_DESIGN).def
 FLOW_METAL_RECORD ?= $(FLOW_BUILD)/metal_placed/metal.txt
+FLOW_CHECK_NEEDS ?= $(FLOW_BUILD)/metal_placed/2_metal.odb
 
-check-floorplan: $(FLOW_BUILD)/metal_placed/2_metal.odb
+check-floorplan: $(FLOW_CHECK_NEEDS)
 	FLOW_CHECK_DEF=$(FLOW_CHECK_DEF) FLOW_METAL_RECORD=$(FLOW_METAL_RECORD) \
 	  $(OPENROAD) -exit -no_splash checks/floorplan_rules.tcl
 
