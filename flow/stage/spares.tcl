@@ -87,7 +87,10 @@ foreach target $targets {
   lappend clusters [insert_cluster [llength $clusters] $domain $point $spare_mix \
                       $spare_tie_low $spare_tie_high $spare_high_pins $spare_prefix]
 }
-set left [uncovered_points $points $clusters $spare_reach]
+# The clock tree puts core_clk's root buffer into the space kept for it at the
+# pin, after this stage, so that space must be in reach too.
+set root_point [list $root_x [expr {$core_y0 + 2.0}]]
+set left [uncovered_points [concat $points [list $root_point]] $clusters $spare_reach]
 while {[llength $left] > 0} {
   if {[llength $clusters] >= 100} {
     flow_fail "[llength $left] cells still out of reach after 100 clusters"
