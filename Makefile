@@ -36,6 +36,7 @@ FLOW_NETLIST := $(LAYOUT_NETLIST)
 -include flow/flow.mk
 -include model/model.mk
 include eco/narrow.mk
+include flow/fast.mk
 
 # Layout results, as flow/flow.mk writes them
 PLACE_NETLIST ?= $(BUILD)/place/$(TOP).v
@@ -80,7 +81,7 @@ $(SYNTH_DIR)/inputs.sig: FORCE
 	@test -z '$(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))' \
 	  || { echo 'design.json does not list $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))'; exit 1; }
 	@SIGNATURE_EXTRA='$(SYNTH_VERSION)' scripts/signature $@ \
-	  $(RTL_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl tools/synth.tcl
+	  $(RTL_FILES) $(FUNC_SDC) constraints/$(TOP).grades.tcl /opt/signoff/sdc.tcl tools/synth.tcl
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sig
 	rm -rf $(SYNTH_DIR)/stages
@@ -140,11 +141,14 @@ $(SIM_DIR)/%.pass: $(SIM_DIR)/inputs.sig
 # Sign-off
 SIGNOFF_CHECKS ?= checks
 
-# Both revisions: the base, its checks, then the narrower ECO revision.
+# All three layouts: the base, its checks, the narrower ECO revision, whose
+# released layouts must equal release 1.2's, then the 1.2 GHz grade.
 signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
 	$(MAKE) --no-print-directory narrow-signoff
+	$(MAKE) --no-print-directory check-layouts
+	$(MAKE) --no-print-directory fast-signoff
 
 early: | $(EARLY_NEEDS)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/$(TOP).early -j $(SIGNOFF_JOBS)
@@ -152,10 +156,10 @@ early: | $(EARLY_NEEDS)
 # Project checks beside sign-off
 # Each ends with a line 'check-NAME: PASS, FAIL or ERROR, figure'. ERROR means
 # that the check could not run. 'checks' runs them all and shows a FAIL whose
-# name is a key of signoff/pending as OPEN.
+# name is a key of tb/pending as OPEN.
 CHECKS_DIR := $(BUILD)/checks
 CHECKS := check-reset check-scan check-floorplan check-utilization check-slvt check-clock
-PENDING := signoff/pending
+PENDING := tb/pending
 CHECK_PYTHON ?= python3
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
@@ -275,7 +279,7 @@ ci-early: spares
 
 # Each step stops CI on failure, and the last line counts the steps.
 CI_STEPS := ci-function ci-mutants synth layout-synth place spares metal-placed equiv ci-early \
-  check-floorplan
+  check-floorplan fast-synth fast-place fast-spares fast-equiv fast-early fast-check-floorplan
 
 ci: check-tools
 	@passed=0; \

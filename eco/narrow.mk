@@ -77,7 +77,7 @@ narrow-pins:
 # placement, so check-scan takes the chain report of that placement, with the
 # flop that the narrow metal record adds. The floorplan rules read the narrow
 # settings, which trim the east edge and keep the base's pins. A narrow miss
-# stands open under its name with the prefix narrow- in signoff/pending.
+# stands open under its name with the prefix narrow- in tb/pending.
 NARROW_CHECKS := check-scan check-floorplan check-utilization check-slvt check-clock
 NARROW_CHECKS_DIR := $(NARROW_BUILD)/checks
 
