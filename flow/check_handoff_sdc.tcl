@@ -45,9 +45,16 @@ foreach line [split $text \n] {
 set input [open $source]
 set text [read $input]
 close $input
+# A period that names a variable of the grade table is that grade's value,
+# for the grade that UMQ_GRADE names.
+source constraints/$design.grades.tcl
+set grade [umq_grade_name]
 set expected {}
 foreach {line name period} [regexp -all -inline -line \
     {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)} $text] {
+  if {[string index $period 0] eq "\$"} {
+    set period [umq_grade_value $grade [string range $period 1 end]]
+  }
   dict set expected $name $period
 }
 if {[dict size $expected] == 0} {
@@ -129,8 +136,40 @@ proc behind_held_gate {cell} {
   return 0
 }
 
+# The port that drives a net through buffers and inverters alone
+proc source_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne ""} {incr depth} {
+    set port [get_ports -quiet -of_objects $net]
+    if {[llength $port] == 1} {
+      return [get_full_name $port]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set library_cell [get_lib_cells -of_objects $cell]
+    if {![$library_cell is_buffer] && ![$library_cell is_inverter]} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+# Reference pins of the written input delays, by port
+set reference_pins {}
+set input [open $written]
+foreach {line reference_pin delayed_port} [regexp -all -inline -line \
+    {^set_input_delay .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} [read $input]] {
+  dict set reference_pins $delayed_port $reference_pin
+}
+close $input
+
 # An endpoint is explained by such a gate when its own register or the
-# register that drives it is clocked through one.
+# register that drives it is clocked through one. So is one that only a port
+# drives, when the port's delay counts from a register behind such a gate:
+# the port then has no clock arrival in the timer.
 proc explained {name} {
   if {[unread_input $name]} {
     return unread
@@ -154,6 +193,13 @@ proc explained {name} {
   set source [source_pin $net]
   if {$source ne "" && [behind_held_gate [get_cells -of_objects $source]]} {
     return gated
+  }
+  set port [source_port $net]
+  if {$port ne "" && [dict exists $::reference_pins $port]} {
+    set reference [get_pins -quiet [dict get $::reference_pins $port]]
+    if {$reference ne "" && [behind_held_gate [get_cells -of_objects $reference]]} {
+      return gated
+    }
   }
   return ""
 }

@@ -5,7 +5,7 @@
 # core period and port budgets of the grade 'fast' from the grade table
 # (constraints/umq_filter.grades.tcl) and the settings of flow/umq_filter/fast.tcl
 # on top of the design's. It starts from a synthesis of rtl/ at the grade's
-# period, and its layout ends at the finish stage: it has no metal change.
+# period and has no metal change.
 
 FAST_GRADE := fast
 FAST_BUILD := build/$(TOP)_fast
@@ -17,8 +17,11 @@ FAST_HANDOFF := build/handoff/$(TOP)_fast
 GRADE_TABLE := constraints/$(TOP).grades.tcl
 FAST_LIBRARY = $(FLOW_LIBRARY) $(FAST_SETTINGS)
 
-# The stage that sign-off, the checks and the hand-off read.
-FAST_FINAL ?= finish
+# The stage that sign-off, the checks and the hand-off read. The routed
+# grade met hold at FF by 4 ps only, on scan-in paths that the repair before
+# detailed routing had taken to its margin, so an ECO round on the finished
+# layout repairs hold again on the extracted parasitics.
+FAST_FINAL ?= eco
 FAST_FINAL_DB = $(FAST_BUILD)/$(FAST_FINAL)/$(if $(filter finish,$(FAST_FINAL)),5_finish,6_$(FAST_FINAL)).odb
 
 # $(call grade_value,GRADE,KEY) reads one value of the grade table.

@@ -225,17 +225,24 @@ integration-tables:
 	  --revision base $(HANDOFF_RUN) $(HANDOFF_DIR) $(FLOW_BUILD) \
 	  --revision narrow $(NARROW_HANDOFF_RUN) $(NARROW_HANDOFF) $(NARROW_BUILD)
 
-# Outline and pin shapes of both revisions' abstracts against those of an
-# earlier release, for example
+# Outline and pin shapes of the abstracts against those of an earlier
+# release, for example
 # make compare-abstracts REFERENCE_HANDOFF=../release-1.0/build/handoff
+# Each revision is held to its own earlier abstract, and the 1.2 GHz grade,
+# which takes the base's place, to the base's.
+COMPARED_ABSTRACTS = $(FLOW_DESIGN):$(FLOW_DESIGN):$(HANDOFF_DIR) \
+  $(FLOW_DESIGN)_narrow:$(FLOW_DESIGN)_narrow:$(NARROW_HANDOFF) \
+  $(if $(FAST_HANDOFF),$(FLOW_DESIGN)_fast:$(FLOW_DESIGN):$(FAST_HANDOFF))
+
 .PHONY: compare-abstracts
 compare-abstracts:
 	@test -n '$(REFERENCE_HANDOFF)' || { echo 'compare-abstracts: name REFERENCE_HANDOFF=...'; exit 1; }
 	@status=0; \
-	for revision in $(FLOW_DESIGN):$(HANDOFF_DIR) $(FLOW_DESIGN)_narrow:$(NARROW_HANDOFF); do \
-	  echo "$${revision%%:*}:"; \
-	  $(LAYOUT_PYTHON) flow/compare_abstract.py $(REFERENCE_HANDOFF)/$${revision%%:*}/$(FLOW_DESIGN).lef \
-	    $${revision#*:}/$(FLOW_DESIGN).lef || status=1; \
+	for entry in $(COMPARED_ABSTRACTS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; reference=$${rest%%:*}; folder=$${rest#*:}; \
+	  echo "$$name against $$reference:"; \
+	  $(LAYOUT_PYTHON) flow/compare_abstract.py $(REFERENCE_HANDOFF)/$$reference/$(FLOW_DESIGN).lef \
+	    $$folder/$(FLOW_DESIGN).lef || status=1; \
 	done; exit $$status
 
 # floorplan, spare and scan rules on the placed design with its spares and

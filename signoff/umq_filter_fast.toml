@@ -1,6 +1,7 @@
 # Sign-off of umq_filter at 1.2 GHz
 # A layout of its own of the shipped RTL, synthesized and placed at the
-# grade's core period, in the base revision's outline and pins.
+# grade's core period, in the base revision's outline and pins. The layout
+# is the finished one after an ECO round of hold repair.
 include = "signoff/umq_filter_fast.limits.toml"
 name = "umq_filter_fast"
 # design.json with the grade's core period, written by make fast-design
@@ -8,8 +9,8 @@ design = "build/umq_filter_fast/design.json"
 
 [files]
 synth = "build/umq_filter_fast/synth/umq_filter.v"
-def = "build/umq_filter_fast/finish/umq_filter.def"
-gds = "build/umq_filter_fast/finish/umq_filter.gds"
+def = "build/umq_filter_fast/eco/umq_filter.def"
+gds = "build/umq_filter_fast/eco/umq_filter.gds"
 
 # Outline and pins of the base
 # The grade drops into the base revision's place, so its outline, its ports

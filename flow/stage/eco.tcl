@@ -12,6 +12,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 define_process_corner -ext_model_index 0 X
 read_spef $build_dir/finish/$design.spef
 
+# Decaps are fill too here, and go with the fillers, so that new cells find
+# room in the rows. The fill stage after the edits puts both back.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 # Unchanged cells are locked, so that only new and resized cells move.
 set movable {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,7 +32,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # A net whose pins change or move in the edits loses its wires, so that the
 # detailed router takes it again.
 set before [net_signatures]
-remove_fillers
 global_route -start_incremental
 source flow/$design/eco.tcl
 detailed_placement
@@ -55,6 +62,7 @@ set violations [route_violations $stage_dir/drc.rpt]
 puts "eco: $violations violations left"
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/$design.spef
 require_connected_supplies {VDD VSS} $stage_dir
 report_paths $stage_dir/timing.rpt ss 20
 write_summary $stage_dir/summary.txt [dict merge [area_summary] [timing_summary] \
