@@ -187,3 +187,60 @@ back-to-back pops, a probe behind a displacing insert, stash keys and the wrap
 of slot 511. The static IR drop could not be checked, because the plan gave
 no strap widths or pitches. The specification now gives them, with an
 estimate.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade was reviewed before it was ordered, from the
+requirements, the plan's grade section, the grade's limits and its work
+order. It found G1 to G4. The grade needed no change of the RTL, so no row
+below names a retiming.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets scaled with the period (336 and 375 ps) would let the
+       block use the time that the match unit and the receive DMA still need
+       in ps. The base's result_ready path, near 400 ps inside, passes at
+       375 ps and misses the real neighbour at 425 ps.
+     - high
+     - The grade keeps 380 and 425 ps, from the grade table, and the plan
+       reads the port paths first, result_ready before the others.
+     - sign-off's port budget items (sdc, slack) of umq_filter_fast in
+       fast-3 and release-1.3; result_ready meets 425 ps with +52.0 ps
+   * - G2
+     - The grade runs the shipped RTL and the locked bench expects ID
+       0x00001801, so the ID cannot tell the grades apart, and its metal
+       revision field reads 1 on a layout without a metal change.
+     - medium
+     - The ID reads as the base's. The interface specification says what the
+       field then means, and software tells the grades apart by the chip's
+       own identification.
+     - +test=registers of the locked bench, run by the grade's sign-off
+       (bench, gatesim)
+   * - G3
+     - A grade that missed 833 ps and stood listed as open would fail a
+       release run with the release bars, and stop the release of the two
+       revisions that it does not touch.
+     - medium
+     - The grade takes the release bars only once it has closed
+       (``FAST_SIGNOFF_ARGS``); otherwise it runs without them and its
+       verdict and best figures go into the README and the release notes.
+     - release-1.3 (the grade closed, so it ran with the release bars)
+   * - G4
+     - The locked open-items row ``*`` lets the released revisions list open
+       items too, so a regression of the base made by shared script changes
+       could be listed instead of fixed.
+     - medium
+     - The row stays. The released layouts are held to release 1.2's
+       checksums (finished and metal DEF and netlist of both revisions), and
+       the release bars fail on any listed item.
+     - make check-layouts in make signoff (fails on a changed checksum,
+       tests/cases/layouts-moved.sh); the release bars in release-1.3

@@ -410,6 +410,12 @@ until the first copy arrives.
      - zero
      -
 
+The revision field counts the RTL's revisions of the register map and its
+fixes, not the layouts. The 1.2 GHz grade is a layout of its own of the same
+RTL and reads 0x00001801 as the base does, although it never had a metal
+change. Software that must tell the grades apart reads the chip's own
+identification, which names the grade that the chip was built with.
+
 A CONTROL read gets OKAY and zero in every state, also while an APPLY is
 pending or the core is in reset, and changes nothing.
 

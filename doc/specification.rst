@@ -1344,3 +1344,195 @@ are read from sign-off after the change: both links of the chain hold at FF
 with 15.8 ps or more in either revision, and the spread of the ``fab_clk``
 sinks stayed at 2.2 ps (base) and 1.6 ps (narrower revision) at SS (run
 record eco-1).
+
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (umq_filter_fast) is a second layout of the shipped RTL
+that closes ``core_clk`` at 833 ps and drops into the base revision's place.
+Its outline, ports and every pin shape are the base's, and so are its
+function, modes, scan ports and ID register. Macro places, placement, clock
+tree and routing are its own. The two 1.06 GHz revisions stay as they are.
+
+Against the base's limits only the core period and the macro power estimates
+change: 2.3 mW for each fakeram_256x128 and fakeram7_64x256 and 1.2 mW for
+each other macro, scaled with the clock. The ``fab_clk`` period, the AHB-Lite
+budgets, scan shift, uncertainty, IR drop, layers, cell ceiling, die area and
+the cycle-count goals are the base's, as are the targets of our own checks
+(core clock skew at most 80 ps and insertion delay at most 350 ps at SS, hold
+met at FF, at most 35% SLVT cells, the spare rule).
+
+Budgets
+~~~~~~~
+
+The match unit and the receive DMA keep their logic, so the port budgets stay
+in ps: 380 ps outside on headers and probes and 425 ps on results, in and out.
+Each port path therefore keeps 110 ps less inside the block. The inside
+column deducts, as in Port budgets, the setup uncertainty, 30 ps of register
+spread around the mean arrival and 18 ps of OCV. The slack columns are
+sign-off's at SS, for the base in release-1.2 and for the grade in fast-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside (ps)
+     - Inside at 943 ps
+     - Inside at 833 ps
+     - Base slack (ps)
+     - Grade slack (ps)
+   * - hdr_valid, probe_valid in
+     - 380
+     - 487
+     - 377
+     - +122.8
+     - +84.0
+   * - hdr_data, probe_data in
+     - 380
+     - 487
+     - 377
+     - +178.9
+     - +100.6
+   * - hdr_ready, probe_ready out
+     - 380
+     - 487
+     - 377
+     - +139.8
+     - +121.4
+   * - result_ready in
+     - 425
+     - 442
+     - 332
+     - +106.0
+     - +52.0
+   * - result_data, result_valid out
+     - 425
+     - 442
+     - 332
+     - +186.1
+     - +83.0
+
+``result_ready`` is the tightest. It enables the load of the result queue's
+160-bit output register, and its path in the base used about 384 ps inside,
+which would have missed 833 ps by about 4 ps as it stood. In the grade the
+timing repair drives it through an SLVT inverter tree and uses 256 ps.
+
+The constraints take the period and the budgets from the grade table
+(``constraints/umq_filter.grades.tcl``), and derive every other bound from the
+period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Base (ps)
+     - Grade (ps)
+   * - core_clk period
+     - 943
+     - 833
+   * - Crossings, core_clk to fab_clk and back (set_max_delay)
+     - 943
+     - 833
+   * - core_rst_n to its synchronizers (set_max_delay)
+     - 943
+     - 833
+   * - Core scan ports in func, 30% of the period rounded up
+     - 283
+     - 250
+   * - fab_rst_n into the core (set_max_delay), fabric scan ports
+     - 2000, 600
+     - 2000, 600
+   * - Scan shift, both clocks, and its port budgets
+     - 10000, 3000
+     - 10000, 3000
+
+Every crossing starts at a register that holds still while its handshake is
+open, so the shorter bound costs nothing. The worst crossing path has over
+600 ps of slack at SS.
+
+Paths at 833 ps
+~~~~~~~~~~~~~~~
+
+The first placement at 833 ps (run record fast-1) used the flow as it stood,
+with only the period and budgets changed. Of its 30 worst setup endpoints at
+SS (scan flops, clock gates, OCV and uncertainty in, clocks still ideal),
+eight failed, all in one class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Of 30
+     - Worst at placement (ps)
+     - Fix
+   * - Displacement check: the evicted row's valid bits into the other table's address
+     - 9
+     - -64.2
+     - sizing and Vt by the repair after the clock tree, with the SRAMs' real
+       clock arrivals
+   * - SRAM address from registers
+     - 15
+     - +22.6
+     - as above
+   * - Wildcard scan
+     - 2
+     - +67.6
+     - none
+   * - Probe key fan-out to the four slots and the stash
+     - 1
+     - +78.5
+     - none
+   * - Port paths, result_ready first
+     - 3
+     - +79.0
+     - SLVT inverter tree on result_ready
+   * - SRAM read into the key compare, summary row into the oldest-stamp
+       tree, clock-gate enables, AHB side
+     - 0
+     - over +80
+     - none
+
+The displacement check failed because its mux select sits by the ingress,
+west of u_key0, and drives chain1's address 80 um away, and legalization left
+its inverter with 222 ps of slew. The placement stage also gives the SRAMs no
+clock arrival. After the clock tree and the repair that follows it, and again
+at global route, the class met with room (+56.8 ps on the flow's extracted
+parasitics, run record fast-2). The routed layout met setup by +62.6 ps in
+sign-off with the flow unchanged, so no class needed a macro move, useful
+skew, a change of the clock tree or a change of the RTL. The RTL of the grade
+is rtl/ as it ships, and no patch under eco/ exists for it. The cycle counts
+are the base's: an exact probe in 5 cycles, one insert or exact probe every
+2 cycles, and a wildcard probe in 70.
+
+The routed layout met hold at FF by 3.8 ps only, on scan-in paths into the
+heads of the chains. Hold repair before detailed routing had taken them to
+its 10 ps margin, and the extracted wires gave back 6 to 11 ps. A higher
+margin did not help (run record fast-3). The grade therefore ends with an ECO
+round on the finished layout, which repairs hold again on the extracted
+parasitics with the base's 10 ps margin. It added 1,249 hold buffers (0.6% of
+cell area), and hold at FF reads +12.7 ps in sign-off, against the base's
++7.7 ps.
+
+Vt mix and leakage
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps every flop to LVT and mixes LVT, RVT and SLVT logic by slack.
+The timing repair may swap any logic cell or repair buffer to SLVT. Flops,
+clock buffers, hold buffers (BUFx2 RVT) and spares never take it. At 833 ps
+synthesis gave 3.9% SLVT cells against 2.9% at 943 ps, and the finished grade
+has 3.3% (981 of 29,571 cells) against the base's 2.3%. SLVT leaks several
+times as much as RVT, so the grade's leakage at SS is 1.66 mW against the
+base's 1.60 mW (+3.4%), and the cap of 35% is far from binding.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The outline is the base's, so utilization is held to the base's derivation:
+50% of the placed scan netlist at 1.6:1, a point either way
+(``check-utilization``). Synthesis at 833 ps adds 0.9% of cells and the
+placed grade fills 50.0%. After the tree, repair and the hold ECO the routed
+utilization is 51.8% (base 51.4%). The workload power is 61.0 mW at SS
+against the base's 53.5 mW: the macros' estimates rise from 46.0 to 52.4 mW
+with the clock, and the cells' part rises with it. Static IR drop is 1.16%
+(7.3 mV) against the limit of 2%.

@@ -104,8 +104,8 @@ Hand-off and comparisons
   handoff sdc func: PASS, 2 clocks (core_clk 943 ps, fab_clk 2000 ps), scan_en at 0, passed over: 1 inputs bounded by set_max_delay alone, 0 unread inputs, 0 endpoints at registers behind clock gates held open, 95 pins of tied-off spare cells
   handoff sdc shift: PASS, 2 clocks (core_clk 10000 ps, fab_clk 10000 ps), scan_en at 1, passed over: 1 inputs bounded by set_max_delay alone, 0 unread inputs, 2642 endpoints at registers behind clock gates held open, 95 pins of tied-off spare cells
   handoff arcs: PASS, 48 figures at 3 corners within 2.0 ps of the block, worst 0.5 ps (result_data late SS)
-  compare-abstract: PASS, outline and every pin shape equal, 483 pins, 222.156 x 140.4 um, against /var/cache/kromeriz-umq/release11-build/handoff/umq_filter/umq_filter.lef
-  compare-abstract: PASS, outline and every pin shape equal, 483 pins, 211.248 x 140.4 um, against /var/cache/kromeriz-umq/release11-build/handoff/umq_filter_narrow/umq_filter.lef
+  compare-abstract: PASS, outline and every pin shape equal, 483 pins, 222.156 x 140.4 um, against the release-1.1 run's base abstract (handoff/umq_filter/umq_filter.lef)
+  compare-abstract: PASS, outline and every pin shape equal, 483 pins, 211.248 x 140.4 um, against the release-1.1 run's narrow abstract (handoff/umq_filter_narrow/umq_filter.lef)
   compare-routes: 48 nets routed anew (48 touched by the change, 0 others), 0 removed, 0 touched nets with their old routing
   compare-routes: 52 nets routed anew (48 touched by the change, 4 others), 0 removed, 0 touched nets with their old routing
     not touched, routed anew: _10978_

@@ -8,7 +8,8 @@ receive arrives as a probe and takes the oldest header it matches: exact
 probes through the index, wildcard probes by a scan of a compact summary of
 the log. The block is one flat level, `umq_filter`, in ASAP7 with ten SRAM
 macros, running at 1.06 GHz (943 ps) with an AHB-Lite register port at
-500 MHz.
+500 MHz. A 1.2 GHz grade, `umq_filter_fast`, is a layout of its own of the
+same RTL at 833 ps in the base's outline and pins.
 
 ![umq_filter after routing](doc/layout.png)
 
@@ -71,35 +72,38 @@ bit, the same logic in a form every tool reads alike (`runs/signoff-1.rst`).
 ## Targets and measured results
 
 Figures are from eco-1 on the base, the run that signed off metal revision 1
-(`runs/eco-1.rst`); the release run release-1.2 gave the same. The narrower revision's figures are in
-`doc/release.rst`. Timing is at SS, 0.63 V, 100 C with 5% OCV unless noted.
+(`runs/eco-1.rst`), and from fast-4 on the 1.2 GHz grade (`runs/fast-4.rst`);
+the release run release-1.3 gave the same. The narrower revision's figures
+are in `doc/release.rst`. Timing is at SS, 0.63 V, 100 C with 5% OCV unless
+noted. Where the grade's specification differs from the base's, it is given
+in its column.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base (eco-1) | 1.2 GHz grade (fast-4) |
 |---|---|---|---|
-| core_clk | 943 ps (1.06 GHz) | setup slack +88.2 ps (func, SS) | eco-1 |
-| fab_clk | 2.0 ns | met within the same slack | eco-1 |
-| scan shift mode | 10 ns on both clocks | setup slack +704.5 ps | eco-1 |
-| hold, SS and FF | met, 8 ps uncertainty | +24.1 ps (SS), +7.7 ps (FF) | eco-1 |
-| port budgets | 380 ps in, 425 ps out, 1.0 ns on AHB-Lite | constrained and met (sdc, slack) | eco-1 |
-| port registers | within 30 ps of the mean arrival | 14.0 ps (SS), 8.8 ps (FF) | eco-1, check-clock |
-| core clock skew | 80 ps | 32.1 ps (SS), 20.9 ps (FF), every sink with macros | eco-1, check-clock |
-| insertion delay | 350 ps | 282.0 ps (SS) | eco-1, check-clock |
-| SLVT share | at most 35% of cells | 2.3% | eco-1, check-slvt |
-| outline | 1.6:1, die at most 31,200 um2 | core 217.8 x 136.1 um, die 31,190.7 um2 | eco-1 |
-| utilization at RTL freeze | 50% | 50.0% placed without spares, 51.4% routed with them | eco-1 |
-| spare cells | about 1 to 2% of the cells, every cell within 30 um of a cluster | 561 cells (2.0%), 82.3 um2, worst reach 28.9 um; 20 taken by metal revision 1 | eco-1, check-floorplan |
-| metal-only change | cells and places, fill included, as in release 1.1 | 0 cells added, removed, resized or moved; 48 nets rerouted | eco-1, frozen |
-| register map | CONTROL read OKAY and zero, ID 0x00001801 | bench and gate-level simulation of the changed netlist pass | eco-1, bench, gatesim |
-| signal layers | M1 to M7 | routing check passed | eco-1 |
-| static IR drop | 2% per rail | 0.74% (4.7 mV), estimate | eco-1 |
-| insert or exact probe rate | one every 2 cycles | 2.00 cycles an operation | eco-1, workload |
-| exact probe latency | 6 cycles | 5 | eco-1, workload |
-| wildcard latency | 72 cycles | 70 | eco-1, workload |
-| planned size | about 48,000 cells | 21,312 after synthesis of the layouts' RTL (21,207 for the shipped RTL), 28,587 routed with spares (corrected in the specification) | eco-1 |
-| stash depth | 16 planned, 8 to 24 | 24 | place-1 |
-| DRC, LVS, routing | clean | no violation, LVS passed, no router marker | eco-1 |
-| power | not a target | 53.5 mW on the workload, estimate | eco-1 |
-| narrower revision | east edge in by 1/20, about 53% | core 206.9 x 136.1 um, 54.4% routed, setup +71.0 ps (SS), hold +8.4 ps (FF), 52 nets rerouted by its change | eco-1 |
+| core_clk | 943 ps (1.06 GHz); grade 833 ps (1.2 GHz) | setup slack +88.2 ps (func, SS) | setup slack +52.0 ps (func, SS) |
+| fab_clk | 2.0 ns | met within the same slack | met within the same slack |
+| scan shift mode | 10 ns on both clocks | setup slack +704.5 ps | setup slack +712.6 ps |
+| hold, SS and FF | met, 8 ps uncertainty | +24.1 ps (SS), +7.7 ps (FF) | +35.7 ps (SS), +12.7 ps (FF) |
+| port budgets | 380 ps on headers and probes, 425 ps on results, 1.0 ns on AHB-Lite | constrained and met (sdc, slack) | constrained and met, result_ready +52.0 ps |
+| port registers | within 30 ps of the mean arrival | 14.0 ps (SS), 8.8 ps (FF) | 13.7 ps (SS), 10.0 ps (FF) |
+| core clock skew | 80 ps | 32.1 ps (SS), 20.9 ps (FF), every sink with macros | 43.5 ps (SS), 25.3 ps (FF) |
+| insertion delay | 350 ps | 282.0 ps (SS) | 294.1 ps (SS) |
+| SLVT share | at most 35% of cells | 2.3% | 3.3% |
+| outline | 1.6:1, die at most 31,200 um2; grade: the base's outline and pins | core 217.8 x 136.1 um, die 31,190.7 um2 | the base's, every pin shape equal (frozen, compare-abstracts) |
+| utilization | 50% of the placed scan netlist | 50.0% placed without spares, 51.4% routed with them | 50.0% placed, 51.8% routed |
+| spare cells | about 1 to 2% of the cells, every cell within 30 um of a cluster | 561 cells (2.0%), 82.3 um2, worst reach 28.9 um; 20 taken by metal revision 1 | 561 cells, 33 clusters, worst reach 29.8 um, all free |
+| metal-only change | cells and places, fill included, as in release 1.1 | 0 cells added, removed, resized or moved; 48 nets rerouted | not applicable, the grade is a layout of its own |
+| register map | CONTROL read OKAY and zero, ID 0x00001801 | bench and gate-level simulation of the changed netlist pass | the same, ID 0x00001801 |
+| signal layers | M1 to M7 | routing check passed | routing check passed |
+| static IR drop | 2% per rail | 0.74% (4.7 mV), estimate | 1.16% (7.3 mV), estimate |
+| insert or exact probe rate | one every 2 cycles | 2.00 cycles an operation | 2.00 |
+| exact probe latency | 6 cycles | 5 | 5 |
+| wildcard latency | 72 cycles | 70 | 70 |
+| planned size | about 48,000 cells | 21,312 after synthesis of the layouts' RTL (21,207 for the shipped RTL), 28,587 routed with spares (corrected in the specification) | 21,396 after synthesis at 833 ps, 29,571 routed |
+| stash depth | 16 planned, 8 to 24 | 24 | 24 |
+| DRC, LVS, routing | clean | no violation, LVS passed, no router marker | the same |
+| power | not a target | 53.5 mW on the workload, estimate | 61.0 mW, estimate (leakage 1.66 mW) |
+| narrower revision | east edge in by 1/20, about 53% | core 206.9 x 136.1 um, 54.4% routed, setup +71.0 ps (SS), hold +8.4 ps (FF), 52 nets rerouted by its change | not built at 1.2 GHz |
 
 ## Known weaknesses
 
@@ -107,7 +111,22 @@ These were found by reasoning or by the runs, and none of them fails a check
 today.
 
 - Thin margin: hold at FF passes by 7.7 ps on the base and 8.4 ps on the
-  narrower revision (eco-1).
+  narrower revision (eco-1). On the 1.2 GHz grade the flow's hold repair
+  before detailed routing left 3.8 ps; the grade's eco round repairs hold
+  again on the extracted layout (+12.7 ps) at the cost of 1,249 hold buffers
+  (`runs/fast-4.rst`). The cause of the 11 ps gap between the estimate and
+  the extracted path was not traced.
+- The locked bench leaves one control mutant alive that the 1.2 GHz grade's
+  draw found: a lost fabric reset of the AHB data-phase flags. The own bench
+  `tests/umq_fab_reset_tb.sv` catches it, but an extra bench does not count
+  at a release, so under the release bars the control score is 19 of 20.
+- The 1.2 GHz grade's shift constraints count the scan ports' budgets from a
+  register behind a stash clock gate. scan_en holds that gate open in shift,
+  and OpenSTA then passes no clock through it, so in a chip's OpenSTA run the
+  four chain heads fed by those ports show as unconstrained in shift. Sign-off
+  times them. The hand-off check passes them over for that reason.
+- The grade's ID reads as the base's, so the block cannot tell software
+  which grade it is; the chip's own identification must.
 - The clock trees came out differently around the spare cells. Against
   release 1.0 the base's hold at FF is 0.7 ps lower, and the narrower
   revision carries 295 more hold buffers (about 30 um2), on shift paths
@@ -181,8 +200,10 @@ layouts' release-1.1 RTL, the flow through placement and the spare cells,
 the metal change on the placed database, the equivalence checks (the
 synthesis against the RTL, the changed placed netlist against the
 synthesis), the early sign-off of the placed design and the floorplan rule
-check, spare rules included. CI calls it from `.ci/run`, which installs what
-it uses.
+check, spare rules included, then the same for the 1.2 GHz grade through its
+placement and spares (synthesis at 833 ps, equivalence in two steps, early
+sign-off, floorplan rules). CI calls it from `.ci/run`, which installs what
+it uses; it took under 8 minutes on this machine.
 
 rtl/ holds the design as it ships. The layouts are built from the RTL of
 release 1.1, which `make layout-rtl` gets back by applying
@@ -198,13 +219,16 @@ the change, `make metal-patch` writes the patch again.
 | `make metal`, `metal-placed` | the metal change on the finished layout (what sign-off reads), and the same edits on the placed database with its spares (for CI) |
 | `make equiv` | equivalence of the synthesis with the RTL, then of the changed placed netlist with the synthesis |
 | `make metal-routes`, `compare-timing REFERENCE_SIGNOFF=DIR` | nets that the change routed anew in each revision; slack through the change and clock arrivals against an earlier release's sign-off runs |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run, then `make checks`, then the same for the narrower revision (`make narrow-signoff`) |
+| `make signoff` | every stage from a clean checkout, the whole sign-off run, then `make checks`, then the same for the narrower revision (`make narrow-signoff`), `make check-layouts`, and the 1.2 GHz grade (`make fast-signoff`) |
 | `make checks` | the project's own checks (scan shift, four-state reset, floorplan, spare and scan rules on the changed layout, utilization, SLVT share, clock tree) |
 | `make check-cases` | each project check run once on a bad input from `tests/cases`, which it must fail |
 | `make spare-picture` | `doc/spares.png`, the spare clusters of the finished layout with their reach |
-| `make compare-abstracts REFERENCE_HANDOFF=DIR` | outline and pin shapes of both revisions' abstracts against those of an earlier release |
+| `make compare-abstracts REFERENCE_HANDOFF=DIR` | outline and pin shapes of both revisions' abstracts against those of an earlier release, and of the grade's against the base's |
 | `make model` | the Murphi models of the messages and the pipeline, outside CI; needs the Debian package rumur (`apt-get install rumur`) |
 | `make handoff` | hand-off views of the changed layout in `build/handoff/umq_filter/` (GDS, LEF, Liberty per corner, netlists, SPEF, the constraints of both modes and the scan chains), each read back once, with the timing models compared to the block |
+| `make fast-synth`, `fast-place`, `fast-eco`, `fast-handoff`, `fast-signoff` | the 1.2 GHz grade in `build/umq_filter_fast/`: synthesis at the grade's period, the layout stages ending with an eco round of hold repair, its views in `build/handoff/umq_filter_fast/`, and its whole sign-off run followed by its project checks (`make fast-checks`) |
+| `make fast-paths PATH_STAGE=STAGE` | the grade's 30 worst setup endpoints of a stage at SS, sorted into path classes |
+| `make check-layouts` | the base's and narrower revision's finished and metal DEF and netlist against release 1.2's checksums (`flow/released_layouts.md5`) |
 | `make narrow-finish`, `narrow-metal`, `narrow-handoff`, `narrow-signoff` | the narrower revision in `build/umq_filter_narrow/`, its views in `build/handoff/umq_filter_narrow/`, and its whole sign-off run followed by its project checks, the pin comparison and `make narrow-logic` (its logic against the base's) (`doc/integration.rst`) |
 
 The project needs the installed sign-off command `signoff`, which judges
@@ -218,7 +242,7 @@ signed off.
 - `doc/specification.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: what is seen at the ports and registers
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: releases 1.0, 1.1 and 1.2 of both revisions
+- `doc/release.rst`: releases 1.0 to 1.3
 - `doc/design_review.rst`: faults found in the plan and what covers them
 - `doc/models.rst`: the Murphi models
 - `runs/runs.rst`: the table of runs and their records
