@@ -5,9 +5,157 @@ Each release ships the unexpected-message filter ``umq_filter`` in two
 revisions for chip integration: the base, and the narrower revision, whose
 east edge is moved in by 10.908 um as an ECO on the base's placed netlist.
 Releases 1.0 and 1.1 have the same RTL (frozen at 046e4a2), and release
-1.2 adds one late change to it. What the views carry
-and what the chip must constrain is described in *Integration of
-umq_filter*.
+1.2 adds one late change to it. Release 1.3 adds a 1.2 GHz grade of the
+base. What the views carry and what the chip must constrain is described in
+*Integration of umq_filter*.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 259eb9a. It keeps both revisions of release 1.2 as
+they are and adds ``umq_filter_fast``, a 1.2 GHz grade of the base: a layout
+of its own of the shipped RTL that closes ``core_clk`` at 833 ps in the
+base's outline and pins, with the base's function, modes, scan ports and ID
+(0x00001801). The specification's section 1.2 GHz grade gives its budgets
+and the paths that bound it, and *Integration of umq_filter*, section 1.2 GHz
+grade, what a chip sees differently. Releases 1.0 (f24498d), 1.1 (0fc17bd)
+and 1.2 (55b89ae) stay buildable from their commits. Commits after 259eb9a
+change documents and run records only.
+
+Every figure below comes from the release run release-1.3, made from a
+fresh clone of the release commit with an empty build folder: ``make ci``,
+``make signoff`` with the release bars for all three configurations (the
+grade had closed), ``make handoff narrow-handoff fast-handoff`` and ``make
+compare-abstracts`` against release 1.2's views. The grade's runs are
+fast-1 to fast-4.
+
+What changed
+~~~~~~~~~~~~
+
+- The functional constraints take the core period and port budgets from the
+  grade table (``constraints/umq_filter.grades.tcl``), for the grade that
+  ``UMQ_GRADE`` names, and derive the crossings', core reset's and scan
+  ports' bounds from the period. The base's and narrower revision's finished
+  and metal DEF and netlist equal release 1.2's, which ``make
+  check-layouts`` checks in every ``make signoff``.
+- ``flow/fast.mk`` builds the grade with the base's stages and settings in
+  ``build/umq_filter_fast/``, from a synthesis of rtl/ at 833 ps, and ends
+  with the eco stage, which repairs hold again on the extracted parasitics
+  of the finished layout. The RTL is unchanged: the flow's repair closed
+  every path class, with no macro move, useful skew or retiming.
+- The spares stage keeps the clock root's space within a cluster's reach,
+  the eco stage takes decaps out with the fillers, and the hand-off
+  constraint check reads the grade table and passes over scan ports whose
+  budgets count from a register behind a clock gate held open in shift.
+- CI builds the grade through its spares, proves it against the RTL in two
+  steps, runs its early sign-off and the floorplan rules (16 steps, under 8
+  minutes).
+- An own bench (``tests/umq_fab_reset_tb.sv``) covers the AHB slave around
+  ``fab_rst_n``. It is an extra bench of all three configurations, which
+  counts for coverage and mutants but not at a release.
+- The project's open items now stand in ``tb/pending``, under the locked
+  bench. Nothing is open, so the file does not exist.
+
+Sign-off
+~~~~~~~~
+
+The base and the narrower revision read as in release 1.2 below, with the
+same figures. The grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - 1.2 GHz grade
+   * - sign-off command, ``--release``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+   * - frozen against the base's layout
+     - ports, pins and outline equal
+   * - check-scan
+     - PASS, 8 chains of 5,087 flops, 2,593 bits compared
+   * - check-floorplan
+     - PASS, 15 rules, 561 spares in 33 clusters, all free
+   * - check-utilization
+     - PASS, 50.0% against 50%, spares 0.3% apart
+   * - check-slvt
+     - PASS, 3.3% SLVT (981 of 29,571 cells)
+   * - check-clock, SS / FF
+     - PASS, insertion 294.1 / 183.5 ps, skew 43.5 / 25.3 ps, port registers
+       13.7 / 10.0 ps
+   * - hand-off read-back and arc check
+     - PASS
+   * - abstract against release 1.2's base
+     - PASS, outline and all 483 pin shapes equal
+
+check-reset simulates the RTL, which the grade shares, and ran with the
+base. The record check passed its 18 items on each configuration. The
+grade's row of ``runs/signoff.csv`` was written by fast-4, a run with
+``--record`` on the same layout, before the release commit.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Target
+     - Specification
+     - Base (release 1.2's layout)
+     - 1.2 GHz grade
+   * - core_clk
+     - 943 ps; grade 833 ps
+     - setup slack +88.2 ps
+     - setup slack +52.0 ps
+   * - hold, SS and FF
+     - met with 8 ps uncertainty
+     - +24.1 / +7.7 ps
+     - +35.7 / +12.7 ps
+   * - scan shift
+     - 10 ns on both clocks
+     - setup slack +704.5 ps
+     - setup slack +712.6 ps
+   * - port budgets
+     - 380 ps headers and probes, 425 ps results
+     - met, result_ready +106.0 ps
+     - met, result_ready +52.0 ps
+   * - static IR drop
+     - 2% of each rail
+     - 0.74%, estimate
+     - 1.16%, estimate
+   * - cycle counts
+     - 2 cycles an operation, exact 6, wildcard 72
+     - 2.00, 5, 70
+     - 2.00, 5, 70
+   * - coverage and mutants
+     - at least 90% and 85%
+     - 100% of lines and branches, 30 of 30 and 20 of 20
+     - 100% of lines and branches, 30 of 30 and 19 of 20 at the release
+       (20 of 20 with the own bench)
+   * - power
+     - not a target
+     - 53.5 mW, leakage 1.60 mW, estimate
+     - 61.0 mW, leakage 1.66 mW, estimate
+
+What was not run, or rests on an estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lists of releases 1.2, 1.1 and 1.0 below hold for this release as well.
+In addition:
+
+- The grade's FF hold needs the eco round: before it, the repair's estimate
+  of the scan-in paths was 11 ps optimistic against the extracted layout,
+  and that gap was not traced.
+- The grade's mutant draw leaves one control survivor for the locked bench
+  alone, caught only by the own bench, which does not count at a release.
+- In a chip's OpenSTA run, the grade's shift view leaves four chain heads
+  unconstrained, because their ports' budgets count from a register behind
+  a clock gate that scan_en holds open. Sign-off times them.
+- The grade's ID cannot tell it from the base.
+- No chip-level route or timing used the grade's views.
+
 
 Release 1.2
 -----------

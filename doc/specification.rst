@@ -1497,9 +1497,9 @@ The displacement check failed because its mux select sits by the ingress,
 west of u_key0, and drives chain1's address 80 um away, and legalization left
 its inverter with 222 ps of slew. The placement stage also gives the SRAMs no
 clock arrival. After the clock tree and the repair that follows it, and again
-at global route, the class met with room (+56.8 ps on the flow's extracted
-parasitics, run record fast-2). The routed layout met setup by +62.6 ps in
-sign-off with the flow unchanged, so no class needed a macro move, useful
+at global route, the class met with room (over +60 ps in run record fast-2,
+and +56.8 ps on the final layout's extracted parasitics in fast-4). The
+routed layout met setup by +62.6 ps in sign-off with the flow unchanged, so no class needed a macro move, useful
 skew, a change of the clock tree or a change of the RTL. The RTL of the grade
 is rtl/ as it ships, and no patch under eco/ exists for it. The cycle counts
 are the base's: an exact probe in 5 cycles, one insert or exact probe every
@@ -1517,11 +1517,13 @@ cell area), and hold at FF reads +12.7 ps in sign-off, against the base's
 Vt mix and leakage
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis maps every flop to LVT and mixes LVT, RVT and SLVT logic by slack.
-The timing repair may swap any logic cell or repair buffer to SLVT. Flops,
-clock buffers, hold buffers (BUFx2 RVT) and spares never take it. At 833 ps
+Synthesis maps the flops to LVT and mixes LVT, RVT and SLVT logic by slack,
+and the flow's repairs may swap any cell but a spare to SLVT. At 833 ps
 synthesis gave 3.9% SLVT cells against 2.9% at 943 ps, and the finished grade
-has 3.3% (981 of 29,571 cells) against the base's 2.3%. SLVT leaks several
+has 3.3% (981 of 29,571 cells) against the base's 2.3%. Of those 981, 258
+are clock buffers below the clock gates (222 in the base), one is the output
+flop of the core reset synchronizer (SLVT in the base too) and one is a hold
+buffer. The rest are logic and repair buffers on setup paths. SLVT leaks several
 times as much as RVT, so the grade's leakage at SS is 1.66 mW against the
 base's 1.60 mW (+3.4%), and the cap of 35% is far from binding.
 

@@ -15,7 +15,7 @@ The flow's own figures at finish, on extracted parasitics::
 
 ``make fast-paths PATH_STAGE=finish`` put 29 of the 30 worst endpoints on
 ``result_ready`` (worst +52.2 ps) and one on an SRAM address (+62.6 ps). The
-displacement check that failed at placement had gone to over +55 ps: the
+displacement check that failed at placement had gone to over +60 ps: the
 repair after the clock tree sized the mux select and its driver, once the
 SRAMs had their real clock arrivals.
 

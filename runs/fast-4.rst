@@ -56,6 +56,16 @@ behind those gates, and it still fails on a scan input whose delay is taken
 out of the view (tried on a copy of the shift view: ``handoff sdc shift:
 FAIL, 1 fault(s)``, ``check_setup: scan_in[0]``).
 
+``make fast-paths PATH_STAGE=eco`` on the final layout (the flow's own
+extraction) puts the 30 worst endpoints in these classes::
+
+  wildcard        4 endpoints, worst 38.9 ps
+  other          10 endpoints, worst 46.8 ps
+  port-out        3 endpoints, worst 47.9 ps
+  port-in         7 endpoints, worst 49.8 ps
+  sram-address    4 endpoints, worst 54.9 ps
+  sram-sram       2 endpoints, worst 56.8 ps
+
 Grade against the base
 ----------------------
 
