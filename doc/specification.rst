@@ -1352,8 +1352,10 @@ record eco-1).
 The 1.2 GHz grade (umq_filter_fast) is a second layout of the shipped RTL
 that closes ``core_clk`` at 833 ps and drops into the base revision's place.
 Its outline, ports and every pin shape are the base's, and so are its
-function, modes, scan ports and ID register. Macro places, placement, clock
-tree and routing are its own. The two 1.06 GHz revisions stay as they are.
+function, modes, scan ports and ID register. Placement, clock tree and
+routing are its own. Its macros are placed by the base's floorplan rules and
+land where the base's stand, since no path needed them moved. The two
+1.06 GHz revisions stay as they are.
 
 Against the base's limits only the core period and the macro power estimates
 change: 2.3 mW for each fakeram_256x128 and fakeram7_64x256 and 1.2 mW for
@@ -1371,7 +1373,7 @@ in ps: 380 ps outside on headers and probes and 425 ps on results, in and out.
 Each port path therefore keeps 110 ps less inside the block. The inside
 column deducts, as in Port budgets, the setup uncertainty, 30 ps of register
 spread around the mean arrival and 18 ps of OCV. The slack columns are
-sign-off's at SS, for the base in release-1.2 and for the grade in fast-3.
+sign-off's at SS, for the base in release-1.2 and for the grade in fast-4.
 
 .. list-table::
    :header-rows: 1
@@ -1447,8 +1449,9 @@ period:
      - 10000, 3000
      - 10000, 3000
 
-Every crossing starts at a register that holds still while its handshake is
-open, so the shorter bound costs nothing. The worst crossing path has over
+Every crossing is a handshake bit into a synchronizer or a word that holds
+still while its handshake is open (section Registers and crossings), so the
+shorter bound costs nothing. The worst crossing path has over
 600 ps of slack at SS.
 
 Paths at 833 ps
@@ -1499,20 +1502,21 @@ its inverter with 222 ps of slew. The placement stage also gives the SRAMs no
 clock arrival. After the clock tree and the repair that follows it, and again
 at global route, the class met with room (over +60 ps in run record fast-2,
 and +56.8 ps on the final layout's extracted parasitics in fast-4). The
-routed layout met setup by +62.6 ps in sign-off with the flow unchanged, so no class needed a macro move, useful
-skew, a change of the clock tree or a change of the RTL. The RTL of the grade
+routed layout met setup by +62.6 ps in sign-off with the flow unchanged, so
+no class needed a macro move, useful skew, a change of the clock tree or a
+change of the RTL. The RTL of the grade
 is rtl/ as it ships, and no patch under eco/ exists for it. The cycle counts
 are the base's: an exact probe in 5 cycles, one insert or exact probe every
 2 cycles, and a wildcard probe in 70.
 
-The routed layout met hold at FF by 3.8 ps only, on scan-in paths into the
-heads of the chains. Hold repair before detailed routing had taken them to
-its 10 ps margin, and the extracted wires gave back 6 to 11 ps. A higher
-margin did not help (run record fast-3). The grade therefore ends with an ECO
-round on the finished layout, which repairs hold again on the extracted
-parasitics with the base's 10 ps margin. It added 1,249 hold buffers (0.6% of
-cell area), and hold at FF reads +12.7 ps in sign-off, against the base's
-+7.7 ps.
+The routed layout met hold at FF by 3.8 ps only (run record fast-2). With
+hold repaired to 15 ps instead of 10 ps before detailed routing, the worst
+path, ``scan_in[7]`` into the head of chain 7, still read +4.0 ps once
+extracted (fast-3), so a higher margin did not help. The grade therefore ends
+with an ECO round on the finished layout, which repairs hold again on the
+extracted parasitics with the base's 10 ps margin. It added 1,249 hold
+buffers (0.6% of cell area), and hold at FF reads +12.7 ps in sign-off,
+against the base's +7.7 ps.
 
 Vt mix and leakage
 ~~~~~~~~~~~~~~~~~~
