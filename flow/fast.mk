@@ -174,3 +174,35 @@ fast-paths:
 	  $(PNR) flow/path_classes.tcl > $(FAST_BUILD)/$(PATH_STAGE)/path_classes.log 2>&1 \
 	  || { tail -n 20 $(FAST_BUILD)/$(PATH_STAGE)/path_classes.log; exit 1; }
 	@cat $(FAST_BUILD)/$(PATH_STAGE)/path_classes.txt
+
+# Hold census of a stage of the grade: hold cells by class and stage, with
+# the endpoints' hold slack at FF with and without them, for example
+# make fast-census CENSUS_STAGE=eco
+CENSUS_STAGE ?= eco
+.PHONY: fast-census
+fast-census:
+	@db='$(firstword $(wildcard $(FAST_BUILD)/$(CENSUS_STAGE)/*.odb))'; \
+	  test -n "$$db" || { echo 'fast-census: no database in $(FAST_BUILD)/$(CENSUS_STAGE)'; exit 1; }; \
+	  UMQ_GRADE=$(FAST_GRADE) FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_BUILD=$(FAST_BUILD) FLOW_REPORT_DB=$$db \
+	  CENSUS_NETLISTS='$(foreach stage,cts route,$(stage):$(FAST_BUILD)/$(stage)/$(TOP).v)' \
+	  CENSUS_REPORT=$(FAST_BUILD)/$(CENSUS_STAGE)/hold_census.txt \
+	  $(PNR) flow/hold_census.tcl > $(FAST_BUILD)/$(CENSUS_STAGE)/hold_census.log 2>&1 \
+	  || { tail -n 20 $(FAST_BUILD)/$(CENSUS_STAGE)/hold_census.log; exit 1; }
+	@cat $(FAST_BUILD)/$(CENSUS_STAGE)/hold_census.txt
+
+# Parts of the hold check at FF of each endpoint of a stage, on one estimate
+# of its wires, for comparing the estimate before detailed routing with the
+# extraction, for example
+# make fast-hold-parts HOLD_STAGE=route HOLD_PARASITICS=global_routing
+HOLD_STAGE ?= finish
+HOLD_PARASITICS ?= spef
+HOLD_RULES ?= 0
+.PHONY: fast-hold-parts
+fast-hold-parts:
+	@db='$(firstword $(wildcard $(FAST_BUILD)/$(HOLD_STAGE)/*.odb))'; \
+	  test -n "$$db" || { echo 'fast-hold-parts: no database in $(FAST_BUILD)/$(HOLD_STAGE)'; exit 1; }; \
+	  table=$(FAST_BUILD)/$(HOLD_STAGE)/hold_parts_$(HOLD_PARASITICS)$(if $(filter 1,$(HOLD_RULES)),_rules).tsv; \
+	  UMQ_GRADE=$(FAST_GRADE) FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_BUILD=$(FAST_BUILD) FLOW_REPORT_DB=$$db \
+	  HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_RULES=$(HOLD_RULES) HOLD_ENDPOINTS='*' HOLD_PARTS=$$table \
+	  $(PNR) flow/hold_parts.tcl > $$table.log 2>&1 || { tail -n 20 $$table.log; exit 1; }; \
+	  tail -n 1 $$table.log
