@@ -12,7 +12,7 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export FLOW_DESIGN FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
-FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) flow/stage/common.tcl \
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) flow/stage/common.tcl tools/router_steps.tcl \
   flow/$(FLOW_DESIGN)/setup.tcl constraints/$(FLOW_DESIGN).grades.tcl
 FLOW_SIGNATURE = SIGNATURE_EXTRA='$(PNR) $(FLOW_THREADS)' scripts/signature
 

@@ -17,7 +17,17 @@ set_propagated_clock [all_clocks]
 set_macro_hold_uncertainty clk $sram_hold_uncertainty
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$repair_options
+# chains by clock leaf, once the leaves are known
+if {$scan_leaf_order} {
+  scan_restitch_by_leaf $scan_chains $scan_in_port $scan_out_port
+  estimate_parasitics -placement
+}
+
+repair_timing -setup -hold -hold_margin $hold_margin \
+  {*}[hold_repair_options $hold_missed_only] -max_buffer_percent 40 {*}$repair_options
+if {$hold_run_cells} {
+  merge_hold_runs $setup_margin $hold_margin -placement
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

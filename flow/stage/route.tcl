@@ -17,7 +17,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin \
+  {*}[hold_repair_options $hold_missed_only] \
   {*}$repair_options
+if {$hold_run_cells} {
+  merge_hold_runs $setup_margin $hold_margin -global_routing
+}
 detailed_placement
 global_route -end_incremental
 

@@ -49,6 +49,7 @@ set scan_chains {core_clk {0 1 2 3 4 5 6} fab_clk {7}}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set scan_leaf_order 0
 set scan_flops {}
 foreach flavor $flavors {
   foreach {plain scan} {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4} {
@@ -92,6 +93,9 @@ set spare_high_pins {SETN RESETN}
 # timing repair
 # Extra options of every repair_timing call after placement.
 set repair_options {}
+set estimate_rules 0
+set hold_missed_only 0
+set hold_run_cells 0
 
 # fill
 set fill_masters {}
