@@ -223,6 +223,21 @@ proc hold_cell_usage {} {
 # Kept swaps that break the rule: setup slack at SS through the cell under
 # the setup margin, or hold slack at FF of an endpoint under the lower of its
 # slack before and the hold margin. Slacks in ps.
+# Pins over their slew or capacitance limit. A hold cell is weaker than the
+# buffers it replaces, and the repair of limits has run before the merge.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc failing_swaps {pieces kept setup_margin hold_margin} {
   set endpoints {}
   foreach index $kept {
@@ -231,9 +246,14 @@ proc failing_swaps {pieces kept setup_margin hold_margin} {
     }
   }
   set slacks [endpoint_hold_slacks $endpoints]
+  set limited [limit_violators]
   set failing {}
   foreach index $kept {
     set piece [lindex $pieces $index]
+    if {[get_full_name [record_pin $piece output]] in $limited} {
+      dict set failing $index limit
+      continue
+    }
     set setup [worst_slack_through [record_pin $piece output] max ss]
     if {$setup ne {} && $setup < $setup_margin} {
       dict set failing $index setup
@@ -287,7 +307,7 @@ proc merge_hold_runs {setup_margin hold_margin {estimate -placement}
 
   # delay and endpoints of each piece as it stands
   set records {}
-  set undone {short 0 untimed 0 setup 0 hold 0}
+  set undone {short 0 untimed 0 setup 0 hold 0 limit 0}
   set trial {}
   foreach piece $pieces {
     set record [piece_record $piece]
@@ -446,7 +466,8 @@ proc merge_hold_runs {setup_margin hold_margin {estimate -placement}
   lassign [hold_cell_usage] hold_after hold_area_after
   puts "hold cells: kept [join [lmap {master count} $by_master {format "%d %s" $count $master}] {, }]"
   puts "hold cells: put back [dict get $undone short] too short, [dict get $undone setup] for setup,\
-        [dict get $undone hold] for hold, and [dict get $undone untimed] untimed left alone"
+        [dict get $undone hold] for hold, [dict get $undone limit] over a slew or load limit,\
+        and [dict get $undone untimed] untimed left alone"
   puts [format "hold cells: %d hold cells of %.1f um2 before, %d of %.1f um2 after" \
           $hold_before $hold_area_before $hold_after $hold_area_after]
   puts [format "hold cells: %d cells of %.1f um2 before, %d of %.1f um2 after" \

@@ -22,6 +22,9 @@ repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin
 if {$hold_run_cells} {
   merge_hold_runs $setup_margin $hold_margin -global_routing
 }
+if {$vt_move_margin > 0} {
+  move_to_higher_vt $vt_move_margin $hold_margin {SL L} $spare_prefix
+}
 detailed_placement
 global_route -end_incremental
 

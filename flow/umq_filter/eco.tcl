@@ -13,6 +13,6 @@ foreach {name master} $resized {
 }
 
 if {[llength $resized] == 0} {
-  repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_options \
+  repair_timing -setup -hold -hold_margin $eco_hold_margin {*}$repair_options \
     {*}[hold_repair_options $hold_missed_only]
 }

@@ -23,3 +23,16 @@ set hold_run_cells 1
 # so the tree stage stitches the chains again with the flops of a leaf side
 # by side.
 set scan_leaf_order 1
+
+# Vt
+# After the repair on global routes, cells move to a higher Vt (SLVT first,
+# then LVT, flops included) where setup at SS keeps this much slack and hold
+# at FF its margin. The margin is the grade's 25 ps setup target plus about
+# 10 ps for the change from global routes to the extraction.
+set vt_move_margin 35.0
+
+# eco
+# The eco round repairs hold on the same extraction as sign-off, so it ends
+# exactly at its margin. Three more picoseconds keep the grade's hold at FF
+# clear of its 10 ps target.
+set eco_hold_margin 13.0

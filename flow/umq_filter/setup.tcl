@@ -96,6 +96,7 @@ set repair_options {}
 set estimate_rules 0
 set hold_missed_only 0
 set hold_run_cells 0
+set vt_move_margin 0
 
 # fill
 set fill_masters {}
@@ -113,6 +114,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_trunk_y 47.0
 set spine_clearance 2.0
 set hold_margin 10.0
+set eco_hold_margin $hold_margin
 
 # Setup repaired to zero slack on global routes left the narrower layout's
 # SRAM address paths at +16 ps once routed, so routing repairs setup to
