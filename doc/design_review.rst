@@ -244,3 +244,59 @@ below names a retiming.
        the release bars fail on any listed item.
      - make check-layouts in make signoff (fails on a changed checksum,
        tests/cases/layouts-moved.sh); the release bars in release-1.3
+
+Review of the recovery
+----------------------
+
+The plan to recover the grade's area and power was reviewed before the work
+was ordered, from the requirements, the whole plan with its recovery
+section, the grade's limits and the run records. It found P1 and P2, and no
+other fault in normal operation, at the limits or across a mode change. It
+also noted a risk without a failing case: in fast-3 a 5 ps higher hold margin
+moved the extracted hold slack by 0.2 ps, so the gap that made the eco round
+necessary was not a margin. recover-1 traced it (chain-head wires priced from
+the kit's layer values, and a repair that pads ends meeting the margin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The draft counted on clocking the SRAMs earlier still. They already
+       lead the latest register by up to 50 ps, and with fast-4's latest sink
+       at 294.1 ps and skew at 43.5 ps the 80 ps skew limit, which counts the
+       SRAM pins, leaves 36.5 ps at SS, or about 13 ps once the 23 ps that
+       skew moved between layouts is set aside. That buys about 8 ps at FF,
+       while the lead the hold requirement would want (41 ps) takes skew to
+       109 ps and the SRAM address class from +54.9 to about -11 ps.
+     - high
+     - No further lead is counted on. Any lead is capped at one tree level,
+       skew over every core_clk sink is held to 57 ps (80 less 23), and the
+       SRAM address and SRAM-to-SRAM classes are read at SS in each record. A
+       larger lead would need the latest registers brought earlier first.
+       The recovery took no lead: the census found the SRAM pins a minor
+       class.
+     - make fast-checks (check-clock counts the macros: skew 43.7 ps SS,
+       27.6 ps FF in recover-4); path classes at SS and the SRAM rows of the
+       census in recover-1 and recover-4
+   * - P2
+     - The draft let hold repair use the kit's hold cells. The repair takes
+       one cell for a whole run, which would be HB4xp67, and inserts it only
+       where setup slack less the margin exceeds its delay. On result_ready
+       into its port register, 15 ps short at FF, two BUFx2 (28 ps at SS) fit
+       in +49.8 ps less the 20 ps margin and HB4xp67 (108 ps at SS) does
+       not, so hold at FF would fail by about 5 ps. SRAM pins with 40 to
+       130 ps of setup slack would be left short the same way.
+     - high
+     - The repair keeps BUFx2 (the hold cells stay barred). A grade-only
+       step after it merges each series run of two or three hold buffers into
+       one HB2xp67 or HB3xp67 of about the same delay at FF, kept only where
+       setup at SS keeps its margin, hold does not drop and no slew or load
+       limit is broken.
+     - sign-off hold at FF of umq_filter_fast (recover-4, release-1.4); the
+       hold cells rows of the census in recover-4

@@ -1516,7 +1516,116 @@ extracted (fast-3), so a higher margin did not help. The grade therefore ends
 with an ECO round on the finished layout, which repairs hold again on the
 extracted parasitics with the base's 10 ps margin. It added 1,249 hold
 buffers (0.6% of cell area), and hold at FF reads +12.7 ps in sign-off,
-against the base's +7.7 ps.
+against the base's +7.7 ps. Release 1.4 traced that gap and recovered most of
+the grade's hold buffers (section Recovery of the grade below).
+
+Recovery of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's grade (fast-4) carried 4,310 hold buffers, 15% of its 29,571
+cells. Release 1.4 keeps the RTL, the constraints, outline, pins, macros and
+the eight chains' ports and lengths, and lays the grade out again with the
+settings of ``flow/umq_filter/fast.tcl`` that the 1.06 GHz layouts leave off.
+
+The census of fast-4 (run record recover-1, ``make fast-census``) sorts the
+buffers by the endpoint they repair. Slack is at FF on the extracted wires,
+without the repair's extra 16 ps at the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Endpoints
+     - Mean slack without buffers (ps)
+     - Cause
+   * - Scan input between chain neighbours
+     - 3,482
+     - 2,578
+     - +7.4
+     - neighbours on different clock leaves lose the reconvergence credit
+       below the branch point, and the repair pads ends that meet the margin
+   * - Ports, mostly scan_in into a chain head
+     - 345
+     - 161
+     - -5.6
+     - the input delays' reference clock; long head wires read slow on global
+       routes (below)
+   * - SRAM write data, address and enables
+     - 409
+     - 323
+     - +22.6
+     - the repair's extra 16 ps at the SRAM clock pins; the 50 ps requirement
+       itself is covered by 104 ps of clock to output and logic
+   * - Functional, register to register
+     - 74
+     - 61
+     - +21.8
+     - padding of ends that meet the margin
+
+So the scan inputs dominate, not the SRAM pins that section Hold buffers
+expected to take two or three buffers each. Of the three figures the repair
+works to at an SRAM pin, the 16 ps of clock wire pricing decides; the 50 ps
+requirement and the 10 ps margin are met by the logic in front of most pins.
+
+The 1,249 buffers of the eco round have two causes. The repair before
+detailed routing priced the wires from the kit's layer values, which read
+the long chain-head wires (``scan_in[7]`` to its first register: 13.2 fF
+against 7.7 fF extracted) up to 13 ps slow at FF, so those ends passed there
+and failed the margin once extracted. And the repair pads ends that meet the
+margin narrowly, which turned 8 ends under the margin into 1,249 buffers.
+
+The fixes, each at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Class
+     - Expected
+     - Cost elsewhere
+   * - Estimates from the extraction rules (``estimate_rules``)
+     - ports, and every estimate
+     - the eco round finds the ends that the extraction fails before
+       routing
+     - none seen; the flow's setup estimates move by a few ps
+   * - Hold repair of missed ends only (``hold_missed_only``)
+     - all
+     - about half of the buffers; 11 instead of 1,030 in one eco round on
+       fast-4
+     - hold ends nearer the margin, so the eco round's margin is 13 ps
+   * - Chains stitched again by clock leaf after the tree
+       (``scan_leaf_order``)
+     - scan inputs
+     - leaf changes along the chains from 3,448 to 363, and ends under the
+       margin at the tree stage's repair from 2,011 to 198 (recover-2 against
+       recover-4)
+     - chain lengths and ports stay, the order is new; the scan wiring
+       between neighbours is 18% shorter in all, the western chains longer
+   * - Series runs of two or three hold buffers merged into one HB2xp67 or
+       HB3xp67 (``hold_run_cells``)
+     - what runs are left
+     - a few tens of cells
+     - none where setup keeps its margin and no slew limit breaks
+   * - Vt moves after the repair on global routes (``vt_move_margin``)
+     - leakage
+     - cell leakage down by about a third
+     - setup slack spent down to about +33 ps at SS in sign-off
+
+A further lead of the SRAM clocks was not used. Skew over every ``core_clk``
+sink, macros included, is held to 57 ps (80 ps less the 23 ps seen to move
+between layouts), and the census showed no SRAM class that would need it.
+The Vt moves spend setup slack only down to the grade's target of +25 ps at
+SS plus about 10 ps for the change from global routes to extraction, which
+is why result_ready, the tightest port path, reads +33.4 ps in release 1.4
+against +52.0 ps in release 1.3.
+
+The recovered grade (run record recover-4) has 307 hold cells (192 from the
+tree stage, 83 from routing, 32 from the eco round; 38 of them HB2xp67 or
+HB3xp67) in 25,468 cells, against 4,310 in 29,571. Of the 307, 162 are on
+port paths, 48 on scan inputs and 97 at SRAM pins. In sign-off, setup is
++33.4 ps at SS, hold +12.1 ps at FF and +37.2 ps at SS, leakage 1.53 mW and
+the workload power 60.5 mW, of which 8.1 mW is logic (fast-4: 8.6 mW).
 
 Vt mix and leakage
 ~~~~~~~~~~~~~~~~~~
@@ -1528,8 +1637,11 @@ has 3.3% (981 of 29,571 cells) against the base's 2.3%. Of those 981, 258
 are clock buffers below the clock gates (222 in the base), one is the output
 flop of the core reset synchronizer (SLVT in the base too) and one is a hold
 buffer. The rest are logic and repair buffers on setup paths. SLVT leaks several
-times as much as RVT, so the grade's leakage at SS is 1.66 mW against the
-base's 1.60 mW (+3.4%), and the cap of 35% is far from binding.
+times as much as RVT, so the grade's leakage at SS was 1.66 mW against the
+base's 1.60 mW (+3.4%) in release 1.3, and the cap of 35% is far from
+binding. The macros account for 1.29 mW of it. In release 1.4 the Vt moves
+after the repair take SLVT to 2.0% (497 cells) and move most flops to RVT,
+and the leakage at SS is 1.53 mW.
 
 Area and power
 ~~~~~~~~~~~~~~
@@ -1538,7 +1650,8 @@ The outline is the base's, so utilization is held to the base's derivation:
 50% of the placed scan netlist at 1.6:1, a point either way
 (``check-utilization``). Synthesis at 833 ps adds 0.9% of cells and the
 placed grade fills 50.0%. After the tree, repair and the hold ECO the routed
-utilization is 51.8% (base 51.4%). The workload power is 61.0 mW at SS
-against the base's 53.5 mW: the macros' estimates rise from 46.0 to 52.4 mW
-with the clock, and the cells' part rises with it. Static IR drop is 1.16%
-(7.3 mV) against the limit of 2%.
+utilization was 51.8% in release 1.3 and is 50.7% in release 1.4 (base
+51.4%). The workload power is 60.5 mW at SS (61.0 mW in release 1.3) against
+the base's 53.5 mW: the macros' estimates rise from 46.0 to 52.4 mW with the
+clock, and the cells' part rises with it. Static IR drop is 0.75% (4.7 mV) in
+release 1.4 and was 1.16% in release 1.3, against the limit of 2%.

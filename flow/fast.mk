@@ -17,10 +17,9 @@ FAST_HANDOFF := build/handoff/$(TOP)_fast
 GRADE_TABLE := constraints/$(TOP).grades.tcl
 FAST_LIBRARY = $(FLOW_LIBRARY) $(FAST_SETTINGS)
 
-# The stage that sign-off, the checks and the hand-off read. The routed
-# grade met hold at FF by 4 ps only, on scan-in paths that the repair before
-# detailed routing had taken to its margin, so an ECO round on the finished
-# layout repairs hold again on the extracted parasitics.
+# The stage that sign-off, the checks and the hand-off read. An ECO round on
+# the finished layout repairs hold again on the extracted parasitics, to the
+# grade's eco margin, which adds a few tens of hold cells.
 FAST_FINAL ?= eco
 FAST_FINAL_DB = $(FAST_BUILD)/$(FAST_FINAL)/$(if $(filter finish,$(FAST_FINAL)),5_finish,6_$(FAST_FINAL)).odb
 

@@ -34,16 +34,16 @@ umq_filter-narrow,wire_length_um,332464
 umq_filter_fast,bench_exact_cycles_per_op,2
 umq_filter_fast,bench_exact_latency_cycles,5
 umq_filter_fast,bench_wildcard_latency_cycles,70
-umq_filter_fast,cell_area_um2,4415.16
+umq_filter_fast,cell_area_um2,4089.3
 umq_filter_fast,core_area_um2,29643.1
 umq_filter_fast,die_area_um2,31190.7
 umq_filter_fast,excepted_endpoints,372
 umq_filter_fast,exceptions,16
-umq_filter_fast,hold_slack_ns,0.012745
+umq_filter_fast,hold_slack_ns,0.012096
 umq_filter_fast,max_delays_ns,13.776
 umq_filter_fast,period_ns,0.833
-umq_filter_fast,power_mw,61.025
-umq_filter_fast,setup_slack_ns,0.051966
+umq_filter_fast,power_mw,60.4864
+umq_filter_fast,setup_slack_ns,0.033375
 umq_filter_fast,synth_cells,21396
 umq_filter_fast,timed_endpoints,23266
-umq_filter_fast,wire_length_um,321751
+umq_filter_fast,wire_length_um,318325
