@@ -6,8 +6,152 @@ revisions for chip integration: the base, and the narrower revision, whose
 east edge is moved in by 10.908 um as an ECO on the base's placed netlist.
 Releases 1.0 and 1.1 have the same RTL (frozen at 046e4a2), and release
 1.2 adds one late change to it. Release 1.3 adds a 1.2 GHz grade of the
-base. What the views carry and what the chip must constrain is described in
+base, and release 1.4 lays that grade out again with far fewer hold buffers
+and less leakage. What the views carry and what the chip must constrain is described in
 *Integration of umq_filter*.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 063bab9. It keeps both 1.06 GHz revisions of release
+1.2 as they are and ships a new layout of the 1.2 GHz grade
+``umq_filter_fast``, from the same RTL, constraints and limits, in the same
+outline and pins, with the macros where they were and the eight scan chains'
+ports and lengths unchanged. The grade of release 1.3 carried 4,310 hold
+buffers and 1.66 mW of leakage; release 1.4's carries 307 hold cells and
+1.53 mW. The specification's section Recovery of the grade gives the census,
+the causes and the fixes, and *Integration of umq_filter*, section 1.2 GHz
+grade, what a chip sees differently. The grade's runs are recover-1 to
+recover-4. Commits after 063bab9 change documents and run records only.
+
+Every figure below comes from the release run release-1.4, made from a
+fresh clone of the release commit with an empty build folder: ``make ci``,
+``make signoff`` with the release bars for all three configurations,
+``make handoff narrow-handoff fast-handoff`` and ``make compare-abstracts``
+against release 1.2's views.
+
+The grade of release 1.3 stays buildable from its release commit: in a
+fresh clone of 259eb9a, ``make fast-handoff`` (or ``make fast-signoff``)
+builds it again in ``build/umq_filter_fast/``, with the eco stage's DEF of
+md5 400011d0... as the release-1.3 run recorded. Releases 1.0 (f24498d),
+1.1 (0fc17bd) and 1.2 (55b89ae) stay buildable from their commits as
+before.
+
+What changed
+~~~~~~~~~~~~
+
+- Settings of the grade alone (``flow/umq_filter/fast.tcl``), which the
+  1.06 GHz layouts leave off, so that their finished and metal DEF and
+  netlist still equal release 1.2's (``make check-layouts``):
+  estimates from the extraction rules, hold repair of missed ends only,
+  chains stitched again by clock leaf after the tree, series runs of hold
+  buffers merged into one HB2xp67 or HB3xp67, Vt moves after the repair on
+  global routes, and an eco round that repairs hold to 13 ps.
+- The router's own commands behind two of them stand in
+  ``tools/router_steps.tcl``.
+- ``make fast-census`` and ``make fast-hold-parts`` (with
+  ``flow/compare_hold_parts.py``) count hold cells by class and compare the
+  parts of every hold check between two estimates.
+- The grade's row of ``runs/signoff.csv`` was recorded again by recover-4,
+  a run with ``--record`` on the release layout.
+
+Sign-off
+~~~~~~~~
+
+The base and the narrower revision read as in release 1.2 below, with the
+same figures. The grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - 1.2 GHz grade
+   * - sign-off command, ``--release``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults; record 18 of 18 against recover-4
+   * - frozen against the base's layout
+     - ports, pins and outline equal
+   * - check-scan
+     - PASS, 8 chains of 5,087 flops, 2,593 bits compared
+   * - check-floorplan
+     - PASS, 15 rules
+   * - check-utilization
+     - PASS, 50.0% against 50%, spares 0.3% apart
+   * - check-slvt
+     - PASS, 2.0% SLVT (497 of 25,468 cells)
+   * - check-clock, SS / FF
+     - PASS, insertion 290.9 / 182.0 ps, skew 43.7 / 27.6 ps, port registers
+       18.2 / 11.5 ps
+   * - hand-off read-back and arc check
+     - PASS
+   * - abstract against release 1.2's base
+     - PASS, outline and all 483 pin shapes equal
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Recovery target
+     - Grade, release 1.3
+     - Grade, release 1.4
+   * - hold buffers and hold cells
+     - at most 2,155
+     - 4,310
+     - 307
+   * - leakage at SS
+     - at most 1.66 mW
+     - 1.66 mW
+     - 1.53 mW
+   * - workload power at SS, logic part
+     - at most 61.0 mW
+     - 61.0 mW, 8.6 mW
+     - 60.5 mW, 8.1 mW
+   * - setup slack at SS, func
+     - at least +25 ps
+     - +52.0 ps
+     - +33.4 ps
+   * - hold slack at FF
+     - at least +10 ps
+     - +12.7 ps
+     - +12.1 ps
+   * - skew / insertion delay at SS
+     - at most 57 / 350 ps
+     - 43.5 / 294.1 ps
+     - 43.7 / 290.9 ps
+   * - SLVT share, utilization placed
+     - at most 35%, 50%
+     - 3.3%, 50.0%
+     - 2.0%, 50.0%
+   * - cells, cell area
+     - none
+     - 29,571, 4,415.2 um2
+     - 25,468, 4,089.3 um2
+   * - static IR drop
+     - 2% of each rail
+     - 1.16%, estimate
+     - 0.75%, estimate
+
+What was not run, or rests on an estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lists of releases 1.3, 1.2, 1.1 and 1.0 below hold for this release as
+well, except that the gap before the grade's eco round is now traced. In
+addition:
+
+- The Vt moves spent the grade's setup slack down to about +33 ps at SS
+  (result_ready, +52.0 ps in release 1.3). The moves keep 35 ps on global
+  routes, which is the only thing that stands between them and the 25 ps
+  target after extraction.
+- The scan chains of the grade are stitched twice: by location at placement,
+  and again by clock leaf after the tree. The placement log's chain report
+  gives the lengths that the scan check holds the netlist to, not the order.
+- Sizing cells down was not done: the repair's built-in power recovery
+  changed about 20 cells.
 
 Release 1.3
 -----------
@@ -20,7 +164,7 @@ base's outline and pins, with the base's function, modes, scan ports and ID
 and the paths that bound it, and *Integration of umq_filter*, section 1.2 GHz
 grade, what a chip sees differently. Releases 1.0 (f24498d), 1.1 (0fc17bd)
 and 1.2 (55b89ae) stay buildable from their commits. Commits after 259eb9a
-change documents and run records only.
+up to 86d017d change documents and run records only.
 
 Every figure below comes from the release run release-1.3, made from a
 fresh clone of the release commit with an empty build folder: ``make ci``,

@@ -136,6 +136,13 @@ at FF)::
 The same padding sits in the 2,320 and 741 buffers of the two earlier
 repairs.
 
+Both reports stop on an input they cannot use, for example the census on
+the placed grade, which has no hold cells yet, and the comparison on a file
+that is not a table::
+
+  FLOW FAILED: census: no hold cells in build/umq_filter_fast/spares/2_spares.odb
+  compare-hold-parts: /dev/null is not a hold parts table
+
 What the recovery does
 ----------------------
 

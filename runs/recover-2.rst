@@ -44,7 +44,7 @@ into hold cells could not be the main lever::
 Other figures of the flow: 27,477 cells, 51.2% routed utilization, setup
 +36.9 ps at SS on the flow's extraction, hold +10.1 ps at FF after the eco
 round, no overflow and no router marker. The flow's own IR estimate rose from
-1.69% to 2.24% on the same session type; sign-off's IR check of the later
+1.86% to 2.24% on the same session type; sign-off's IR check of the later
 layouts read 0.75% (recover-3 and recover-4), so it was not followed up.
 
 The next step is the chain order (recover-3).

@@ -18,12 +18,45 @@ the release run release-1.1 (`runs/runs.rst`), whose cells and places
 release 1.2 keeps. `doc/spares.png`
 (`make spare-picture`) shows its spare clusters with their 30 um reach, and
 `doc/layout-fast.png` (`make fast-doc-picture`) the final layout of the
-1.2 GHz grade from fast-4.
+1.2 GHz grade of release 1.4 from recover-4.
 
 ## Status
 
+Release 1.4 is commit 063bab9, described in `doc/release.rst`; the commits
+after it change documents and run records only. It keeps both 1.06 GHz
+revisions of release 1.2 as they are and ships a new layout of the 1.2 GHz
+grade from the same RTL, constraints and limits, in the same outline and
+pins: 307 hold cells against release 1.3's 4,310, 25,468 cells against
+29,571, leakage 1.53 mW against 1.66 mW and workload power 60.5 mW against
+61.0 mW at SS. The release run release-1.4, from a fresh clone of 063bab9
+with an empty build folder, ran `make ci` (16 steps passed, 7.8 minutes),
+then `make signoff` with the sign-off command's release bars for all three
+configurations: SIGNOFF PASS for the base, the narrower revision and the
+grade (30 checks passed each), every project check passing on each, and the
+1.06 GHz layouts equal to release 1.2's (`make check-layouts`). It then made
+the views of all three and compared each abstract with release 1.2's, the
+grade's with the base's (`runs/release-1.4.rst`).
+
+The census of release 1.3's grade (`runs/recover-1.rst`) found 81% of its
+hold buffers on scan inputs between chain neighbours that hang on different
+clock leaves, not at the SRAM pins, and traced the gap that made its eco
+round necessary to two causes: estimates priced from the kit's layer values,
+which read long chain-head wires up to 13 ps slow, and a hold repair that
+also pads ends meeting the margin (1,030 buffers for 8 ends in one round).
+The grade now estimates from the extraction rules, repairs only missed hold
+ends, stitches its chains again by clock leaf after the tree, merges series
+runs of hold buffers into one hold cell, and moves cells to a higher Vt where
+setup slack allows (`runs/recover-2.rst` to `runs/recover-4.rst`,
+specification section Recovery of the grade). Each of these is a setting of
+the grade alone. Setup slack is +33.4 ps at SS (+52.0 ps in release 1.3),
+hold +37.2 ps at SS and +12.1 ps at FF, 2.0% of cells SLVT, core clock skew
+43.7 ps and insertion delay 290.9 ps at SS, utilization 50.0% placed and
+50.7% routed.
+
+### Release 1.3
+
 Release 1.3 is commit 259eb9a, described in `doc/release.rst`; the commits
-after it change documents and run records only. It keeps both revisions of
+after it up to 86d017d change documents and run records only. It keeps both revisions of
 release 1.2 as they are and adds the 1.2 GHz grade `umq_filter_fast`, a
 layout of its own of the shipped RTL at 833 ps in the base's outline and
 pins. The release run release-1.3, from a fresh clone of 259eb9a with an
@@ -99,37 +132,38 @@ bit, the same logic in a form every tool reads alike (`runs/signoff-1.rst`).
 ## Targets and measured results
 
 Figures are from eco-1 on the base, the run that signed off metal revision 1
-(`runs/eco-1.rst`), and from fast-4 on the 1.2 GHz grade (`runs/fast-4.rst`);
-the release run release-1.3 gave the same. The narrower revision's figures
+(`runs/eco-1.rst`), and from recover-4 on the 1.2 GHz grade of release 1.4
+(`runs/recover-4.rst`); the release runs release-1.3 and release-1.4 gave the
+same. The narrower revision's figures
 are in `doc/release.rst`. Timing is at SS, 0.63 V, 100 C with 5% OCV unless
 noted. Where the grade's specification differs from the base's, it is given
 in its column.
 
-| Target | Specification | Base (eco-1) | 1.2 GHz grade (fast-4) |
+| Target | Specification | Base (eco-1) | 1.2 GHz grade (recover-4) |
 |---|---|---|---|
-| core_clk | 943 ps (1.06 GHz); grade 833 ps (1.2 GHz) | setup slack +88.2 ps (func, SS) | setup slack +52.0 ps (func, SS) |
+| core_clk | 943 ps (1.06 GHz); grade 833 ps (1.2 GHz) | setup slack +88.2 ps (func, SS) | setup slack +33.4 ps (func, SS) |
 | fab_clk | 2.0 ns | met within the same slack | met within the same slack |
-| scan shift mode | 10 ns on both clocks | setup slack +704.5 ps | setup slack +712.6 ps |
-| hold, SS and FF | met, 8 ps uncertainty | +24.1 ps (SS), +7.7 ps (FF) | +35.7 ps (SS), +12.7 ps (FF) |
-| port budgets | 380 ps on headers and probes, 425 ps on results, 1.0 ns on AHB-Lite | constrained and met (sdc, slack) | constrained and met, result_ready +52.0 ps |
-| port registers | within 30 ps of the mean arrival | 14.0 ps (SS), 8.8 ps (FF) | 13.7 ps (SS), 10.0 ps (FF) |
-| core clock skew | 80 ps | 32.1 ps (SS), 20.9 ps (FF), every sink with macros | 43.5 ps (SS), 25.3 ps (FF) |
-| insertion delay | 350 ps | 282.0 ps (SS) | 294.1 ps (SS) |
-| SLVT share | at most 35% of cells | 2.3% | 3.3% |
+| scan shift mode | 10 ns on both clocks | setup slack +704.5 ps | setup slack +674.4 ps |
+| hold, SS and FF | met, 8 ps uncertainty | +24.1 ps (SS), +7.7 ps (FF) | +37.2 ps (SS), +12.1 ps (FF) |
+| port budgets | 380 ps on headers and probes, 425 ps on results, 1.0 ns on AHB-Lite | constrained and met (sdc, slack) | constrained and met, result_ready +33.4 ps |
+| port registers | within 30 ps of the mean arrival | 14.0 ps (SS), 8.8 ps (FF) | 18.2 ps (SS), 11.5 ps (FF) |
+| core clock skew | 80 ps | 32.1 ps (SS), 20.9 ps (FF), every sink with macros | 43.7 ps (SS), 27.6 ps (FF) |
+| insertion delay | 350 ps | 282.0 ps (SS) | 290.9 ps (SS) |
+| SLVT share | at most 35% of cells | 2.3% | 2.0% |
 | outline | 1.6:1, die at most 31,200 um2; grade: the base's outline and pins | core 217.8 x 136.1 um, die 31,190.7 um2 | the base's, every pin shape equal (frozen, compare-abstracts) |
-| utilization | 50% of the placed scan netlist | 50.0% placed without spares, 51.4% routed with them | 50.0% placed, 51.8% routed |
+| utilization | 50% of the placed scan netlist | 50.0% placed without spares, 51.4% routed with them | 50.0% placed, 50.7% routed |
 | spare cells | about 1 to 2% of the cells, every cell within 30 um of a cluster | 561 cells (2.0%), 82.3 um2, worst reach 28.9 um; 20 taken by metal revision 1 | 561 cells, 33 clusters, worst reach 29.8 um, all free |
 | metal-only change | cells and places, fill included, as in release 1.1 | 0 cells added, removed, resized or moved; 48 nets rerouted | not applicable, the grade is a layout of its own |
 | register map | CONTROL read OKAY and zero, ID 0x00001801 | bench and gate-level simulation of the changed netlist pass | the same, ID 0x00001801 |
 | signal layers | M1 to M7 | routing check passed | routing check passed |
-| static IR drop | 2% per rail | 0.74% (4.7 mV), estimate | 1.16% (7.3 mV), estimate |
+| static IR drop | 2% per rail | 0.74% (4.7 mV), estimate | 0.75% (4.7 mV), estimate |
 | insert or exact probe rate | one every 2 cycles | 2.00 cycles an operation | 2.00 |
 | exact probe latency | 6 cycles | 5 | 5 |
 | wildcard latency | 72 cycles | 70 | 70 |
-| planned size | about 48,000 cells | 21,312 after synthesis of the layouts' RTL (21,207 for the shipped RTL), 28,587 routed with spares (corrected in the specification) | 21,396 after synthesis at 833 ps, 29,571 routed |
+| planned size | about 48,000 cells | 21,312 after synthesis of the layouts' RTL (21,207 for the shipped RTL), 28,587 routed with spares (corrected in the specification) | 21,396 after synthesis at 833 ps, 25,468 routed (307 hold cells) |
 | stash depth | 16 planned, 8 to 24 | 24 | 24 |
 | DRC, LVS, routing | clean | no violation, LVS passed, no router marker | the same |
-| power | not a target | 53.5 mW on the workload, estimate | 61.0 mW, estimate (leakage 1.66 mW) |
+| power | not a target | 53.5 mW on the workload, estimate | 60.5 mW, estimate (leakage 1.53 mW) |
 | narrower revision | east edge in by 1/20, about 53% | core 206.9 x 136.1 um, 54.4% routed, setup +71.0 ps (SS), hold +8.4 ps (FF), 52 nets rerouted by its change | not built at 1.2 GHz |
 
 ## Known weaknesses
@@ -138,11 +172,29 @@ These were found by reasoning or by the runs, and none of them fails a check
 today.
 
 - Thin margin: hold at FF passes by 7.7 ps on the base and 8.4 ps on the
-  narrower revision (eco-1). On the 1.2 GHz grade the flow's hold repair
-  before detailed routing left 3.8 ps; the grade's eco round repairs hold
-  again on the extracted layout (+12.7 ps) at the cost of 1,249 hold buffers
-  (`runs/fast-4.rst`). The cause of the 11 ps gap between the estimate and
-  the extracted path was not traced.
+  narrower revision (eco-1). The 1.2 GHz grade's eco round repairs hold to
+  13 ps on the extracted layout (+12.1 ps in sign-off) with 32 cells. Its
+  estimate before detailed routing still reads the worst chain head 6 ps
+  slow against the extraction, the shape of its global route
+  (`runs/recover-1.rst`).
+- The grade's Vt moves spent its setup slack down to +33.4 ps at SS
+  (result_ready into the result queue; +52.0 ps in release 1.3). They keep
+  35 ps on global routes, and nothing else holds the 25 ps target after
+  extraction. The moves pick cells by the worst slack over both loaded
+  corners and stop after 16 rounds, so about 1,300 LVT cells with slack
+  stay LVT.
+- The grade's chains are stitched twice, by location at placement and by
+  clock leaf after the tree, and flops move between chains of one clock.
+  The chain report of the placement gives the lengths that the scan check
+  holds the netlist to, not the order; the order stands in the hand-off's
+  chain file. The re-stitch prices a step between leaves with the flow's
+  derates of 1.05 and 0.95 written into it.
+- The merge of hold runs checks hold only at the endpoints of the paths
+  through each run, and a merged cell may be slower at FF than the run it
+  replaced (setup and limits bound it). It kept 38 cells in the grade.
+- The flow's own IR estimate of the grade rose from 1.86% to 2.37%
+  with the recovery, while sign-off's static IR check fell from 1.16% to
+  0.75%. The difference was not followed up.
 - The locked bench leaves one control mutant alive that the 1.2 GHz grade's
   draw found: a lost fabric reset of the AHB data-phase flags. The own bench
   `tests/umq_fab_reset_tb.sv` catches it, but an extra bench does not count
