@@ -60,7 +60,10 @@ def main():
     if missing:
         sys.exit(f"gds_merge: no layout for {', '.join(missing[:10])}")
 
-    layout.write(gds_file)
+    # No time stamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(gds_file, options)
     print(f"gds_merge: wrote {gds_file}, top {top.name}, {len(used)} cells")
 
 
