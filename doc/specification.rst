@@ -1143,6 +1143,30 @@ The estimate takes the M7 and M8 straps 21.6 um apart. The grid was built at
 half that pitch, which cuts the M6 and M7 parts to a quarter or less, and
 sign-off measured a static drop of 3.4 mV (0.54%) in signoff-1.
 
+Sign-off judges the limit. It feeds each net at its 13 M8 pin shapes and
+takes every cell at its power on the workload. It adds the macro estimates
+above to the macros' Liberty power of 30.0 mW, most of it clock-pin energy,
+so the macros count 46.0 mW. On the workload the cells draw 7.5 mW
+(sequential 3.3, combinational 2.3, clock 2.0 mW). Release 1.4 reads 0.74%
+(4.7 mV) on VSS for the base and 0.75% for the grade, both at BUFx16f clock
+leaf buffers at row ends beside u_key1 (run record ir-1).
+
+The workload keeps both ports busy at the full rate for most of its run but
+uses neither displacement nor the stash, and its cells draw less than our
+10 mW estimate. ``make ir-compare`` (``make fast-ir-compare`` for the grade)
+therefore also scales the workload's cell powers to 10 mW, or 11.3 mW for the
+grade with its clock, with the macros at the estimates alone. The router's
+solver then reads 1.07% for the base and 1.38% for the grade, against the
+2% limit. This solver reads 0.1 to 0.3 points above sign-off's on the same
+powers and sources.
+
+The finish and metal stages report ``ir_drop_default_activity_pct``, a drop
+at the timer's default activity. It gives every register and input 0.1
+toggles a cycle and adds the rates up through XOR, adder and mux trees, so
+the SRAM address logic reaches about 9 to 18 toggles a cycle. That prices the
+cells at 26.2 mW (31.6 mW for the grade) and reads 1.68% (2.37%). The figure
+compares layouts with each other and is not judged against the limit.
+
 
 Verification
 ------------

@@ -208,3 +208,19 @@ fast-hold-parts:
 	  HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_RULES=$(HOLD_RULES) HOLD_ENDPOINTS='*' HOLD_PARTS=$$table \
 	  $(PNR) flow/hold_parts.tcl > $$table.log 2>&1 || { tail -n 20 $$table.log; exit 1; }; \
 	  tail -n 1 $$table.log
+
+# The same for the grade, whose cells the estimate case takes at the
+# specification's 10 mW scaled with the clock
+FAST_IR_COMPARE_DIR ?= build/ir_compare/$(TOP)_fast
+FAST_CELL_MW := 11.3
+.PHONY: fast-ir-compare
+fast-ir-compare: $(FAST_DESIGN)
+	@test -f $(FAST_FINAL_DB) || { echo 'fast-ir-compare: no $(FAST_FINAL_DB)'; exit 1; }
+	$(SIGNOFF) run $(FAST_CONFIG) --only ir --out $(FAST_IR_COMPARE_DIR)/signoff -j $(SIGNOFF_JOBS)
+	UMQ_GRADE=$(FAST_GRADE) FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_BUILD=$(FAST_BUILD) \
+	  FLOW_REPORT_DB=$(FAST_FINAL_DB) IR_LIMITS=signoff/$(TOP)_fast.limits.toml IR_CELL_MW=$(FAST_CELL_MW) \
+	  IR_WORKLOAD=$(FAST_IR_COMPARE_DIR)/signoff/power/instances.tsv \
+	  IR_DIR=$(FAST_IR_COMPARE_DIR)/solver IR_REPORT=$(FAST_IR_COMPARE_DIR)/ir_compare.txt \
+	  $(PNR) flow/ir_compare.tcl > $(FAST_IR_COMPARE_DIR)/ir_compare.log 2>&1 \
+	  || { tail -n 20 $(FAST_IR_COMPARE_DIR)/ir_compare.log; exit 1; }
+	@cat $(FAST_IR_COMPARE_DIR)/ir_compare.txt

@@ -14,6 +14,8 @@ export FLOW_DESIGN FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) flow/stage/common.tcl tools/router_steps.tcl \
   flow/$(FLOW_DESIGN)/setup.tcl constraints/$(FLOW_DESIGN).grades.tcl
+# macro power estimates of the stages' IR report
+FLOW_LIMITS := $(wildcard signoff/$(FLOW_DESIGN)*.limits.toml)
 FLOW_SIGNATURE = SIGNATURE_EXTRA='$(PNR) $(FLOW_THREADS)' scripts/signature
 
 # $(call flow_run,STAGE) runs flow/stage/STAGE.tcl and keeps its log. The
@@ -86,7 +88,7 @@ route: $(FLOW_BUILD)/route/4_route.odb
 # fill, final views and the GDS merge
 $(FLOW_BUILD)/finish/inputs.md5: $(FLOW_BUILD)/route/4_route.odb flow-inputs
 	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/route/4_route.odb $(FLOW_SDC) \
-	  $(FLOW_LIBRARY) flow/stage/finish.tcl flow/gds_merge.py
+	  $(FLOW_LIBRARY) $(FLOW_LIMITS) flow/stage/finish.tcl flow/gds_merge.py
 
 $(FLOW_BUILD)/finish/5_finish.odb: $(FLOW_BUILD)/finish/inputs.md5
 	$(call flow_run,finish)
@@ -101,7 +103,7 @@ METAL_INPUTS = $(FLOW_BUILD)/spares/spares.txt $(FLOW_SDC) $(FLOW_LIBRARY) \
   flow/stage/metal.tcl flow/$(FLOW_DESIGN)/metal_change.tcl
 
 $(FLOW_BUILD)/metal/inputs.md5: $(FLOW_BUILD)/finish/5_finish.odb flow-inputs
-	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/finish/5_finish.odb $(METAL_INPUTS) flow/gds_merge.py
+	@$(FLOW_SIGNATURE) $@ $(FLOW_BUILD)/finish/5_finish.odb $(METAL_INPUTS) $(FLOW_LIMITS) flow/gds_merge.py
 
 $(FLOW_BUILD)/metal/6_metal.odb: $(FLOW_BUILD)/metal/inputs.md5
 	$(call flow_run,metal)
@@ -275,3 +277,17 @@ spare-picture: $(FLOW_BUILD)/finish/5_finish.odb
 doc-picture: $(FLOW_BUILD)/finish/5_finish.odb
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=finish FLOW_PICTURE_WIDTH=640 \
 	  FLOW_PICTURE=doc/layout.png $(OPENROAD) -exit -no_splash flow/picture.tcl
+
+# Static IR drop of the signed-off layout on the stages' inputs and on
+# sign-off's, side by side. The sign-off run of the ir check gives each
+# instance's workload power.
+IR_COMPARE_DIR ?= build/ir_compare/$(TOP)
+.PHONY: ir-compare
+ir-compare:
+	@test -f $(FINAL_DB) || { echo 'ir-compare: no $(FINAL_DB)'; exit 1; }
+	$(SIGNOFF) run $(CONFIG) --only ir --out $(IR_COMPARE_DIR)/signoff -j $(SIGNOFF_JOBS)
+	FLOW_REPORT_DB=$(FINAL_DB) IR_WORKLOAD=$(IR_COMPARE_DIR)/signoff/power/instances.tsv \
+	  IR_DIR=$(IR_COMPARE_DIR)/solver IR_REPORT=$(IR_COMPARE_DIR)/ir_compare.txt \
+	  $(PNR) flow/ir_compare.tcl > $(IR_COMPARE_DIR)/ir_compare.log 2>&1 \
+	  || { tail -n 20 $(IR_COMPARE_DIR)/ir_compare.log; exit 1; }
+	@cat $(IR_COMPARE_DIR)/ir_compare.txt

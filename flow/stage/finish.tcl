@@ -15,12 +15,19 @@ write_spef $stage_dir/$design.spef
 
 require_connected_supplies {VDD VSS} $stage_dir
 file delete $stage_dir/ir_drop.rpt
+# The drop at the timer's default activity compares layouts with each
+# other. It prices the cells at about 3.5 times their workload power, so
+# sign-off's figure on the workload answers the limit.
+set limits_file signoff/$design.limits.toml
+if {[info exists ::env(UMQ_GRADE)] && [file readable signoff/${design}_$::env(UMQ_GRADE).limits.toml]} {
+  set limits_file signoff/${design}_$::env(UMQ_GRADE).limits.toml
+}
 set ir_drop [report_ir_drop {VDD VSS} ss $supply_voltage \
-  [limit_macro_powers signoff/$design.limits.toml] $stage_dir/ir_drop.rpt]
+  [limit_macro_powers $limits_file] $stage_dir/ir_drop.rpt]
 require_constrained $stage_dir/check_setup.rpt
 report_paths $stage_dir/timing.rpt ss 20
 write_summary $stage_dir/summary.txt [dict merge [area_summary] [timing_summary] \
-  [dict create ir_drop_pct $ir_drop]]
+  [dict create ir_drop_default_activity_pct $ir_drop]]
 save_stage $stage_dir 5_finish.odb $design
 write_sdc $stage_dir/$design.sdc
 exit

@@ -197,12 +197,19 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
 require_connected_supplies {VDD VSS} $stage_dir
+# The drop at the timer's default activity compares layouts with each
+# other. It prices the cells at about 3.5 times their workload power, so
+# sign-off's figure on the workload answers the limit.
+set limits_file signoff/$design.limits.toml
+if {[info exists ::env(UMQ_GRADE)] && [file readable signoff/${design}_$::env(UMQ_GRADE).limits.toml]} {
+  set limits_file signoff/${design}_$::env(UMQ_GRADE).limits.toml
+}
 set ir_drop [report_ir_drop {VDD VSS} ss $supply_voltage \
-  [limit_macro_powers signoff/$design.limits.toml] $stage_dir/ir_drop.rpt]
+  [limit_macro_powers $limits_file] $stage_dir/ir_drop.rpt]
 require_constrained $stage_dir/check_setup.rpt
 report_paths $stage_dir/timing.rpt ss 20
 write_summary $stage_dir/summary.txt [dict merge [area_summary] [timing_summary] \
-  [dict create ir_drop_pct $ir_drop router_violations $violations router_seconds $route_seconds \
+  [dict create ir_drop_default_activity_pct $ir_drop router_violations $violations router_seconds $route_seconds \
      nets_touched [llength $rerouted] spares_taken [llength $taken]]]
 save_stage $stage_dir 6_metal.odb $design
 write_sdc $stage_dir/$design.sdc
