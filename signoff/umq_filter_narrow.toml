@@ -65,17 +65,6 @@ model = ["sim/macros/fakeram7_256x32.v"]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.v"]
 
-# Own bench beside the locked one
-# The AHB slave around fab_rst_n: assertion on an ERROR's address phase, in
-# its first or second cycle and in a data phase, and traffic while in reset.
-# It catches a lost reset of the data-phase flags (error_first among them),
-# which the locked bench leaves alive. It counts for coverage and mutants,
-# never at a release.
-[[extra_bench]]
-top = "umq_fab_reset_tb"
-files = ["tests/umq_fab_reset_tb.sv"]
-plusargs = ["+test=fab_reset"]
-
 # Clock gate cell model
 [sim]
 models = ["sim/cells/ICGx1_ASAP7_75t_R.v"]

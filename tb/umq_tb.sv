@@ -943,15 +943,18 @@ module umq_tb;
     bit select;
     bit [31:0] wdata;
     int idle_before;
+    int reset_after;
     int id;
   } ahb_request_t;
 
   ahb_request_t ahb_queue [$];
+  ahb_request_t reset_traffic [$];
   ahb_request_t ahb_current;
   bit ahb_current_valid = 1'b0;
   int ahb_next_id = 1;
   int ahb_idle_count = 0;
   int fab_reset_request = 0;
+  int fab_reset_countdown = 0;
   bit fab_junk = 1'b0;
   bit ahb_done_error [int];
   bit [31:0] ahb_done_data [int];
@@ -1367,6 +1370,11 @@ module umq_tb;
         if (hrdata !== '0)
           fail($sformatf("hrdata %h during fabric reset", hrdata));
       end
+
+      // The slave takes its reset at this edge, so the cycle before it is
+      // still judged as a normal data phase.
+      if (judge_fab && !fab_reset_previous)
+        check_fab_outputs();
       fab_reset_edge();
       judge_fab = 1'b1;
       fab_reset_previous = 1'b1;
@@ -1384,15 +1392,41 @@ module umq_tb;
 
   // AHB-Lite master, and the driver of fab_rst_n
   always @(fab_sampled) begin : ahb_master
+    if (fab_reset_countdown > 0) begin
+      fab_reset_countdown--;
+      if (fab_reset_countdown == 0)
+        fab_reset_request = 8;
+    end
     if (fab_reset_request > 0) begin
+      bit [31:0] junk_data;
+      bit write_data_phase;
       fab_rst_n <= 1'b0;
       fab_reset_request--;
-      hsel <= fab_junk ? random_word()[0] : 1'b0;
-      htrans <= fab_junk ? 2'(random_word()) : TRANS_IDLE;
-      haddr <= 12'(random_word()) & 12'h00C;
-      hwrite <= random_word()[0];
-      hwdata <= random_word();
-      ahb_current_valid = 1'b0;
+      write_data_phase = hready_sampled && ahb_current_valid && ahb_current.trans[1] &&
+                         (ahb_current.write || ahb_current.wdata != '0);
+      if (reset_traffic.size() > 0) begin
+        // A transfer offered under reset keeps its write data on hwdata
+        // in the next cycle, also when that is the first after release.
+        hwdata <= write_data_phase ? ahb_current.wdata : random_word();
+        ahb_current = reset_traffic.pop_front();
+        ahb_current_valid = 1'b1;
+        hsel <= ahb_current.select;
+        haddr <= ahb_current.addr;
+        htrans <= ahb_current.trans;
+        hwrite <= ahb_current.write;
+        hsize <= ahb_current.size;
+      end else begin
+        hsel <= fab_junk ? random_word()[0] : 1'b0;
+        htrans <= fab_junk ? 2'(random_word()) : TRANS_IDLE;
+        haddr <= 12'(random_word()) & 12'h00C;
+        hwrite <= random_word()[0];
+
+        // The junk word is drawn in either case, so that the random
+        // stream of every other run stays as it was.
+        junk_data = random_word();
+        hwdata <= write_data_phase ? ahb_current.wdata : junk_data;
+        ahb_current_valid = 1'b0;
+      end
       ahb_idle_count = 0;
       other_ready <= 1'b1;
     end else begin
@@ -1408,6 +1442,8 @@ module umq_tb;
           ahb_current = ahb_queue.pop_front();
           ahb_current_valid = 1'b1;
           ahb_idle_count = 0;
+          if (ahb_current.reset_after >= 0)
+            fab_reset_countdown = ahb_current.reset_after + 1;
           hsel <= ahb_current.select;
           haddr <= ahb_current.addr;
           htrans <= ahb_current.trans;
@@ -1437,6 +1473,7 @@ module umq_tb;
     request.select = select;
     request.wdata = wdata;
     request.idle_before = idle_before;
+    request.reset_after = -1;
     request.id = ahb_next_id++;
     ahb_queue.push_back(request);
     return request.id;
@@ -3176,6 +3213,132 @@ module umq_tb;
     wait_core_ready();
   endtask
 
+  // Fabric reset around transfers
+  // Each case loads seeds away from their reset values, asserts fab_rst_n at
+  // one point of a transfer and serves a set of transfers from the first
+  // cycle after release on. The monitor judges every cycle in between.
+  int fab_reset_cases = 0;
+  int transfers_under_reset = 0;
+
+  function automatic void offer_under_reset(bit write, bit [11:0] addr, bit [2:0] size, bit [31:0] wdata);
+    ahb_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.size = size;
+    request.trans = TRANS_NONSEQ;
+    request.select = 1'b1;
+    request.wdata = wdata;
+    request.idle_before = 0;
+    request.reset_after = -1;
+    request.id = 0;
+    reset_traffic.push_back(request);
+    transfers_under_reset++;
+  endfunction
+
+  // The master asserts fab_rst_n in the given cycle after the address phase.
+  function automatic int queue_reset_after(bit write, bit [11:0] addr, bit [2:0] size, bit [31:0] wdata,
+                                           int cycles);
+    int id;
+    id = queue_transfer(write, addr, wdata, size);
+    ahb_queue[ahb_queue.size() - 1].reset_after = cycles;
+    return id;
+  endfunction
+
+  task automatic load_seeds(bit [31:0] seed0, bit [31:0] seed1);
+    expect_write(ADDR_SEED0, seed0, 1'b0, "seed before fabric reset");
+    expect_write(ADDR_SEED1, seed1, 1'b0, "seed before fabric reset");
+  endtask
+
+  // Queued while fab_rst_n is low, so that the ID read is driven in the
+  // first cycle after release. STATUS comes right behind it because an
+  // APPLY taken from under the reset would carry the reset seeds, which
+  // the core already uses, and would show only as apply_pending.
+  task automatic serve_after_release(string label);
+    wait (fab_rst_n === 1'b0);
+    map_transfers.delete();
+    map_read({label, ": ID right after release"}, ID_ADDRESS, ID_VALUE);
+    map_status({label, ": STATUS after release"});
+    map_error({label, ": ID write after release"}, 1'b1, ID_ADDRESS);
+    map_error({label, ": halfword SEED0 read after release"}, 1'b0, ADDR_SEED0, 3'd1);
+    map_read({label, ": SEED0 after release"}, ADDR_SEED0, SEED0_RESET);
+    map_read({label, ": SEED1 after release"}, ADDR_SEED1, SEED1_RESET);
+    map_control_read({label, ": CONTROL after release"});
+    map_finish();
+    if (fab_cycle - fab_release_cycle > 40)
+      fail($sformatf("bench: %s served too late after release", label));
+    fab_reset_cases++;
+  endtask
+
+  task automatic fab_reset_around_transfers();
+    ahb_request_t traffic [12];
+    int traffic_shift [3] = '{0, 7, 4};
+    int id;
+
+    // ERROR and read address phases at the first reset edge
+    load_seeds(32'h1234_5678, 32'h9ABC_DEF0);
+    offer_under_reset(1'b1, ID_ADDRESS, 3'd2, 32'h0000_00AA);
+    fab_reset_request = 8;
+    serve_after_release("reset at an ERROR address phase");
+
+    load_seeds(32'h0F0F_1E1E, 32'h2D2D_3C3C);
+    offer_under_reset(1'b0, ADDR_SEED0, 3'd2, '0);
+    fab_reset_request = 8;
+    serve_after_release("reset at a read address phase");
+
+    // first and second ERROR cycle
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      load_seeds(32'hC001_D00D, 32'h600D_F00D);
+      id = queue_reset_after(1'b0, ADDR_SEED0, 3'd0, '0, cycle);
+      serve_after_release($sformatf("reset in ERROR cycle %0d", cycle + 1));
+      if (cycle == 1 && !(ahb_done_error.exists(id) && ahb_done_error[id]))
+        fail("halfword read with the reset in its second ERROR cycle did not end with ERROR");
+    end
+
+    // read and write data phases
+    load_seeds(32'hA5A5_0001, 32'h5A5A_0002);
+    id = queue_reset_after(1'b0, ADDR_SEED0, 3'd2, '0, 0);
+    serve_after_release("reset in a SEED0 read data phase");
+    if (!ahb_done_error.exists(id) || ahb_done_error[id] || ahb_done_data[id] !== 32'hA5A5_0001)
+      fail("SEED0 read with the reset in its data phase did not return its seed");
+
+    load_seeds(32'hA5A5_0001, 32'h5A5A_0002);
+    void'(queue_reset_after(1'b1, ADDR_SEED1, 3'd2, 32'h7777_8888, 0));
+    serve_after_release("reset in a SEED1 write data phase");
+
+    // A transfer at every reset edge, in three orders. The last one is a
+    // SEED0 write, a CONTROL write with APPLY or an ID read, whose data
+    // phase would be the first cycle after release.
+    traffic = '{
+      '{1'b1, ID_ADDRESS, 3'd2, TRANS_NONSEQ, 1'b1, 32'h0000_0001, 0, -1, 0},
+      '{1'b0, ADDR_SEED0, 3'd2, TRANS_NONSEQ, 1'b1, 32'd0, 0, -1, 0},
+      '{1'b0, ADDR_SEED1, 3'd1, TRANS_NONSEQ, 1'b1, 32'd0, 0, -1, 0},
+      '{1'b0, ID_ADDRESS, 3'd2, TRANS_NONSEQ, 1'b1, 32'd0, 0, -1, 0},
+      '{1'b1, ADDR_STATUS, 3'd2, TRANS_NONSEQ, 1'b1, 32'hFFFF_FFFF, 0, -1, 0},
+      '{1'b0, 12'h002, 3'd2, TRANS_NONSEQ, 1'b1, 32'd0, 0, -1, 0},
+      '{1'b1, ADDR_CONTROL, 3'd2, TRANS_NONSEQ, 1'b1, 32'h0000_0001, 0, -1, 0},
+      '{1'b0, ADDR_STATUS, 3'd2, TRANS_NONSEQ, 1'b1, 32'd0, 0, -1, 0},
+      '{1'b1, 12'h014, 3'd2, TRANS_NONSEQ, 1'b1, 32'h0000_0002, 0, -1, 0},
+      '{1'b1, ADDR_SEED1, 3'd2, TRANS_NONSEQ, 1'b1, 32'hBAD0_5EED, 0, -1, 0},
+      '{1'b0, ADDR_SEED1, 3'd2, TRANS_NONSEQ, 1'b1, 32'd0, 0, -1, 0},
+      '{1'b1, ADDR_SEED0, 3'd2, TRANS_NONSEQ, 1'b1, 32'hDEAD_BEEF, 0, -1, 0}
+    };
+    foreach (traffic_shift[round]) begin
+      load_seeds(32'h3141_5926, 32'h2718_2818);
+      for (int index = 0; index < 12; index++) begin
+        ahb_request_t request;
+        request = traffic[(index + traffic_shift[round]) % 12];
+        offer_under_reset(request.write, request.addr, request.size, request.wdata);
+      end
+      fab_reset_request = 12;
+      serve_after_release($sformatf("transfers under reset, order %0d", round + 1));
+    end
+
+    if (reset_traffic.size() != 0)
+      fail("bench: transfers left over after a fabric reset");
+    $display("%0d fabric resets around transfers, %0d transfers offered under reset", fab_reset_cases,
+             transfers_under_reset);
+  endtask
+
   task automatic run_resets();
     reset_group.delete();
     find_spread_group(make_key(12'h555, 20'h5_5555, 32'h0), SEED0_RESET, SEED1_RESET, 5, reset_group);
@@ -3196,6 +3359,7 @@ module umq_tb;
     resets_during_status(1'b0, 1'b1);
     resets_during_status(1'b1, 1'b1);
     status_around_long_reset();
+    fab_reset_around_transfers();
     placement_check("reset seeds at the end", reset_group);
   endtask
 
