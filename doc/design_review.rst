@@ -216,14 +216,14 @@ below names a retiming.
      - sign-off's port budget items (sdc, slack) of umq_filter_fast in
        fast-3 and release-1.3; result_ready meets 425 ps with +52.0 ps
    * - G2
-     - The grade runs the shipped RTL and the locked bench expects ID
+     - The grade runs the shipped RTL and the testbench expects ID
        0x00001801, so the ID cannot tell the grades apart, and its metal
        revision field reads 1 on a layout without a metal change.
      - medium
      - The ID reads as the base's. The interface specification says what the
        field then means, and software tells the grades apart by the chip's
        own identification.
-     - +test=registers of the locked bench, run by the grade's sign-off
+     - +test=registers of the testbench, run by the grade's sign-off
        (bench, gatesim)
    * - G3
      - A grade that missed 833 ps and stood listed as open would fail a

@@ -1191,9 +1191,11 @@ and not from the RTL, runs the RTL and later the netlists against it.
    * - +test=resets
      - each reset alone, in mid-traffic, with an access in the first cycle
        after it ends, at its minimum length alone and together, from a random
-       start state, in each cycle of an APPLY and a STATUS transfer, and core
+       start state, in each cycle of an APPLY and a STATUS transfer, core
        resets at random phases with requests waiting, which must be accepted
-       within the bound after release
+       within the bound after release, and fabric resets at an address phase,
+       in either ERROR cycle, in a data phase and with a transfer offered at
+       every reset edge
    * - +test=registers
      - the AHB-Lite protocol under assertions, every ERROR case, APPLY taken
        and refused, and STATUS read in every fabric cycle
