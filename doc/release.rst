@@ -2,13 +2,17 @@ Releases of umq_filter
 ======================
 
 Each release ships the unexpected-message filter ``umq_filter`` in two
-revisions for chip integration: the base, and the narrower revision, whose
-east edge is moved in by 10.908 um as an ECO on the base's placed netlist.
-Releases 1.0 and 1.1 have the same RTL (frozen at 046e4a2), and release
-1.2 adds one late change to it. Release 1.3 adds a 1.2 GHz grade of the
+revisions for chip integration, and from release 1.3 on a 1.2 GHz grade
+beside them: the base, and the narrower revision, whose
+east edge is moved in by 10.908 um as an ECO on the base's placed netlist
+(``eco/``), with every pin other than a result pin at the base's coordinates
+(run record narrow-1). Releases 1.0 and 1.1 have the same RTL (frozen at
+046e4a2), and release 1.2 adds one late change to it, which is the only
+change of the RTL since the freeze. Release 1.3 adds a 1.2 GHz grade of the
 base, and release 1.4 lays that grade out again with far fewer hold buffers
-and less leakage. What the views carry and what the chip must constrain is described in
-*Integration of umq_filter*.
+and less leakage. What the views carry and what the chip must constrain is
+described in *Integration of umq_filter*. What is known to be weak today is
+listed in section Known weaknesses at the end.
 
 Release 1.4
 -----------
@@ -25,10 +29,12 @@ grade, what a chip sees differently. The grade's runs are recover-1 to
 recover-4. Commits after 063bab9 change documents and run records only.
 
 Every figure below comes from the release run release-1.4, made from a
-fresh clone of the release commit with an empty build folder: ``make ci``,
-``make signoff`` with the release bars for all three configurations,
+fresh clone of the release commit with an empty build folder: ``make ci``
+(16 steps passed in 7.8 minutes), ``make signoff`` with the release bars for
+all three configurations (every project check passed on each),
 ``make handoff narrow-handoff fast-handoff`` and ``make compare-abstracts``
-against release 1.2's views.
+against release 1.2's views. Each abstract equals release 1.2's, and the
+grade's equals the base's.
 
 The grade of release 1.3 stays buildable from its release commit: in a
 fresh clone of 259eb9a, ``make fast-handoff`` (or ``make fast-signoff``)
@@ -39,6 +45,15 @@ before.
 
 What changed
 ~~~~~~~~~~~~
+
+The census of release 1.3's grade (run record recover-1) found 81% of its
+hold buffers on scan inputs between chain neighbours that hang on different
+clock leaves, not at the SRAM pins. It traced the gap that made the grade's
+eco round necessary to two causes. The estimates were priced from the kit's
+layer values, which read long chain-head wires up to 13 ps slow, and the
+hold repair also padded ends that already met the margin (1,030 buffers for
+8 ends in one round). The settings below answer both, and run records
+recover-2 to recover-4 give their steps.
 
 - Settings of the grade alone (``flow/umq_filter/fast.tcl``), which the
   1.06 GHz layouts leave off, so that their finished and metal DEF and
@@ -115,6 +130,10 @@ Figures against the targets
      - at least +25 ps
      - +52.0 ps
      - +33.4 ps
+   * - hold slack at SS
+     - met
+     - +35.7 ps
+     - +37.2 ps
    * - hold slack at FF
      - at least +10 ps
      - +12.7 ps
@@ -127,6 +146,10 @@ Figures against the targets
      - at most 35%, 50%
      - 3.3%, 50.0%
      - 2.0%, 50.0%
+   * - utilization routed
+     - none
+     - 51.8%
+     - 50.7%
    * - cells, cell area
      - none
      - 29,571, 4,415.2 um2
@@ -185,8 +208,9 @@ What changed
 - ``flow/fast.mk`` builds the grade with the base's stages and settings in
   ``build/umq_filter_fast/``, from a synthesis of rtl/ at 833 ps, and ends
   with the eco stage, which repairs hold again on the extracted parasitics
-  of the finished layout. The RTL is unchanged: the flow's repair closed
-  every path class, with no macro move, useful skew or retiming.
+  of the finished layout. The timing repair after the clock tree and at
+  global route closed every path class, so neither the RTL nor the macro
+  places changed, and no useful skew or retiming was needed.
 - The spares stage keeps the clock root's space within a cluster's reach,
   the eco stage takes decaps out with the fillers, and the hand-off
   constraint check reads the grade table and passes over scan ports whose
@@ -265,6 +289,10 @@ Figures against the targets
      - 380 ps headers and probes, 425 ps results
      - met, result_ready +106.0 ps
      - met, result_ready +52.0 ps
+   * - utilization, placed / routed
+     - 50%
+     - 50.0% / 51.4%
+     - 50.0% / 51.8%
    * - static IR drop
      - 2% of each rail
      - 0.74%, estimate
@@ -318,13 +346,14 @@ both abstracts equal release 1.1's. Releases 1.0 (f24498d) and 1.1 (0fc17bd)
 stay buildable from their commits. Commits after 55b89ae change documents
 only.
 
-Every figure below comes from the release run release-1.2
-(``runs/release-1.2.rst``), made from a fresh clone of the release commit
-with an empty build folder: ``make ci``, then ``make signoff`` with the
+Every figure below comes from the release run release-1.2 (run record
+release-1.2), made from a fresh clone of the release commit with an empty
+build folder: ``make ci`` (ten steps passed), then ``make signoff`` with the
 sign-off command's release bars (``signoff run --release``), then ``make
 handoff narrow-handoff`` and ``make compare-abstracts`` against the views of
-release 1.1. The paths through the change and the figures before and after
-it are in ``runs/eco-1.rst``.
+release 1.1. The figures equal those of eco-1, the run that first signed the
+change off, and run record eco-1 gives the paths through the change and the
+figures before and after it.
 
 What changed
 ~~~~~~~~~~~~
@@ -332,16 +361,19 @@ What changed
 - rtl/ holds the design as it ships, with the change in
   ``umq_ahb_regs`` and ``umq_pkg`` as ordinary RTL and its reason in the
   module. The layouts are built from the RTL of release 1.1, which the build
-  gets back from ``eco/metal1.patch``, and equal the release run
-  release-1.1's byte for byte before the change.
-- A new flow stage, ``metal``, makes the change on the routed database of
-  each revision (specification, section Late changes). Each revision takes
-  19 spare gates and one spare SDFH from its four fabric clusters, cuts
-  their ties, joins them to the AHB input buffers, ``error_first`` and the
-  output buffers of hrdata[0], hrdata[11] and hrdata[12], hangs the flop on
-  the nearest ``fab_clk`` leaf and restitches it into scan chain 7. The
-  router took the 48 touched nets again with every other wire in place, and
-  in the narrower revision moved four more nets' wires.
+  gets back by applying ``eco/metal1.patch`` in reverse to a copy of rtl/
+  (``eco/metal.mk``), and equal the release run release-1.1's byte for byte
+  before the change.
+- A new flow stage, ``metal`` (``flow/stage/metal.tcl``, with the plan in
+  ``flow/umq_filter/metal_change.tcl``), makes the change on the routed
+  database of each revision (specification, section Late changes). Each
+  revision takes 19 spare gates and one spare SDFH, found by query, from
+  its own four fabric clusters, cuts their ties, joins them to the AHB
+  input buffers, ``error_first`` and the output buffers of hrdata[0],
+  hrdata[11] and hrdata[12], hangs the flop on the nearest ``fab_clk``
+  leaf and restitches it into scan chain 7. The router took the 48 touched
+  nets again with every other wire in place, and in the narrower revision
+  moved four more nets' wires.
 - Sign-off's frozen check holds base layers, pins, outline and ports of each
   revision to its release-1.1 layout: 0 cells added, removed, resized or
   moved, 48 nets rerouted in the base and 52 in the narrower revision. The
@@ -419,7 +451,7 @@ The release bars add the record check, which compares the run with
 ``--record`` on each revision on the same layouts, before the release
 commit. The record check passed its 18 items on each revision. The finished
 and changed DEFs and netlists of the release run have the same checksums as
-eco-1's (``runs/release-1.2.rst``).
+eco-1's (run record release-1.2).
 
 Figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,9 +518,9 @@ addition:
 - The router of the narrower revision moved the wires of four untouched nets
   (``make metal-routes``). Sign-off passes them.
 - The sign-off command's own mutant draw put no mutant on the new RTL lines,
-  which rest on extra draws and on faults made by hand (``runs/tb-2.rst``).
+  which rest on extra draws and on faults made by hand (run record tb-2).
   Ten extra draws left survivors in older logic, which are read one by one
-  in ``runs/tb-3.rst``: none stands as a miss, but 28 of the 41 are taken
+  in run record tb-3: none stands as a miss, but 28 of the 41 are taken
   as changing no allowed output or only what the specifications leave open.
 - DRC is sampled as before, and the unjudged markers of the rules that stock
   blocks break too grew by 4 and 7. They were not read one by one.
@@ -504,7 +536,7 @@ Release 1.0 stays buildable from its commit, f24498d. Commits after 0fc17bd
 change documents only.
 
 Every figure below comes from the release run release-1.1
-(``runs/release-1.1.rst``), made from a fresh clone of 0fc17bd with an
+(run record release-1.1), made from a fresh clone of 0fc17bd with an
 empty build folder: ``make ci``, then ``make signoff`` with the sign-off
 command's release bars (``signoff run --release``), then
 ``make handoff narrow-handoff``.
@@ -529,7 +561,7 @@ What changed
   spare flops out, and the hand-off constraint check passes over their tied
   clock pins.
 - The netlists, GDS, SPEF and timing models carry the spares, and the clock
-  trees and repair came out differently around them (``runs/spares-1.rst``).
+  trees and repair came out differently around them (run record spares-1).
 
 Sign-off
 ~~~~~~~~
@@ -596,7 +628,7 @@ Figures against the targets
 
 Timing is sign-off's, at SS (0.63 V, 100 C) with 5% OCV, in the functional
 mode unless the row says otherwise. Release 1.0's figures are in section
-Release 1.0 below, and the two are compared in ``runs/spares-1.rst``.
+Release 1.0 below, and the two are compared in run record spares-1.
 
 .. list-table::
    :header-rows: 1
@@ -686,11 +718,12 @@ narrower revision). In addition:
   rule. The rule holds for the finished layout, and a later change that adds
   cells far from every cluster would break it.
 
-Known weaknesses
-~~~~~~~~~~~~~~~~
+Thinnest margin
+~~~~~~~~~~~~~~~
 
-The README lists them as of this release. The thinnest margin is still hold
-at FF, +7.8 ps on the base and +8.4 ps on the narrower revision.
+The thinnest margin was still hold at FF, +7.8 ps on the base and +8.4 ps on
+the narrower revision. Section Known weaknesses lists the weaknesses as they
+stand today.
 
 Release 1.0
 -----------
@@ -703,7 +736,7 @@ the same scan-inserted netlist apart from repair buffering and sizing, and the
 same pins apart from the x coordinate of the 162 result pins. Commits after
 f24498d change documents only.
 
-Every figure below comes from the release run release-1 (``runs/release-1.rst``),
+Every figure below comes from the release run release-1 (run record release-1),
 made from a fresh clone of f24498d with an empty build folder: ``make ci``,
 then ``make signoff`` (both revisions, the sign-off command and every project
 check), then ``make handoff narrow-handoff``.
@@ -792,6 +825,14 @@ other items that are not applicable have no inputs here: the kit has no
 antenna rules, no view is rebuilt, the block is one level, and no fault list
 is configured. The base freezes nothing, while the narrower revision holds
 its ports and logic to the base's placed netlist.
+
+One fault of the sign-off command was met on the way to this release (run
+record signoff-1). Its mutants check simulates a rewritten form of the RTL in
+which an indexed part-select write becomes a part-select with a negative
+start, and that simulator wraps the start to 0. The three such writes in
+``rtl/umq_index.sv`` therefore select the half by the slot bit, the same
+logic in a form that every tool reads alike. That change is commit 046e4a2,
+at which the RTL was frozen.
 
 Figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -892,7 +933,7 @@ What was not run, or rests on an estimate
 - The equivalence check compares the placed netlist with the RTL with
   ``scan_en`` at 0 and leaves the scan outputs out.
 - ``make check-cases``, which shows every project check failing on a bad
-  input (``runs/checks-1.rst``), is not part of CI and was not repeated in
+  input (run record checks-1), is not part of CI and was not repeated in
   the release run.
 - No chip-level route or timing run used the views. Pin access under the
   abstract's obstructions and the shift-mode timing of the hand-off netlist
@@ -900,10 +941,137 @@ What was not run, or rests on an estimate
 - signoff/pending and tb/pending hold no rows: nothing is open against a
   target.
 
-Known weaknesses
-~~~~~~~~~~~~~~~~
+Thinnest margin
+~~~~~~~~~~~~~~~
 
-The README lists them (section Known weaknesses) as of this release. The
-thinnest margin is hold at FF, +8.5 ps on the base and +7.5 ps on the
+The thinnest margin was hold at FF, +8.5 ps on the base and +7.5 ps on the
 narrower revision, against the 8 ps of uncertainty already in the
 constraints.
+
+Known weaknesses
+----------------
+
+These stand as of release 1.4. They were found by reasoning or by the runs,
+and none of them fails a check today.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+- Hold at FF is the thinnest margin. It passes by 7.7 ps on the base and
+  8.4 ps on the narrower revision (eco-1). The 1.2 GHz grade's eco round
+  repairs hold to 13 ps on the extracted layout (+12.1 ps in sign-off) with
+  32 cells. The grade's estimate before detailed routing still reads the
+  worst chain head 6 ps slow against the extraction, which is the shape of
+  its global route (run record recover-1).
+- The clock trees came out differently around the spare cells. Against
+  release 1.0 the base's hold at FF is 0.7 ps lower, and the narrower
+  revision carries 295 more hold buffers (about 30 um2), on shift paths
+  between neighbouring chain flops (run record spares-1).
+- Sign-off prices the 0.16 um clock wires of the SRAMs like default-width
+  wires. The flow allows for it with 16 ps more hold uncertainty at the SRAM
+  clock pins during repair. The route stage reroutes at the default width
+  any such net whose wide wire keeps a fault, which release 1.0's narrower
+  revision needed for one net and release 1.1 did not (run record clock-2).
+
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
+
+- The grade's Vt moves spent its setup slack down to +33.4 ps at SS
+  (result_ready into the result queue, +52.0 ps in release 1.3). They keep
+  35 ps on global routes, and nothing else holds the 25 ps target after
+  extraction. The moves pick cells by the worst slack over both loaded
+  corners and stop after 16 rounds, so about 1,300 LVT cells with slack
+  stay LVT.
+- The grade's chains are stitched twice, by location at placement and by
+  clock leaf after the tree, and flops move between chains of one clock.
+  The chain report of the placement gives the lengths that the scan check
+  holds the netlist to, not the order. The order stands in the hand-off's
+  chain file. The re-stitch prices a step between leaves with the flow's
+  derates of 1.05 and 0.95 written into it.
+- The merge of hold runs checks hold only at the endpoints of the paths
+  through each run, and a merged cell may be slower at FF than the run it
+  replaced (setup and limits bound it). It kept 38 cells in the grade.
+- The flow's own IR estimate of the grade rose from 1.86% to 2.37% with the
+  recovery, while sign-off's static IR check fell from 1.16% to 0.75%. The
+  difference was not followed up.
+- The grade's shift constraints count the scan ports' budgets from a
+  register behind a stash clock gate. scan_en holds that gate open in shift,
+  and OpenSTA then passes no clock through it, so in a chip's OpenSTA run the
+  four chain heads fed by those ports show as unconstrained in shift.
+  Sign-off times them, and the hand-off check passes them over for that
+  reason.
+- The grade's ID reads as the base's, so the block cannot tell software
+  which grade it is. The chip's own identification must do that.
+
+Spare cells and metal revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Metal revision 1 used all four AO221, three of the four AO32 and three
+  NAND2 and NOR2 of the fabric clusters. A later fabric change therefore has
+  no AO221 near the fabric logic. The address ORs reach up to 50.5 um
+  (base) and 48.2 um (narrower revision), more than the 30 um that the spare
+  rule gives for cluster placement, and those paths have over 360 ps of
+  setup slack on the 2 ns clock. The spares are chosen greedily, nearest
+  first in the plan's order, which is not the shortest total wire.
+- The router of the narrower revision moved the wires of four nets that the
+  change did not touch (fab_rst_n among them) while it cleared its markers.
+  Sign-off passes them, and ``make metal-routes`` lists them.
+- The metal change is found and checked by function, but its plan names the
+  spare masters and the RTL register ``u_ahb_regs.error_first``, and the
+  comparison of the narrower revision's logic with the base's excepts the
+  two chain neighbours of the new flop by name.
+- The worst distance from a cell to a whole cluster is 28.9 um on the base,
+  1.1 um inside the 30 um rule. The checks know the spares by their name
+  prefix and their insertion record. A DEF does not carry the dont-touch
+  mark, so the floorplan check holds each spare's master and place to the
+  record instead.
+
+Verification
+~~~~~~~~~~~~
+
+- The locked bench leaves alive one control mutant that the 1.2 GHz grade's
+  draw found, a lost fabric reset of the AHB data-phase flags. The own bench
+  ``tests/umq_fab_reset_tb.sv`` catches it, but an extra bench does not
+  count at a release, so under the release bars the control score is 19 of
+  20.
+- The sign-off command's own mutant draw put no mutant on the new RTL lines
+  of metal revision 1. Extra draws put two there (both caught), and the rest
+  of the new lines are covered by 30 faults made by hand, of which the bench
+  caught 29. The thirtieth cannot change an output (run record tb-2).
+- Ten extra draws of the mutants check (seeds 2 to 11) met the bars every
+  time, and their 41 distinct survivors in older logic were read one by one
+  (run record tb-3). 13 are now caught by new directed checks, 14 change no
+  output that the interface allows, and 14 change only what the
+  specifications leave open. The last class includes three that let STATUS
+  copy a snapshot that is still changing, which the bench cannot see in
+  simulation.
+- The bench's own set-up check in the apply run (that the APPLY write was
+  driven at the fabric edge after it was queued) reads the current time
+  rather than the address phase's. It failed once on a mutant that only
+  changes which ready is raised while both ports are idle (run record tb-3,
+  section Open points).
+- The testbench takes from the specification the window in which the readys
+  are low during a displacement, and the time within which the core decides
+  an APPLY, because the interface specification gives neither. A scan's
+  effect on STATUS is bounded only by its result transfer, span_full is
+  judged apart from the other STATUS fields, and a taken APPLY in the random
+  runs comes only with traffic paused (run record tb-1).
+- The testbench and the sign-off command simulate the SRAMs with our own
+  models, which return the stored word on a read and do not model a read in
+  a write cycle.
+- The equivalence check of CI proves the change in two steps, the synthesis
+  against the RTL and the changed netlist against the synthesis, because a
+  one-step proof ended without an answer.
+- The equivalence checks treat an X of the RTL as free and do not look for
+  glitches on clocks and resets (two clocks).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+- The hand-off timing models carry the block's OCV in their setup and hold
+  checks but not in their clock-to-output arcs or clock tree paths, and the
+  maximum delay on ``fab_rst_n`` into the core domain is dropped from them.
+  *Integration of umq_filter* says what the chip constrains instead.
+- No chip-level route or timing run used the views, so pin access under the
+  abstract's obstructions and shift timing of the hand-off netlist are
+  unchecked.
