@@ -37,6 +37,7 @@ FLOW_NETLIST := $(LAYOUT_NETLIST)
 -include model/model.mk
 include eco/narrow.mk
 include flow/fast.mk
+include flow/drc.mk
 
 # Layout results, as flow/flow.mk writes them
 PLACE_NETLIST ?= $(BUILD)/place/$(TOP).v

@@ -1,0 +1,110 @@
+# DRC beyond the sign-off run's sample
+# Sign-off's DRC runs the deck on a draw of the die's windows. The sweep
+# makes further draws of each configuration, one sign-off run a seed, and
+# prints only their verdicts. drc-windows lists the windows that each draw
+# checked, and drc-full runs the kit flow's deck on the whole die of each.
+
+DRC_SWEEP_DIR := build/drc-sweep
+DRC_SWEEP_JOBS ?= 4
+DRC_CONFIGS := $(TOP) $(TOP)_narrow $(TOP)_fast
+DRC_GDS_$(TOP) := $(BUILD)/metal/$(TOP).gds
+DRC_GDS_$(TOP)_narrow := $(NARROW_BUILD)/metal/$(TOP).gds
+DRC_GDS_$(TOP)_fast := $(FAST_BUILD)/$(FAST_FINAL)/$(TOP).gds
+# sign-off's names of the configurations, which name its default run folders
+DRC_NAME_$(TOP) := $(TOP)
+DRC_NAME_$(TOP)_narrow := $(TOP)-narrow
+DRC_NAME_$(TOP)_fast := $(TOP)_fast
+
+# Seeds of each configuration's draws, picked by the windows that they add
+# (runs/drc-1.rst)
+DRC_SEEDS_$(TOP) := 15 28 10 6
+DRC_SEEDS_$(TOP)_narrow := 8 13 10 15
+DRC_SEEDS_$(TOP)_fast := 15 29 8 18
+
+DRC_DRAWS := $(foreach config,$(DRC_CONFIGS),$(addprefix $(config)-seed,$(DRC_SEEDS_$(config))))
+$(foreach config,$(DRC_CONFIGS),$(eval DRC_DRAW_DIRS_$(config) := \
+  $(addprefix $(DRC_SWEEP_DIR)/$(config)-seed,$(DRC_SEEDS_$(config)))))
+DRC_LAYOUTS := metal narrow-metal fast-$(FAST_FINAL) $(FAST_DESIGN)
+
+.PHONY: drc-sweep drc-windows drc-full $(addprefix drc-draw-,$(DRC_DRAWS))
+drc-sweep: $(addprefix drc-draw-,$(DRC_DRAWS))
+	@for draw in $(DRC_DRAWS); do \
+	  printf '%-28s %s\n' "$$draw" "$$(tail -n 1 $(DRC_SWEEP_DIR)/$$draw.log | cut -d'(' -f1)"; \
+	done
+
+# A draw passes when sign-off passes its drc check: an --only run ends in
+# SIGNOFF PARTIAL with it passed, and in SIGNOFF FAIL otherwise.
+$(addprefix drc-draw-,$(DRC_DRAWS)): drc-draw-%: | $(DRC_LAYOUTS)
+	@mkdir -p $(DRC_SWEEP_DIR)
+	@config='$(word 1,$(subst -seed, ,$*))'; seed='$(word 2,$(subst -seed, ,$*))'; \
+	  $(SIGNOFF) run signoff/$$config.toml --only drc --seed $$seed -j $(DRC_SWEEP_JOBS) \
+	    --out $(DRC_SWEEP_DIR)/$* > $(DRC_SWEEP_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR) +drc' $(DRC_SWEEP_DIR)/$*.log; tail -n 1 $(DRC_SWEEP_DIR)/$*.log; \
+	  [ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL .*1 passed' $(DRC_SWEEP_DIR)/$*.log
+
+# Windows of each configuration that the draws checked, the sign-off run's
+# own draw (build/signoff/NAME) first where it has been made
+drc-windows:
+	@status=0; $(foreach config,$(DRC_CONFIGS),\
+	  $(LAYOUT_PYTHON) flow/drc_windows.py $(config) $(DRC_SWEEP_DIR)/$(config).windows \
+	    $(wildcard build/signoff/$(DRC_NAME_$(config))) $(DRC_DRAW_DIRS_$(config)) || status=1;) \
+	  exit $$status
+
+# The kit flow's deck on every window of each die, the stand-in for the
+# windows that no draw reaches. Each window is cut with a margin of 1 um,
+# as the draws' clips are, and checked in a run-time copy of the deck on one
+# thread. Only markers that touch the window itself count. Its markers are
+# judged against the rules that the sweep's draws leave unjudged.
+DRC_FULL_DIR := build/drc-full
+DRC_FULL_JOBS ?= 8
+DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+
+drc-full: $(addprefix check-drc-full-,$(DRC_CONFIGS))
+
+$(DRC_FULL_DIR)/asap7.lydrc: $(DRC_DECK)
+	@mkdir -p $(DRC_FULL_DIR)
+	sed 's/^threads([0-9]*)/threads(1)/' $< > $@
+	@grep -q '^threads(1)' $@ || { echo 'drc-full: $< has no thread setting to change'; rm -f $@; exit 1; }
+
+# A die is checked again when its GDS, the deck or the script changes.
+$(addprefix $(DRC_FULL_DIR)/,$(addsuffix /inputs.md5,$(DRC_CONFIGS))): $(DRC_FULL_DIR)/%/inputs.md5: \
+    $(DRC_FULL_DIR)/asap7.lydrc FORCE | $(DRC_LAYOUTS)
+	@SIGNATURE_EXTRA='klayout' scripts/signature $@ $(DRC_GDS_$*) $(DRC_FULL_DIR)/asap7.lydrc flow/drc_full.py
+
+$(DRC_FULL_DIR)/%/checked: $(DRC_FULL_DIR)/%/inputs.md5
+	rm -rf $(DRC_FULL_DIR)/$*/clips $(DRC_FULL_DIR)/$*/reports $@
+	$(LAYOUT_PYTHON) flow/drc_full.py clip $* $(DRC_GDS_$*) $(DRC_FULL_DIR)/$*
+	mkdir -p $(DRC_FULL_DIR)/$*/reports
+	@# The deck can report an error and still exit 0, so each report must exist.
+	cd $(DRC_FULL_DIR)/$* && ls clips | sed 's/\.gds$$//' | xargs -P $(DRC_FULL_JOBS) -I@ \
+	  sh -c 'klayout -b -r $(CURDIR)/$(DRC_FULL_DIR)/asap7.lydrc -rd in_gds=$$PWD/clips/@.gds \
+	    -rd report_file=$$PWD/reports/@.lyrdb > reports/@.log 2>&1 && test -s reports/@.lyrdb \
+	    || { echo "drc-full: deck failed on @, see reports/@.log"; exit 255; }'
+	touch $@
+
+# DRC_FULL_FOLDER judges another folder, as the bad-input case does.
+.PHONY: $(addprefix check-drc-full-,$(DRC_CONFIGS))
+$(addprefix check-drc-full-,$(DRC_CONFIGS)): check-drc-full-%: $(DRC_FULL_DIR)/%/checked
+	@folder=$(or $(DRC_FULL_FOLDER),$(DRC_FULL_DIR)/$*); \
+	  $(LAYOUT_PYTHON) flow/drc_full.py judge $* $$folder $$folder/rules.txt $(DRC_DRAW_DIRS_$*)
+
+# The latch-up rule needs 30 um of context, so it runs on the whole die in a
+# run-time copy of the deck that keeps every layer and drops every other rule.
+.PHONY: drc-full-lup
+drc-full-lup: $(addprefix $(DRC_FULL_DIR)/lup_,$(addsuffix .lyrdb,$(DRC_CONFIGS)))
+	@for config in $(DRC_CONFIGS); do \
+	  count=$$(grep -c "<category>'ACTIVE.LUP.1'</category>" $(DRC_FULL_DIR)/lup_$$config.lyrdb); \
+	  if [ "$$count" -eq 0 ]; then echo "drc-full-lup-$$config: PASS, no ACTIVE.LUP.1 marker on the whole die"; \
+	  else echo "drc-full-lup-$$config: FAIL, $$count ACTIVE.LUP.1 markers on the whole die"; status=1; fi; \
+	done; exit $${status:-0}
+
+$(DRC_FULL_DIR)/lup.lydrc: $(DRC_DECK)
+	@mkdir -p $(DRC_FULL_DIR)
+	awk '!/\.output\(/ || /ACTIVE\.LUP\.1/' $< | sed 's/^threads([0-9]*)/threads(4)/' > $@
+	@[ "$$(grep -c '\.output(' $@)" -eq 2 ] || { echo 'drc-full-lup: $< has not two ACTIVE.LUP.1 outputs'; rm -f $@; exit 1; }
+
+$(DRC_FULL_DIR)/lup_%.lyrdb: $(DRC_FULL_DIR)/lup.lydrc $(DRC_FULL_DIR)/%/inputs.md5
+	klayout -b -r $(CURDIR)/$(DRC_FULL_DIR)/lup.lydrc -rd in_gds=$(CURDIR)/$(DRC_GDS_$*) \
+	  -rd report_file=$(CURDIR)/$@.part > $(DRC_FULL_DIR)/lup_$*.log 2>&1 && test -s $@.part \
+	  || { tail -n 20 $(DRC_FULL_DIR)/lup_$*.log; exit 1; }
+	mv $@.part $@

@@ -115,7 +115,7 @@ installs what it uses, and it took under 8 minutes on this machine.
 | `make fast-census`, `fast-hold-parts` | the grade's hold cells by class, and the parts of every hold check under one estimate of the wires |
 | `make check-layouts` | the base's and narrower revision's finished and metal DEF and netlist against release 1.2's checksums, and the grade's final DEF and netlist against release 1.4's (`flow/released_layouts.md5`) |
 | `make drc-sweep`, `drc-windows` | further draws of sign-off's DRC on each configuration (seeds in `flow/drc.mk`), printing only their verdicts, and the windows that each draw checked |
-| `make drc-full` | the kit flow's DRC deck on every window of each die, the own check that stands in for the windows that no draw reaches |
+| `make drc-full`, `drc-full-lup` | the kit flow's DRC deck on every window of each die, the own check that stands in for the windows that no draw reaches, and its latch-up rule on each whole die |
 | `make ir-compare`, `fast-ir-compare` | the static IR drop of the signed-off layout on the stages' inputs, on sign-off's and on the specification's estimate, side by side |
 | `make narrow-finish`, `narrow-metal`, `narrow-handoff`, `narrow-signoff` | the narrower revision in `build/umq_filter_narrow/`, its views in `build/handoff/umq_filter_narrow/`, and its whole sign-off run followed by its project checks, the pin comparison and `make narrow-logic` (its logic against the base's), as *Integration of umq_filter*, section Narrower revision, describes |
 
