@@ -951,7 +951,7 @@ constraints.
 Known weaknesses
 ----------------
 
-These stand as of release 1.4. They were found by reasoning or by the runs,
+These stand as of release 1.5. They were found by reasoning or by the runs,
 and none of them fails a check today.
 
 Timing margins
@@ -991,9 +991,15 @@ The 1.2 GHz grade
 - The merge of hold runs checks hold only at the endpoints of the paths
   through each run, and a merged cell may be slower at FF than the run it
   replaced (setup and limits bound it). It kept 38 cells in the grade.
-- The flow's own IR estimate of the grade rose from 1.86% to 2.37% with the
-  recovery, while sign-off's static IR check fell from 1.16% to 0.75%. The
-  difference was not followed up.
+- The stages' IR figure (``ir_drop_default_activity_pct``) prices the
+  cells at the timer's default activity, 26.2 mW on the base and 31.6 mW on
+  the grade against 7.5 and 8.1 mW on the workload, and reads 1.68% and
+  2.37%. It compares layouts and is not judged. Sign-off's 0.74% and 0.75%
+  answer the limit, and ``make ir-compare`` reads 1.07% and 1.38% with the
+  cells at the specification's estimate. The workload runs no displacement
+  and no stash traffic, and the router's solver reads 0.1 to 0.3 points above
+  sign-off's on the same powers for a reason not found. Release 1.3's grade
+  was not rebuilt, so its 1.86% and 1.16% were not traced (run record ir-1).
 - The grade's shift constraints count the scan ports' budgets from a
   register behind a stash clock gate. scan_en holds that gate open in shift,
   and OpenSTA then passes no clock through it, so in a chip's OpenSTA run the
@@ -1029,11 +1035,11 @@ Spare cells and metal revision 1
 Verification
 ~~~~~~~~~~~~
 
-- The locked bench leaves alive one control mutant that the 1.2 GHz grade's
-  draw found, a lost fabric reset of the AHB data-phase flags. The own bench
-  ``tests/umq_fab_reset_tb.sv`` catches it, but an extra bench does not
-  count at a release, so under the release bars the control score is 19 of
-  20.
+- The fabric-reset cases of the resets run are directed, each at one
+  reset alignment, and the random runs still drive IDLE through fabric
+  resets. The proof of equivalent mutants varies between runs: in the ten
+  extra draws of tb-4 three mutants that tb-3 had proved equivalent stayed
+  undecided and counted as survivors (run record tb-4).
 - The sign-off command's own mutant draw put no mutant on the new RTL lines
   of metal revision 1. Extra draws put two there (both caught), and the rest
   of the new lines are covered by 30 faults made by hand, of which the bench
@@ -1064,6 +1070,16 @@ Verification
   one-step proof ended without an answer.
 - The equivalence checks treat an X of the RTL as free and do not look for
   glitches on clocks and resets (two clocks).
+
+Layout checks
+~~~~~~~~~~~~~
+
+- Sign-off's DRC draws favour the dense logic, so its draws cannot reach
+  every window. The sweep's four draws a die and the sign-off run's own
+  reach about 46% of each die's windows. Our own check runs the kit flow's
+  deck on every window with 1 um of margin, but the latch-up rule
+  ACTIVE.LUP.1, which needs 30 um of context, is not judged there, and its
+  whole-die run did not end (run record drc-1).
 
 Hand-off views
 ~~~~~~~~~~~~~~
