@@ -14,6 +14,58 @@ and less leakage. What the views carry and what the chip must constrain is
 described in *Integration of umq_filter*. What is known to be weak today is
 listed in section Known weaknesses at the end.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit c54dbd9. It ships the three layouts of release 1.4
+unchanged (the base and the narrower revision as in release 1.2, the grade
+as in release 1.4) and adds the checks that a tape-out asks for. No RTL,
+constraint or limit changed, and no check found a fault that would change a
+layout. Commits after c54dbd9 change documents and run records only.
+
+Every figure below comes from the release run release-1.5, made from a
+fresh clone of the release commit with an empty build folder and HOME:
+``make ci``, the whole sign-off of each configuration with the release bars
+and their project checks, ``make drc-sweep``, ``make check-layouts``,
+``make handoff narrow-handoff fast-handoff`` and ``make compare-abstracts``
+against release 1.4's views, and ``make drc-windows``. ``make ci`` passed 16 steps in 9.5 minutes. All
+three configurations ended in SIGNOFF PASS with 30 checks passed, the record
+check passed 18 of 18 on each, every project check passed, and the mutants
+check read 30 of 30 and control 20 of 20 on each. Every hand-off view equals
+release 1.4's, the GDS files shape for shape, and every abstract's outline
+and pins compare equal.
+
+What changed
+~~~~~~~~~~~~
+
+- DRC beyond the sample (run record drc-1). ``make drc-sweep`` makes four
+  further sign-off draws of each die and prints their verdicts, and
+  ``make drc-windows`` places each draw's clips in the die's grid, since a
+  draw's folder does not name its windows. The draws favour the dense logic,
+  so they cannot reach every window. ``make drc-full`` runs the kit flow's
+  deck on every window of each die as our own check and judges its markers
+  against the rules that sign-off leaves unjudged. It found none in another
+  rule. The latch-up rule needs more context than a window gives and stays
+  unjudged there.
+- The fabric-reset cases of the old own bench now run in the main
+  testbench's resets run, and the own bench is gone (run record tb-4). The
+  grade's control mutant 100 (``error_first`` without its reset) is caught,
+  and control reads 20 of 20 on every configuration's draw. The ten extra
+  draws left the same survivors as tb-3, less three that the proof did not
+  decide this time.
+- The two IR-drop figures are traced (run record ir-1). The stages price the
+  cells at the timer's default activity, about 3.5 times their workload
+  power, and now write their figure as ``ir_drop_default_activity_pct``,
+  the grade's with its own macro estimates. Sign-off's figure answers the
+  2% limit, and ``make ir-compare`` and ``make fast-ir-compare`` set the
+  stages' inputs, sign-off's and the specification's estimate side by side.
+- ``make check-layouts`` holds the grade's final DEF and netlist to release
+  1.4's checksums too, and fails on a bad input (``tests/cases``).
+- The GDS is streamed without time stamps, so the same layout gives the
+  same bytes and sign-off runs on equal inputs can be compared.
+- The README was shortened, and the release history and known weaknesses
+  moved here.
+
 Release 1.4
 -----------
 

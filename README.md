@@ -25,8 +25,9 @@ places release 1.2 keeps.
 ## Targets and measured results
 
 Figures are from eco-1 on the base, the run that signed off metal revision 1,
-and from recover-4 on the 1.2 GHz grade. The release run release-1.4 gave the
-same figures for both, and release-1.3 the same for the base. The narrower
+and from recover-4 on the 1.2 GHz grade. The release runs release-1.4 and
+release-1.5 gave the same figures for both, and release-1.3 the same for the
+base. The narrower
 revision's figures are from eco-1 and stand in full in *Releases of
 umq_filter*, section Release 1.2. Timing is at SS, 0.63 V, 100 C with 5% OCV
 unless noted. Where the grade's specification differs from the base's, it is
@@ -51,34 +52,34 @@ drop are estimates.
 | metal-only change | cells and places, fill included, as in release 1.1 | 0 cells added, removed, resized or moved, 48 nets rerouted | not applicable, the grade is a layout of its own |
 | register map | CONTROL read OKAY and zero, ID 0x00001801 | bench and gate-level simulation of the changed netlist pass | the same, ID 0x00001801 |
 | signal layers | M1 to M7 | routing check passed | routing check passed |
-| static IR drop | 2% per rail | 0.74% (4.7 mV), estimate | 0.75% (4.7 mV), estimate |
+| static IR drop | 2% per rail | 0.74% (4.7 mV), estimate (1.07% with cells at the specification's estimate, ir-1) | 0.75% (4.7 mV), estimate (1.38%, ir-1) |
 | insert or exact probe rate | one every 2 cycles | 2.00 cycles an operation | 2.00 |
 | exact probe latency | 6 cycles | 5 | 5 |
 | wildcard latency | 72 cycles | 70 | 70 |
 | planned size | about 48,000 cells | 21,312 after synthesis of the layouts' RTL (21,207 for the shipped RTL), 28,587 routed with spares (corrected in the specification) | 21,396 after synthesis at 833 ps, 25,468 routed (307 hold cells) |
 | stash depth | 16 planned, 8 to 24 | 24 | 24 |
-| DRC, LVS, routing | clean | no violation, LVS passed, no router marker | the same |
+| DRC, LVS, routing | clean | no violation, LVS passed, no router marker, every window clean in our own check except the latch-up rule (drc-1) | the same |
 | power | not a target | 53.5 mW on the workload, estimate | 60.5 mW, estimate (leakage 1.53 mW) |
 | narrower revision | east edge in by 1/20, about 53% | core 206.9 x 136.1 um, 54.4% routed, setup +71.0 ps (SS), hold +8.4 ps (FF), 52 nets rerouted by its change (eco-1) | not built at 1.2 GHz |
 
 ## Current release
 
-Release 1.4 is commit 063bab9, and the commits after it change documents and
-run records only. It keeps both 1.06 GHz revisions of release 1.2 and ships a
-new layout of the 1.2 GHz grade with 307 hold cells in place of 4,310. The
-release run release-1.4 signed off all three configurations under the release
-bars (SIGNOFF PASS, 30 checks passed each). Older releases and every known
-weakness are described in *Releases of umq_filter*, the release notes.
+Release 1.5 is commit c54dbd9, and the commits after it change documents and
+run records only. It ships the layouts of release 1.4 unchanged, after the
+checks that a tape-out asks for. The release run release-1.5 signed off all
+three configurations under the release bars (SIGNOFF PASS, 30 checks passed each, control mutants 20 of 20 each). Older
+releases and every known weakness are described in *Releases of
+umq_filter*, the release notes.
 
 | State | Item | Record |
 |---|---|---|
-| closed | Grade recovered to 307 hold cells and 1.53 mW leakage, setup +33.4 ps at SS | recover-1 to recover-4, *Releases of umq_filter*, section Release 1.4 |
-| closed | Base, narrower revision and grade signed off under the release bars | release-1.4 |
-| closed | 1.06 GHz layouts equal to release 1.2's (`make check-layouts`) | release-1.4 |
-| open | DRC runs on a sample of windows only (69 of 345 on the base) | eco-1, recover-4, *Releases of umq_filter*, section Release 1.0 |
-| open | The fabric reset bench does not count at a release, so the grade's control score is 19 of 20 | *Releases of umq_filter*, section Known weaknesses |
-| open | The grade's IR figures disagree (flow 2.37%, sign-off 0.75%) | *Releases of umq_filter*, section Known weaknesses |
-| open | `make check-layouts` holds the 1.06 GHz layouts but not the grade's | release-1.4 |
+| closed | Base, narrower revision and grade signed off under the release bars, layouts equal to releases 1.2 and 1.4 | release-1.5 |
+| closed | DRC on every window of each die by the kit deck, no marker in a rule that sign-off judges, and four more sign-off draws a die | drc-1, release-1.5 |
+| closed | Fabric-reset checks in the main testbench, control mutants 20 of 20 on every draw, no extra bench | tb-4 |
+| closed | The two IR figures traced: the stages price cells at default activity, sign-off's figure answers the limit | ir-1 |
+| closed | `make check-layouts` holds the grade's final DEF and netlist to release 1.4's too | release-1.5 |
+| open | The latch-up rule ACTIVE.LUP.1 is not judged by our window check, and its whole-die run did not end | drc-1 |
+| open | Sign-off's own draws reach about 46% of each die's windows | drc-1 |
 | open | Hold at FF passes by 7.7 ps on the base | *Releases of umq_filter*, section Known weaknesses |
 
 ## Building and testing
