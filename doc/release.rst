@@ -33,7 +33,11 @@ three configurations ended in SIGNOFF PASS with 30 checks passed, the record
 check passed 18 of 18 on each, every project check passed, and the mutants
 check read 30 of 30 and control 20 of 20 on each. Every hand-off view equals
 release 1.4's, the GDS files shape for shape, and every abstract's outline
-and pins compare equal.
+and pins compare equal. Sign-off's own draws and the sweep's four a die
+checked 159 of the base's 345 windows, 150 of the narrower revision's 330
+and 160 of the grade's 345, all clean, and our own check of every window
+(drc-1, on GDS files of the same sha256) found no marker in a rule that
+sign-off judges.
 
 What changed
 ~~~~~~~~~~~~
