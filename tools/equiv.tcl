@@ -11,7 +11,16 @@ if {[lindex $rtl_files 0] eq "--golden-netlist"} {
   set golden_netlist [file normalize [lindex $rtl_files 1]]
   set rtl_files {}
 }
+# The design's top and its macros: umq_filter by default, or the derivative's
+# from DESIGN_TOP and DESIGN_MACROS.
 set top umq_filter
+set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
+if {[info exists env(DESIGN_TOP)] && $env(DESIGN_TOP) ne ""} {
+  set top $env(DESIGN_TOP)
+}
+if {[info exists env(DESIGN_MACROS)] && $env(DESIGN_MACROS) ne ""} {
+  set macros $env(DESIGN_MACROS)
+}
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
@@ -31,7 +40,7 @@ foreach vt {LVT RVT SLVT} {
     $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
+foreach macro $macros {
   lappend libs $lib_dir/$macro.lib
 }
 

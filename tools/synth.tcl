@@ -1,10 +1,19 @@
-# gatesyn script: umq_filter at the ASAP7 slow corner
+# gatesyn script: umq_filter, or the derivative, at the ASAP7 slow corner
 # gatesyn tools/synth.tcl THREADS OUT_DIR RTL_FILES..
 
 set threads [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
+# The design's top and its macros: umq_filter by default, or the derivative's
+# from DESIGN_TOP and DESIGN_MACROS.
 set top umq_filter
+set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
+if {[info exists env(DESIGN_TOP)] && $env(DESIGN_TOP) ne ""} {
+  set top $env(DESIGN_TOP)
+}
+if {[info exists env(DESIGN_MACROS)] && $env(DESIGN_MACROS) ne ""} {
+  set macros $env(DESIGN_MACROS)
+}
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 set_thread_count $threads
@@ -22,7 +31,7 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # Macros, typical view only
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 

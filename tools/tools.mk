@@ -29,6 +29,8 @@ SIM_VERSION = $(shell $(SIM) --version 2>/dev/null)
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) \
   -f $(1) --top $(2) --seed $(3) $(4)
+# $(call simulate_defined,FILE_LIST,TOP,SEED,PLUSARGS,DEFINES), each define NAME=VALUE
+simulate_defined = $(call simulate,$(1),$(2),$(3),$(addprefix -D,$(5)) $(4))
 
 # Four-state runs of check-reset and check-scan
 # $(call simulate_four_state,FILES,TOP,SEED)
