@@ -6,9 +6,9 @@ break it. The index pipeline reads a key's chain word in one cycle and writes
 it three cycles later, while the next request already reads the same row. The
 scan reads the valid vector and the summary while earlier requests are still
 writing them. We check both with two small Murphi models in ``model/``,
-verified by Rumur. ``make model`` runs each model in two configurations and
-three faulty variants that must fail, and writes the verifier logs and
-``build/model/summary.txt``.
+verified by Rumur. ``make model`` runs the messages model in two
+configurations and the pipeline model in three, and six faulty variants that
+must fail, and writes the verifier logs and ``build/model/summary.txt``.
 
 Messages model
 --------------
@@ -170,6 +170,78 @@ sit in context 0 with sources 0 and 5, which hash alike, so each is a false
 hit for a probe on the other's source. Key 2 (source 1) hashes apart, and key
 3 sits in context 1.
 
+Single log
+----------
+
+The derivative umq_filter_single_log keeps the log records in one
+single-port macro of two records a row instead of the base's two macros, one
+for the even slots and one for the odd slots. ``SINGLE_LOG`` adds this log to
+the pipeline model beside the base's records, at the default sizes. Its state
+is the macro (two rows of two records for the four slots) and the pair
+register (valid bit, row and record).
+
+The core's log ports are modelled as the core drives them. A record write in
+stage 2, a head read in stage 3 and a confirm read of the scan each enable
+the port of the slot's bit 0 (ce, and we for the write) at row s / 2. At the
+end of the cycle the adapter acts on the ports alone, as in the RTL:
+
+- an even write fills the pair register and leaves the macro alone,
+- an odd write writes its row whole, with the held even record in the lower
+  half and the odd record in the upper half, and empties the pair register,
+- a read returns the row, and an even read of the row that the pair register
+  holds takes the lower half from the register instead.
+
+A row keeps its old records until it is written again. The macro is
+undefined after reset, so reading a half that was never written is an
+error. The pair register keeps its row and record after the odd write, as in
+the RTL. The model starts from reset with the pair register empty and has no
+later reset.
+
+Every log read is checked. The record returned to the core must equal the
+one the base's two macros return, which are the model's records, and every
+odd write must find the even record of its row in the pair register. Every
+run, with the single log or without, also checks that no two log accesses
+fall in one cycle, because the macro has one port. Two covers must be
+reached: an even read served from the pair register, and an even record held
+while the odd half of its row is still live. The second case is the full
+log, where the odd half holds the header at T - 3 (T - 511 in the block). It
+is why the even record must never be written alone. At the odd write both
+old halves are dead, because header T + 1 is accepted only while
+T + 1 - H < 4 (512 in the block).
+
+Three faulty variants must fail. The last one breaks the core's side and
+runs without the single log.
+
+.. list-table:: Faulty variants of the log
+   :header-rows: 1
+
+   * - Setting
+     - Fault
+     - Fails on
+     - Trace
+   * - ``HOLD_EVEN_RECORD=false``
+     - The even write also writes its row at once, with an unknown odd half.
+     - a read of the single log differs from the base log
+     - Headers at slots 1, 2 and 3 with H at slot 1, then a header at slot 0.
+       A wildcard then confirms slot 1 and reads the lost odd half.
+   * - ``BYPASS_EVEN_READS=false``
+     - Even reads always take the macro.
+     - a read of the single log differs from the base log
+     - A header into an empty log and a wildcard right behind it, whose
+       confirm reads slot 0 before slot 1 is written.
+   * - ``RECORD_WRITE_IN_LOOKUP=false``
+     - The record is written with the chain row at edge 4 instead of edge 2.
+     - two log accesses in one cycle
+     - The same two requests. The confirm read falls on the insert's edge 4.
+
+The single log is not checked in the ``DISPLACING`` configuration. With it
+the search had passed 76 million states after 475 seconds without finishing,
+against 21 million states for the whole ``DISPLACING`` run. The check of two
+accesses in one cycle runs there all the same, since it adds no state. The
+single-log run also skips the liveness proof, which takes more than twice
+as long as its search, because no decision of the pipeline reads the single
+log's state.
+
 Properties
 ----------
 
@@ -237,14 +309,24 @@ Every run also fails if a situation listed under "reaches" is never reached.
        false hits.
      -
      - every row read
+   * - log port
+     - No two log accesses fall in one cycle.
+     -
+     - every cycle
+   * - single log
+     - A log read returns the record of the base's two macros, and an odd
+       write finds the even record of its row in the pair register.
+     -
+     - every log read and odd write, with ``SINGLE_LOG``
 
 Results
 -------
 
-These figures are from the last ``make model`` run on the development
-machine, with Rumur v2025.02.02 and four threads. The seconds are those the
-verifier reports, and generating and compiling each verifier takes a few
-seconds more.
+These figures are from ``build/model/summary.txt`` of one ``make model`` run
+of all eleven runs from a clean ``build/model``, on the development machine
+with Rumur v2025.02.02 and four threads, while other jobs shared the machine.
+The seconds are those the verifier reports. The verifiers are generated and
+compiled first, four at a time, and then run one after another.
 
 .. list-table::
    :header-rows: 1
@@ -256,39 +338,55 @@ seconds more.
    * - messages
      - passes
      - 286,057
-     - 30
+     - 33
    * - messages, ``WIDE``
      - passes
      - 446,636
-     - 47
+     - 54
    * - pipeline
      - passes
      - 341,688
-     - 5
+     - 6
    * - pipeline, ``DISPLACING``
      - passes
      - 21,227,864
-     - 100
+     - 130
+   * - pipeline, ``SINGLE_LOG``
+     - passes
+     - 1,117,581
+     - 7
    * - messages, new keys indexed during overflow
      - fails on ownership
-     - 10,493
+     - 10,535
      - 0
    * - pipeline, no hold behind an exact probe during overflow
      - fails on the overflow hold
-     - 433,298
-     - 2
+     - 28,127
+     - 0
    * - pipeline, resume without the wrapped lanes
-     - fails on data (a missed match)
-     - 42,857
+     - fails on the false_hits count
+     - 41,952
+     - 1
+   * - pipeline, even record written alone
+     - fails on the single log
+     - 9,454
+     - 0
+   * - pipeline, no bypass of even reads
+     - fails on the single log
+     - 249
+     - 0
+   * - pipeline, record written at commit
+     - fails on the log port
+     - 249
      - 0
 
-The whole target took 3 minutes 56 seconds. Each run is stopped and fails
-after five minutes. The ``DISPLACING`` run offers one wildcard instead of
-four, and proves no liveness property, because proving it took over three
-minutes more. The failing variants stop at the
-first error that one of the verifier threads finds, so their state counts
-change from run to run. The resume variant fails on a missed match or on the
-false_hits count, depending on which thread gets there first.
+The whole target took 4 minutes 29 seconds (269 s). Each run is stopped and
+fails after five minutes. The ``DISPLACING`` run offers one wildcard instead
+of four, and proves no liveness property, because proving it took over three
+minutes more. The failing variants stop at the first error that one of the
+verifier threads finds, so their state counts change from run to run. The
+resume variant fails on a missed match or on the false_hits count, depending
+on which thread gets there first.
 
 Decisions
 ---------
@@ -416,6 +514,18 @@ Forwarded word merged into the row
    Test: the same, and two headers of one new key back to back, followed by
    exact probes that must return every header in arrival order.
 
+Pair register of the single log
+   Model traces (faulty variants of the single log): written alone, the even
+   record of a full log destroys the odd half of its row, which holds the
+   oldest header. Without the bypass, a wildcard right behind a header into
+   an empty log reads slot 0 before its row is written. Test on
+   umq_filter_single_log: fill the log to 511 live headers with T even, add
+   a header (slot T), and take the oldest header (slot T + 1, the odd half of
+   the same row) first with an oldest-entry probe and, in a second case,
+   with an exact probe. Also send a header into an empty log followed at
+   once by a wildcard that matches it, and an exact probe right behind an
+   even header of a key already indexed.
+
 Oldest-entry probe
    No counterexample. Test: an oldest-entry probe while the oldest live
    header is in another context from all others, while it is log-only under
@@ -442,4 +552,8 @@ leave the following to the testbench:
   stamp, method), payloads, and the saturation of false_hits at 31,
 - in the pipeline model, a displacement of more than one kick, a kick that
   ends in a free slot and a stash of more than one entry, which the messages
-  model covers.
+  model covers,
+- for the single log, its data under displacement, replay, the stash and
+  overflow, a reset during operation and the link macros, which stay two in
+  the derivative. The log port check holds for the model's scan timing, in
+  which the confirm read comes earlier than in the RTL.

@@ -6,7 +6,13 @@ const
   -- keys share one row of two slots and never displace.
   DISPLACING: false;
 
+  -- SINGLE_LOG adds the log of umq_filter_single_log, one macro of two
+  -- records a row behind the pair register, and checks every log read
+  -- against the two macros of the base.
+  SINGLE_LOG: false;
+
   LOG_SLOTS: 4;
+  LOG_ROWS: LOG_SLOTS / 2;
   LANES: 2;
   SUMMARY_ROWS: LOG_SLOTS / LANES;
   STAMPS: 2 * LOG_SLOTS;
@@ -19,13 +25,18 @@ const
   NONE: LOG_SLOTS;
   MAX_READS: SUMMARY_ROWS + (SUMMARY_ROWS + 1) * LOG_SLOTS;
 
-  -- faulty variants, both true in the design
+  -- faulty variants, all true in the design
   HOLD_BEHIND_OVERFLOW_PROBE: true;
   RESUME_THROUGH_WRAPPED_LANES: true;
+  HOLD_EVEN_RECORD: true;
+  BYPASS_EVEN_READS: true;
+  RECORD_WRITE_IN_LOOKUP: true;
 
 type
   Key: 0..KEYS - 1;
   Slot: 0..LOG_SLOTS - 1;
+  LogRow: 0..LOG_ROWS - 1;
+  Half: 0..1;
   SlotOrNone: 0..LOG_SLOTS;
   Stamp: 0..STAMPS - 1;
   Count: 0..LOG_SLOTS;
@@ -129,6 +140,8 @@ type
     key: Key;
   end;
 
+  RowData: array [Half] of Key;
+
 var
   -- index macros, stash and log
   keys: array [Table] of array [Row] of KeyRow;
@@ -141,6 +154,21 @@ var
   head_stamp: Stamp;
   tail_stamp: Stamp;
   overflow: boolean;
+
+  -- single log macro and pair register
+  log_memory: array [LogRow] of RowData;
+  pair_valid: boolean;
+  pair_row: LogRow;
+  pair_record: Key;
+
+  -- The core's log ports during a cycle, and the base's record for the
+  -- read. They are cleared again at the end of each cycle.
+  log_ce: array [Half] of boolean;
+  log_we: array [Half] of boolean;
+  log_addr: array [Half] of LogRow;
+  log_wdata: array [Half] of Key;
+  read_macro: Half;
+  read_expected: Key;
 
   -- pipeline
   phase: Phase;
@@ -480,13 +508,146 @@ begin
   return !IssueHeld();
 end;
 
+-- log ports
+
+-- As in the core, a log access enables the macro of its slot's bit 0,
+-- drives the row on both addresses and the record on both data buses.
+procedure LogAccess(write: boolean; s: Slot; data: Key);
+var m: Half;
+begin
+  if log_ce[0] | log_ce[1] then
+    error "log: two log accesses in one cycle";
+  endif;
+  m := s % 2;
+  log_ce[m] := true;
+  log_we[m] := write;
+  for h: Half do
+    log_addr[h] := s / 2;
+    if write then
+      log_wdata[h] := data;
+    endif;
+  end;
+  if !write then
+    read_macro := m;
+    read_expected := data;
+  endif;
+end;
+
+-- The adapter sees the ports alone. Read data is used in the cycle after
+-- the read's edge, which has no log write, so the pair register still holds
+-- what the registered bypass hit selected.
+procedure SingleLogEdge();
+var
+  even_write: boolean;
+  even_read: boolean;
+  odd_write: boolean;
+  bypass: boolean;
+  row: LogRow;
+  read_data: RowData;
+begin
+  even_write := log_ce[0] & log_we[0];
+  even_read := log_ce[0] & !log_we[0];
+  odd_write := log_ce[1] & log_we[1];
+
+  -- read and bypass
+  if even_read | (log_ce[1] & !log_we[1]) then
+    row := log_ce[1] ? log_addr[1] : log_addr[0];
+    read_data := log_memory[row];
+    bypass := false;
+    if even_read & BYPASS_EVEN_READS & pair_valid then
+      bypass := pair_row = log_addr[0];
+    endif;
+    if bypass then
+      read_data[0] := pair_record;
+    endif;
+    if isundefined(read_data[read_macro]) then
+      error "log: a read of the single log differs from the base log";
+    elsif read_data[read_macro] != read_expected then
+      error "log: a read of the single log differs from the base log";
+    endif;
+  endif;
+
+  -- odd write, the whole row
+  if odd_write then
+    row := log_addr[1];
+    if !pair_valid then
+      error "log: an odd write finds no even record in the pair register";
+    elsif pair_row != row then
+      error "log: an odd write finds no even record in the pair register";
+    endif;
+    log_memory[row][0] := pair_record;
+    log_memory[row][1] := log_wdata[1];
+    pair_valid := false;
+  endif;
+
+  -- even write, held
+  if even_write then
+    row := log_addr[0];
+    pair_valid := true;
+    pair_row := row;
+    pair_record := log_wdata[0];
+    -- faulty variant: the row is written at once, its odd half unknown
+    if !HOLD_EVEN_RECORD then
+      log_memory[row][0] := log_wdata[0];
+      undefine log_memory[row][1];
+    endif;
+  endif;
+end;
+
+-- situations the single-log run must reach
+
+function PairHit(): boolean;
+begin
+  if !log_ce[0] | log_we[0] | !pair_valid then
+    return false;
+  endif;
+  return pair_row = log_addr[0];
+end;
+
+function OddHalfLive(): boolean;
+var odd: Slot;
+begin
+  if !log_ce[0] | !log_we[0] then
+    return false;
+  endif;
+  odd := 2 * log_addr[0] + 1;
+  return valid[odd] & !isundefined(records[odd]);
+end;
+
+procedure LogEdge();
+begin
+  cover "an even read is served from the pair register"
+    !SINGLE_LOG | PairHit();
+  cover "an even record is held while the odd half of its row is live"
+    !SINGLE_LOG | OddHalfLive();
+  if SINGLE_LOG then
+    SingleLogEdge();
+  endif;
+  for h: Half do
+    log_ce[h] := false;
+    log_we[h] := false;
+  end;
+  undefine log_addr;
+  undefine log_wdata;
+  undefine read_macro;
+  undefine read_expected;
+end;
+
 -- stage 2, log write and compare
+
+procedure RecordWrite(op: Op);
+begin
+  LogAccess(true, op.slot, op.key);
+  records[op.slot] := op.key;
+end;
 
 -- The summary row is read at issue and written whole here, and nothing else
 -- writes it in between, so the model writes the one lane.
 procedure LogWrite(op: Op);
 begin
-  records[op.slot] := op.key;
+  if RECORD_WRITE_IN_LOOKUP then
+    RecordWrite(op);
+  endif;
   summary[op.slot].key := op.key;
   summary[op.slot].stamp := op.stamp;
 end;
@@ -611,6 +772,7 @@ begin
   case EXACT:
     if op.found = IN_TABLE | op.found = IN_STASH then
       op.slot := op.chain.head;
+      LogAccess(false, op.slot, records[op.slot]);
       if records[op.slot] != op.key then
         error "data: the log record at the chain head holds another key";
       endif;
@@ -838,6 +1000,7 @@ procedure Confirm();
 var s: Slot; header_key: Key;
 begin
   s := scan.best;
+  LogAccess(false, s, records[s]);
   header_key := records[s];
   if Matches(scan.pattern, header_key) then
     cover "a resumed scan takes a wrapped lane"
@@ -988,6 +1151,10 @@ begin
 
   -- stage 4
   if !isundefined(pipe[4].kind) then
+    -- faulty variant: the record is written with the chain row
+    if !RECORD_WRITE_IN_LOOKUP & pipe[4].kind = INSERT then
+      RecordWrite(pipe[4]);
+    endif;
     WriteStage(pipe[4]);
   endif;
 
@@ -1057,6 +1224,8 @@ begin
   else
     phase := 0;
   endif;
+
+  LogEdge();
 end;
 
 startstate
@@ -1083,6 +1252,19 @@ begin
   head_stamp := 0;
   tail_stamp := 0;
   overflow := false;
+
+  undefine log_memory;
+  pair_valid := false;
+  undefine pair_row;
+  undefine pair_record;
+  for h: Half do
+    log_ce[h] := false;
+    log_we[h] := false;
+  end;
+  undefine log_addr;
+  undefine log_wdata;
+  undefine read_macro;
+  undefine read_expected;
 
   phase := 0;
   undefine pipe;
@@ -1270,6 +1452,8 @@ cover "the stash overflows"
 
 
 -- Proving this for the displacing run takes longer than the run itself, so
--- it is proved for the default run only.
+-- it is proved for the default run only. The single log's state feeds no
+-- decision of the pipeline, so its run skips the proof, which takes more
+-- than twice as long as the search.
 liveness "the pipeline always drains"
-  DISPLACING | Quiet();
+  DISPLACING | SINGLE_LOG | Quiet();

@@ -1,4 +1,11 @@
-// Self-checking top-level testbench of umq_filter
+// Self-checking top-level testbench of umq_filter and of its derivative with one log
+// macro. UMQ_TOP names the top under test, umq_filter unless defined, or umq_lockstep
+// for both in lockstep.
+`ifndef UMQ_TOP
+`define UMQ_TOP umq_filter
+`endif
+`define UMQ_NAME(name) `"name`"
+
 module umq_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -92,7 +99,7 @@ module umq_tb;
   bit other_data_phase = 1'b0;
   assign hready = other_data_phase ? other_ready : hreadyout;
 
-  umq_filter dut (
+  `UMQ_TOP dut (
     .core_clk,
     .core_rst_n,
     .hdr_valid,
@@ -2936,6 +2943,154 @@ module umq_tb;
     drain_log();
   endtask
 
+  // ---------------------------------------------------------------------
+  // log rows of two slots
+
+  // In the derivative with one log macro, row r of the macro holds slots 2r
+  // and 2r+1. An even record waits in a pair register until the odd record
+  // behind it comes, and the row is then written whole. These cases read the
+  // records around that register. They are plain traffic for the base.
+
+  // Brings the tail to the given slot with an empty log.
+  task automatic tail_to_slot(int slot);
+    int fillers;
+    drain_log();
+    fillers = (slot - int'(model.tail[8:0]) + LOG_SLOTS) % LOG_SLOTS;
+    if (fillers > 0) begin
+      fill_unique(fillers, 3000);
+      drain_log();
+    end
+  endtask
+
+  // An even record read back while it is held, by an exact probe accepted
+  // right behind its header, then by the confirm read of a wildcard scan.
+  task automatic directed_held_even_read();
+    for (int round = 0; round < 2; round++) begin
+      header_t header;
+      tail_to_slot(round == 0 ? 74 : 274);
+      header = make_header(placeable_key(12'hE30 + 12'(round)), random_payload());
+      send_header(header);
+      if (round == 0)
+        probe_exact(header[63:0]);
+      else
+        probe_wildcard(header[63:0], 1'b0, 1'b1);
+      expect_record(round == 0 ? "held even slot, exact probe" : "held even slot, wildcard probe", header);
+      settle();
+    end
+  endtask
+
+  // T - H = 511 with H in the odd slot of row r, so the next header takes
+  // the even slot of the same row while the old odd record is still live.
+  // The oldest header and the new tail are read by exact probes in the
+  // first round and by wildcard probes in the second.
+  task automatic directed_old_odd_half();
+    for (int round = 0; round < 2; round++) begin
+      header_t oldest;
+      header_t youngest;
+      bit [9:0] oldest_stamp;
+      bit [9:0] youngest_stamp;
+      tail_to_slot(round == 0 ? 181 : 321);
+      oldest_stamp = model.tail;
+      oldest = make_header(placeable_key(12'hE40 + 12'(round)), random_payload());
+      send_header(oldest);
+      fill_unique(LOG_SLOTS - 2, 3000);
+      if (model.span() != LOG_SLOTS - 1)
+        fail($sformatf("bench: span %0d before the even tail, 511 needed", model.span()));
+      youngest_stamp = model.tail;
+      youngest = make_header(placeable_key(12'hE42 + 12'(round)), random_payload());
+      send_header(youngest);
+      if (!oldest_stamp[0] || youngest_stamp[0] || oldest_stamp[8:1] != youngest_stamp[8:1])
+        fail($sformatf("bench: stamps %0d and %0d do not share a row as odd and even", oldest_stamp,
+                       youngest_stamp));
+      settle(80);
+      if (round == 0) begin
+        probe_exact(oldest[63:0]);
+        expect_record("old odd half beside the even tail, exact probe", oldest);
+        probe_exact(youngest[63:0]);
+        expect_record("even tail beside the old odd half, exact probe", youngest);
+      end else begin
+        probe_wildcard(oldest[63:0], 1'b0, 1'b1);
+        expect_record("old odd half beside the even tail, wildcard probe", oldest);
+        settle(40);
+        probe_wildcard(youngest[63:0], 1'b0, 1'b1);
+        expect_record("even tail beside the old odd half, wildcard probe", youngest);
+      end
+      settle(40);
+      drain_log();
+    end
+  endtask
+
+  // Slots 510, 511, 0 and 1, across the wrap of the log. In the first round
+  // all four rows are written before the reads, youngest first. In the
+  // second, slot 0 is read while it is held and slot 1 after it is written.
+  task automatic directed_log_wrap();
+    header_t headers [$];
+    tail_to_slot(510);
+    for (int index = 0; index < 4; index++)
+      headers.push_back(make_header(placeable_key(12'hE50 + 12'(index)), random_payload()));
+    send_headers(headers);
+    for (int index = 3; index >= 0; index--) begin
+      probe_exact(headers[index][63:0]);
+      expect_record($sformatf("slot %0d across the wrap", (510 + index) % LOG_SLOTS), headers[index]);
+    end
+    settle();
+
+    tail_to_slot(510);
+    headers.delete();
+    for (int index = 0; index < 4; index++)
+      headers.push_back(make_header(placeable_key(12'hE54 + 12'(index)), random_payload()));
+    send_headers(headers[0:2]);
+    probe_exact(headers[2][63:0]);
+    expect_record("slot 0 held after the wrap", headers[2]);
+    probe_wildcard(headers[0][63:0], 1'b0, 1'b1);
+    expect_record("slot 510 by a wildcard probe", headers[0]);
+    send_header(headers[3]);
+    probe_wildcard(headers[1][63:0], 1'b0, 1'b1);
+    expect_record("slot 511 by a wildcard probe", headers[1]);
+    probe_exact(headers[3][63:0]);
+    expect_record("slot 1 after the wrap", headers[3]);
+    settle();
+  endtask
+
+  // A core reset while an even record is held, in slot 402 and then in slot
+  // 0. After the reset its key misses, and the same key is inserted again in
+  // slot 0 and in the held slot, where the new record must be returned.
+  task automatic directed_reset_with_held_record();
+    for (int round = 0; round < 2; round++) begin
+      key_t key;
+      header_t held;
+      header_t fresh;
+      int slot;
+      slot = round == 0 ? 402 : 0;
+      tail_to_slot(slot);
+      key = placeable_key(12'hE60 + 12'(round));
+      held = make_header(key, random_payload());
+      send_header(held);
+      core_cycles(3);
+      core_reset_pulse();
+      wait_core_ready();
+      probe_exact(key);
+      expect_outcome("key of the held record after a core reset", 1'b0, METHOD_INDEX);
+      probe_wildcard(key, 1'b0, 1'b1);
+      expect_outcome("key of the held record after a core reset", 1'b0, METHOD_WILDCARD);
+      probe_oldest();
+      expect_outcome("oldest-entry probe after a core reset with a held record", 1'b0, METHOD_WILDCARD);
+      fresh = make_header(key, random_payload());
+      send_header(fresh);
+      probe_exact(key);
+      expect_record("slot 0 after a core reset", fresh);
+      if (slot > 0) begin
+        fill_unique(slot - 1, 3000);
+        fresh = make_header(key, random_payload());
+        send_header(fresh);
+        probe_wildcard(key, 1'b0, 1'b1);
+        expect_record("held slot refilled after a core reset", fresh);
+      end
+      settle();
+      drain_log();
+    end
+  endtask
+
   task automatic run_directed();
     directed_basic();
     directed_tag_all_ones();
@@ -2954,6 +3109,10 @@ module umq_tb;
     directed_wrapped_lanes();
     directed_stash_census();
     directed_stale_entries();
+    directed_held_even_read();
+    directed_old_odd_half();
+    directed_log_wrap();
+    directed_reset_with_held_record();
   endtask
 
   // ---------------------------------------------------------------------
@@ -3848,7 +4007,7 @@ module umq_tb;
       "random": watchdog_us = 120;
       default: watchdog_us = 200;
     endcase
-    $display("test %s seed %0d core period %0d ps", test_name, run_seed, core_period_ps);
+    $display("test %s seed %0d core period %0d ps, top %s", test_name, run_seed, core_period_ps, `UMQ_NAME(`UMQ_TOP));
     self_test_hash();
     clocks_on = 1'b1;
 
