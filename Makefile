@@ -37,7 +37,9 @@ FLOW_NETLIST := $(LAYOUT_NETLIST)
 -include model/model.mk
 include eco/narrow.mk
 include flow/fast.mk
+include flow/single_log.mk
 include flow/drc.mk
+include tests/lockstep.mk
 
 # Layout results, as flow/flow.mk writes them
 PLACE_NETLIST ?= $(BUILD)/place/$(TOP).v
@@ -77,10 +79,13 @@ endif
 synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/summary.txt
 
-# design.json lists the RTL files by name, so a new file must be added there.
+# design.json and the derivative's design file list the RTL files by name, so
+# a new file must be added to one of them.
+LISTED_RTL_FILES := $(RTL_FILES) $(shell jq -r '.files[]' designs/*.json)
+
 $(SYNTH_DIR)/inputs.sig: FORCE
-	@test -z '$(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))' \
-	  || { echo 'design.json does not list $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))'; exit 1; }
+	@test -z '$(filter-out $(LISTED_RTL_FILES),$(wildcard rtl/*.sv))' \
+	  || { echo 'no design file lists $(filter-out $(LISTED_RTL_FILES),$(wildcard rtl/*.sv))'; exit 1; }
 	@SIGNATURE_EXTRA='$(SYNTH_VERSION)' scripts/signature $@ \
 	  $(RTL_FILES) $(FUNC_SDC) constraints/$(TOP).grades.tcl /opt/signoff/sdc.tcl tools/synth.tcl
 
@@ -142,14 +147,16 @@ $(SIM_DIR)/%.pass: $(SIM_DIR)/inputs.sig
 # Sign-off
 SIGNOFF_CHECKS ?= checks
 
-# All three layouts: the base, its checks, the narrower ECO revision, whose
-# released layouts must equal release 1.2's, then the 1.2 GHz grade.
+# All four layouts: the base, its checks, the narrower ECO revision, whose
+# released layouts must equal release 1.2's, the 1.2 GHz grade, then the
+# derivative with one log macro.
 signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
 	$(MAKE) --no-print-directory narrow-signoff
 	$(MAKE) --no-print-directory check-layouts
 	$(MAKE) --no-print-directory fast-signoff
+	$(MAKE) --no-print-directory single-signoff
 
 early: | $(EARLY_NEEDS)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/$(TOP).early -j $(SIGNOFF_JOBS)
@@ -166,6 +173,8 @@ CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAIN_REPORT ?= $(BUILD)/place/place.log
 SCAN_METAL_RECORD ?= $(BUILD)/metal/metal.txt
+# a define that names another top for the shift and reset benches
+SCAN_DEFINE ?=
 UTILIZATION_DEF ?= $(SPARE_DEF)
 UTILIZATION_TARGET ?= 50.0
 UTILIZATION_RATIO ?= 1.6
@@ -218,7 +227,7 @@ check-scan:
 	@test -n '$(CELL_MODELS)' || { echo 'check-scan: ERROR, no cell models under $(FLOW_HOME)'; exit 1; }
 	@$(CHECK_PYTHON) checks/scan_prepare.py $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_DIR) \
 	  $(CELL_MODELS) $(if $(SCAN_METAL_RECORD),--metal-record $(SCAN_METAL_RECORD))
-	@printf '%s\n' $(SCAN_NETLIST) $(SCAN_DIR)/flavors.v $(wildcard sim/macros/*.v) \
+	@printf '%s\n' $(SCAN_DEFINE) $(SCAN_NETLIST) $(SCAN_DIR)/flavors.v $(wildcard sim/macros/*.v) \
 	  sim/cells/ICGx1_ASAP7_75t_R.v checks/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	@status=0; timeout 600 $(call simulate_netlist,$(SCAN_DIR)/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_ARGS)) \
 	  > $(SCAN_DIR)/shift.log 2>&1 || status=$$?; \
@@ -280,7 +289,9 @@ ci-early: spares
 
 # Each step stops CI on failure, and the last line counts the steps.
 CI_STEPS := ci-function ci-mutants synth layout-synth place spares metal-placed equiv ci-early \
-  check-floorplan fast-synth fast-place fast-spares fast-equiv fast-early fast-check-floorplan
+  check-floorplan fast-synth fast-place fast-spares fast-equiv fast-early fast-check-floorplan \
+  single-ci-function lockstep single-synth single-place single-spares single-equiv single-early \
+  single-check-floorplan
 
 ci: check-tools
 	@passed=0; \

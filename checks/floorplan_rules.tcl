@@ -235,6 +235,101 @@ foreach macro $macros {
 }
 rule keep-outs $faults
 
+# tap reach
+# The kit's latch-up rule ACTIVE.LUP.1 (ASAP7 Design Rule Manual, Table
+# 3.5.2) puts device active within 30 um of a well tap's active, and
+# sign-off runs the kit's deck only on sampled windows, so this rule covers
+# the whole die. A cell's farther side edge is measured along the row to the
+# nearer side edge of the closest tap in its own row piece. Every ASAP7 cell
+# and the tap keep their active 0.046 um inside the side edges and on the
+# same fins, so the actives are never farther apart than these edges.
+# Decaps hold devices and are measured, fillers hold none, and macros are
+# left out.
+set tap_limit 30.0
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getName]]
+}
+
+proc row_of {box} {
+  if {![dict exists $::row_spans [$box yMin]]} {
+    return ""
+  }
+  foreach span [dict get $::row_spans [$box yMin]] {
+    lassign $span x0 x1 name
+    if {$x0 <= [$box xMin] && [$box xMax] <= $x1} {
+      return $name
+    }
+  }
+  return ""
+}
+
+set faults {}
+set row_taps {}
+set reach_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [row_of $box]
+  if {$row eq ""} {
+    lappend faults [format "%s at %.3f %.3f lies in no row" [$inst getName] \
+                      [microns [$box xMin]] [microns [$box yMin]]]
+  } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    dict lappend row_taps $row [list [$box xMin] [$box xMax]]
+  } else {
+    lappend reach_cells [list $inst $row [$box xMin] [$box xMax]]
+  }
+}
+dict for {row taps} $row_taps {
+  set taps [lsort -integer -index 0 $taps]
+  set starts {}
+  foreach tap $taps {
+    lappend starts [lindex $tap 0]
+  }
+  dict set row_taps $row [list $starts $taps]
+}
+
+set farthest 0
+set farthest_cell "no cell"
+foreach entry $reach_cells {
+  lassign $entry inst row x0 x1
+  if {![dict exists $row_taps $row]} {
+    lappend faults "[$inst getName] is in $row, which has no tap"
+    continue
+  }
+  lassign [dict get $row_taps $row] starts taps
+  set west [lsearch -integer -sorted -bisect $starts $x0]
+  set reach ""
+  if {$west >= 0} {
+    set reach [expr {$x1 - [lindex $taps $west 1]}]
+  }
+  if {$west + 1 < [llength $taps]} {
+    set east [expr {[lindex $taps [expr {$west + 1}] 0] - $x0}]
+    if {$reach eq "" || $east < $reach} {
+      set reach $east
+    }
+  }
+  set reach [microns $reach]
+  if {$reach > $farthest} {
+    set farthest $reach
+    set farthest_cell [$inst getName]
+  }
+  if {$reach > $tap_limit} {
+    lappend faults [format "%s at x %.3f in %s is %.3f um from a tap" [$inst getName] \
+                      [microns $x0] $row $reach]
+  }
+}
+if {[llength $reach_cells] == 0} {
+  lappend faults "no cell to measure"
+}
+rule tap-reach $faults
+puts [format "    %d cells in %d tapped rows, the farthest %.3f um from a tap (%s), limit %.1f um" \
+        [llength $reach_cells] [dict size $row_taps] $farthest $farthest_cell $tap_limit]
+
 # pin sides
 # The narrower revision moves the east edge in by 5% of the width and keeps
 # every pin but the results where it is, so no other pin may lie there.
@@ -344,13 +439,21 @@ if {$pin_width != $die_width} {
 # Each macro by its wrapper: side and orientation (MY puts the pins on the
 # east edge, R0 on the west). The columns run west to east as the data flows,
 # each chain macro faces its key macro across a 12 um channel, each link macro
-# shares its key macro's column, u_sum1 shares u_sum0's, and u_log1 is flush
-# with the east edge.
+# shares its key macro's column, u_sum1 shares u_sum0's, and the log macros of
+# the settings stand north with the last flush with the east edge.
 set plan {
   u_key0 north MY   u_chain0 north R0   u_link0 south MY
   u_key1 north MY   u_chain1 north R0   u_link1 south MY
   u_sum0 north MY   u_sum1 south MY
-  u_log0 north MY   u_log1 north R0
+}
+set order {u_key0 u_chain0 u_key1 u_chain1 u_sum0}
+set east_macro {}
+foreach {name master column orientation} $log_macros {
+  lappend plan $name north $orientation
+  lappend order $name
+  if {$column eq "east"} {
+    set east_macro $name
+  }
 }
 set faults {}
 set boxes {}
@@ -380,7 +483,6 @@ foreach {wrapper side orientation} $plan {
   }
 }
 if {[dict size $boxes] == [llength $plan] / 3} {
-  set order {u_key0 u_chain0 u_key1 u_chain1 u_sum0 u_log0 u_log1}
   foreach west [lrange $order 0 end-1] east [lrange $order 1 end] {
     if {[lindex [dict get $boxes $east] 0] < [lindex [dict get $boxes $west] 1]} {
       lappend faults "$east does not lie east of $west"
@@ -397,8 +499,9 @@ if {[dict size $boxes] == [llength $plan] / 3} {
       lappend faults "$second is not in the column of $first"
     }
   }
-  if {abs([lindex [dict get $boxes u_log1] 1] - [microns [$core xMax]]) >= $site_width} {
-    lappend faults "u_log1 is not flush with the east edge"
+  if {$east_macro eq ""
+      || abs([lindex [dict get $boxes $east_macro] 1] - [microns [$core xMax]]) >= $site_width} {
+    lappend faults "no log macro is flush with the east edge"
   }
 }
 rule macro-orientation $faults

@@ -1,4 +1,8 @@
 // Four-state check that no control output of umq_filter is unknown once reset has acted.
+`ifndef UMQ_TOP
+`define UMQ_TOP umq_filter
+`endif
+
 module reset_x_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -43,7 +47,7 @@ module reset_x_tb;
   int samples = 0;
   int status_reads = 0;
 
-  umq_filter dut (.*);
+  `UMQ_TOP dut (.*);
 
   // Clocks
   // core_clk alternates 471 and 472 ps phases to keep its 943 ps period exact.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a flat umq_filter netlist for the shift testbench."""
+"""Traces the scan chains of a flat umq_filter netlist, or its derivative's, for the shift testbench."""
 
 import argparse
 import re

@@ -1,4 +1,8 @@
 // Shift test of every scan chain of a umq_filter netlist, in four states from an unknown start.
+`ifndef UMQ_TOP
+`define UMQ_TOP umq_filter
+`endif
+
 module scan_shift_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -25,7 +29,7 @@ module scan_shift_tb;
   int   cycles = 0;
 
   // Shift mode, resets released, every data input at 0
-  umq_filter dut (
+  `UMQ_TOP dut (
     .core_clk     (core_clk),
     .core_rst_n   (1'b1),
     .hdr_valid    (1'b0),

@@ -21,7 +21,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The fakeram macros have a typical view only, so their delays get 10% each way.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
+# They are found by name, so that the same constraints serve the derivative with
+# one log macro, whose fakeram7_256x256 the base does not have.
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

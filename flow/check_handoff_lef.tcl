@@ -5,7 +5,7 @@ source flow/lib/kit.tcl
 source flow/[flow_setting FLOW_DESIGN umq_filter]/setup.tcl
 set handoff_dir [flow_setting FLOW_HANDOFF build/handoff/$design]
 set abstract [flow_setting FLOW_CHECK_LEF $handoff_dir/$design.lef]
-set layout $build_dir/finish/$design.def
+set layout [file dirname [flow_setting FLOW_LAYOUT_DB $build_dir/metal/6_metal.odb]]/$design.def
 
 proc verdict {result figure} {
   puts "handoff lef: $result, $figure"
@@ -127,8 +127,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$macro_count != 10} {
-  lappend faults "$macro_count macros in the layout, 10 expected"
+# the index and summary's eight macros and those of the log
+set expected_macros [expr {8 + [llength $log_macros] / 4}]
+if {$macro_count != $expected_macros} {
+  lappend faults "$macro_count macros in the layout, $expected_macros expected"
 }
 
 set figure [format "%.3f by %.3f um, %d pins with %d shapes, %d macros" \

@@ -47,7 +47,7 @@ set text [read $input]
 close $input
 # A period that names a variable of the grade table is that grade's value,
 # for the grade that UMQ_GRADE names.
-source constraints/$design.grades.tcl
+source [string map {.func.sdc .grades.tcl} $constraints]
 set grade [umq_grade_name]
 set expected {}
 foreach {line name period} [regexp -all -inline -line \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the outline and pin shapes of two LEF abstracts of umq_filter."""
+"""Compares the outline and pin shapes of two LEF abstracts of umq_filter or its derivative."""
 
 import re
 import sys
@@ -46,8 +46,14 @@ def read_abstract(path):
 
 
 def main(arguments):
+    # A derivative that takes another block's place has a macro name of its
+    # own, given after --macro, and every pin and the outline of the other.
+    macro_name = None
+    if len(arguments) == 4 and arguments[2] == "--macro":
+        macro_name = arguments[3]
+        arguments = arguments[:2]
     if len(arguments) != 2:
-        print("usage: compare_abstract.py REFERENCE.lef NEW.lef")
+        print("usage: compare_abstract.py REFERENCE.lef NEW.lef [--macro NAME]")
         return 2
     try:
         reference = read_abstract(arguments[0])
@@ -57,8 +63,8 @@ def main(arguments):
         return 1
 
     faults = []
-    if reference[0] != new[0]:
-        faults.append(f"macro {new[0]} is not {reference[0]}")
+    if new[0] != (macro_name or reference[0]):
+        faults.append(f"macro {new[0]} is not {macro_name or reference[0]}")
     if reference[1] != new[1]:
         faults.append(f"size {new[1][0]} x {new[1][1]} is not {reference[1][0]} x {reference[1][1]}")
     for pin in sorted(set(reference[2]) | set(new[2])):

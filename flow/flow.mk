@@ -230,21 +230,23 @@ integration-tables:
 # Outline and pin shapes of the abstracts against those of an earlier
 # release, for example
 # make compare-abstracts REFERENCE_HANDOFF=../release-1.0/build/handoff
-# Each revision is held to its own earlier abstract, and the 1.2 GHz grade,
-# which takes the base's place, to the base's.
-COMPARED_ABSTRACTS = $(FLOW_DESIGN):$(FLOW_DESIGN):$(HANDOFF_DIR) \
-  $(FLOW_DESIGN)_narrow:$(FLOW_DESIGN)_narrow:$(NARROW_HANDOFF) \
-  $(if $(FAST_HANDOFF),$(FLOW_DESIGN)_fast:$(FLOW_DESIGN):$(FAST_HANDOFF))
+# Each revision is held to its own earlier abstract, and the 1.2 GHz grade
+# and the derivative with one log macro, which take the base's place, to the
+# base's. An entry is name, reference, folder and the abstract's macro.
+COMPARED_ABSTRACTS = $(FLOW_DESIGN):$(FLOW_DESIGN):$(HANDOFF_DIR):$(FLOW_DESIGN) \
+  $(FLOW_DESIGN)_narrow:$(FLOW_DESIGN)_narrow:$(NARROW_HANDOFF):$(FLOW_DESIGN) \
+  $(if $(FAST_HANDOFF),$(FLOW_DESIGN)_fast:$(FLOW_DESIGN):$(FAST_HANDOFF):$(FLOW_DESIGN)) \
+  $(if $(SINGLE_HANDOFF),$(SINGLE_TOP):$(FLOW_DESIGN):$(SINGLE_HANDOFF):$(SINGLE_TOP))
 
 .PHONY: compare-abstracts
 compare-abstracts:
 	@test -n '$(REFERENCE_HANDOFF)' || { echo 'compare-abstracts: name REFERENCE_HANDOFF=...'; exit 1; }
 	@status=0; \
 	for entry in $(COMPARED_ABSTRACTS); do \
-	  name=$${entry%%:*}; rest=$${entry#*:}; reference=$${rest%%:*}; folder=$${rest#*:}; \
+	  set -- $$(echo "$$entry" | tr : ' '); name=$$1; reference=$$2; folder=$$3; macro=$$4; \
 	  echo "$$name against $$reference:"; \
 	  $(LAYOUT_PYTHON) flow/compare_abstract.py $(REFERENCE_HANDOFF)/$$reference/$(FLOW_DESIGN).lef \
-	    $$folder/$(FLOW_DESIGN).lef || status=1; \
+	    $$folder/$$macro.lef --macro $$macro || status=1; \
 	done; exit $$status
 
 # floorplan, spare and scan rules on the placed design with its spares and
@@ -291,3 +293,15 @@ ir-compare:
 	  $(PNR) flow/ir_compare.tcl > $(IR_COMPARE_DIR)/ir_compare.log 2>&1 \
 	  || { tail -n 20 $(IR_COMPARE_DIR)/ir_compare.log; exit 1; }
 	@cat $(IR_COMPARE_DIR)/ir_compare.txt
+
+# Worst setup endpoints of a stage of the base at SS by path class, for
+# example make paths PATH_STAGE=metal PATH_COUNT=30000 for every endpoint
+PATH_STAGE ?= place
+.PHONY: paths
+paths:
+	@db='$(firstword $(wildcard $(FLOW_BUILD)/$(PATH_STAGE)/*.odb))'; \
+	  test -n "$$db" || { echo 'paths: no database in $(FLOW_BUILD)/$(PATH_STAGE)'; exit 1; }; \
+	  FLOW_REPORT_DB=$$db PATH_REPORT=$(FLOW_BUILD)/$(PATH_STAGE)/path_classes.txt \
+	  $(PNR) flow/path_classes.tcl > $(FLOW_BUILD)/$(PATH_STAGE)/path_classes.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/$(PATH_STAGE)/path_classes.log; exit 1; }
+	@cat $(FLOW_BUILD)/$(PATH_STAGE)/path_classes.txt

@@ -62,21 +62,22 @@ if {$tree_built} {
 
 # Classes, first match wins: a name, a pattern on the startpoint, one on the
 # endpoint (regular expressions on full pin or port names; {} matches any).
+# The derivative's one log macro is u_log, without a number.
 set classes {
   port-in     {^[a-z_]+(\[\d+\])?$}                 {}
   port-out    {}                                    {^[a-z_]+(\[\d+\])?$}
   ahb         {^u_(ahb_regs|apply_fabric|status_fabric)\.} {}
   ahb         {}                                    {^u_(ahb_regs|apply_fabric|status_fabric)\.}
   gate-enable {}                                    {/ENA$}
-  sram-sram   {^u_(key|chain|link|log|sum)\d\.u_macro/} {^u_(key|chain|link|log|sum)\d\.u_macro/}
+  sram-sram   {^u_(key|chain|link|log|sum)\d?\.u_macro/} {^u_(key|chain|link|log|sum)\d?\.u_macro/}
   key-compare {^u_(key|chain)\d\.u_macro/}          {}
   summary     {^u_sum\d\.u_macro/}                  {}
   summary     {}                                    {^u_sum\d\.u_macro/}
-  log-read    {^u_(log|link)\d\.u_macro/}           {}
+  log-read    {^u_(log|link)\d?\.u_macro/}          {}
   wildcard    {^u_core\.u_scan\.}                   {}
   probe-fanout {^u_core\.u_index\.(lookup_key|issue_data|probe)} {}
   probe-fanout {^u_core\.u_ingress\.issue_data}     {^u_core\.u_(index|stash)}
-  sram-address {}                                   {^u_(key|chain|link|log|sum)\d\.u_macro/}
+  sram-address {}                                   {^u_(key|chain|link|log|sum)\d?\.u_macro/}
   other       {}                                    {}
 }
 

@@ -1,6 +1,6 @@
 # Loaded first by every stage
 
-foreach library {stage kit floorplan scan clock checks report hold_cells scan_order vt_moves} {
+foreach library {stage kit floorplan scan clock checks report hold_cells scan_order vt_moves ports} {
   source flow/lib/$library.tcl
 }
 source tools/router_steps.tcl

@@ -17,6 +17,11 @@ scan_stitch $scan_chains $scan_in_port $scan_out_port $buffer_master
 buffer_ports
 estimate_parasitics -placement
 repair_design
+if {$keep_port_buffers} {
+  lassign [keep_port_buffers $port_buffer_master [list core_clk fab_clk $scan_enable_port]] \
+    inserted kept
+  puts "port buffers: $inserted inserted, $kept kept from the repairs"
+}
 
 global_placement -incremental -timing_driven -density $placement_density
 estimate_parasitics -placement

@@ -90,7 +90,26 @@ foreach target $targets {
 # The clock tree puts core_clk's root buffer into the space kept for it at the
 # pin, after this stage, so that space must be in reach too.
 set root_point [list $root_x [expr {$core_y0 + 2.0}]]
-set left [uncovered_points [concat $points [list $root_point]] $clusters $spare_reach]
+# With spare_row_cover set, points along the rows, spare_row_step apart in x
+# and every tenth row, must be in reach as well, for the cells that the tree
+# and the hold repair put where placement left the rows empty.
+set row_points {}
+if {$spare_row_cover} {
+  set row_number 0
+  foreach row [[ord::get_db_block] getRows] {
+    if {[incr row_number] % 10 != 0} {
+      continue
+    }
+    set box [$row getBBox]
+    set y [expr {([to_microns [$box yMin]] + [to_microns [$box yMax]]) / 2}]
+    for {set x [to_microns [$box xMin]]} {$x <= [to_microns [$box xMax]]} \
+        {set x [expr {$x + $spare_row_step}]} {
+      lappend row_points [list $x $y]
+    }
+  }
+  puts "spares: [llength $row_points] row points to reach"
+}
+set left [uncovered_points [concat $points [list $root_point] $row_points] $clusters $spare_reach]
 while {[llength $left] > 0} {
   if {[llength $clusters] >= 100} {
     flow_fail "[llength $left] cells still out of reach after 100 clusters"

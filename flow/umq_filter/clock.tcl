@@ -15,8 +15,7 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 # Each tap serves one column of the floorplan: west logic, table 0, table 1,
 # summary and log, split at the west edges of the macros.
 set edges [list $core_x0]
-foreach {master name} {fakeram_256x128 u_key0 fakeram_256x128 u_key1 fakeram7_64x256 u_sum0
-                       fakeram_256x128 u_log0} {
+foreach {master name} $clock_column_macros {
   lappend edges [to_microns [[[find_macro $master $name] getBBox] xMin]]
 }
 lappend edges $core_x1

@@ -44,10 +44,13 @@ set x [expr {max(134 * $scale, $east)}]
 place_macro_at [find_macro fakeram7_64x256 u_sum0] $x north MY $site_width
 place_macro_at [find_macro fakeram7_64x256 u_sum1] $x south MY $site_width
 
-set log0 [find_macro fakeram_256x128 u_log0]
-set log1 [find_macro fakeram_256x128 u_log1]
-place_macro_at $log0 [expr {186 * $scale}] north MY $site_width
-place_macro_at $log1 $core_width north R0 $site_width
+# The log macros stand north in the last column, the last flush with the east
+# edge.
+foreach {name master column orientation} $log_macros {
+  set log [find_macro $master $name]
+  set x [expr {$column eq "east" ? $core_width : $column * $scale}]
+  place_macro_at $log $x north $orientation $site_width
+}
 
 # rows and taps
 # Row pieces under 14 um (the key to chain channels, the gaps between columns)
@@ -63,7 +66,7 @@ place_edge_pins $west west $pin_layer_west_east [expr {$core_y1 - 1.0}] [expr {$
 
 # Results stay below the log macros, in bit order from the south.
 set results [port_names {result_valid result_ready result_data*}]
-set results_top [expr {[to_microns [[$log1 getBBox] yMin]] - $macro_keepout}]
+set results_top [expr {[to_microns [[$log getBBox] yMin]] - $macro_keepout}]
 set result_pitch [place_edge_pins $results east $pin_layer_west_east \
                     [expr {$core_y0 + 1.0}] $results_top]
 puts "result pins at a pitch of $result_pitch um"

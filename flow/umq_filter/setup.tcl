@@ -30,6 +30,9 @@ set target_utilization 0.50
 set aspect_ratio 1.6
 set core_margin 2.16
 set macro_keepout 2.0
+# log column: instance, master, column (x in the plan's 236 um, or east) and
+# orientation
+set log_macros {u_log0 fakeram_256x128 186 MY u_log1 fakeram_256x128 east R0}
 set min_row_width 14.0
 set tap_distance 25.0
 
@@ -59,6 +62,8 @@ foreach flavor $flavors {
 
 # placement
 set placement_density 0.60
+set keep_port_buffers 0
+set port_buffer_master BUFx3_ASAP7_75t_SL
 
 # spare cells
 # Clusters of spares for a metal-only change sit on a lattice with rows
@@ -72,6 +77,8 @@ set spare_reach 30.0
 set spare_pitch 26.0
 set spare_dense_cells 3000
 set spare_fabric_clusters 4
+set spare_row_cover 0
+set spare_row_step 5.0
 set spare_mix {
   SDFHx1_ASAP7_75t_L 2
   DFFASRHQNx1_ASAP7_75t_R 1
@@ -107,6 +114,9 @@ foreach flavor $flavors {
 }
 
 # clock tree
+# Column tap edges: the west edge of each of these macros
+set clock_column_macros {fakeram_256x128 u_key0 fakeram_256x128 u_key1 fakeram7_64x256 u_sum0
+                         fakeram_256x128 u_log0}
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 # The core_clk trunk runs along this row, where the registers are densest,
