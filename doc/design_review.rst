@@ -300,3 +300,74 @@ the kit's layer values, and a repair that pads ends meeting the margin).
        limit is broken.
      - sign-off hold at FF of umq_filter_fast (recover-4, release-1.4); the
        hold cells rows of the census in recover-4
+
+Review of the derivative with one log macro
+-------------------------------------------
+
+The plan of the derivative umq_filter_single_log was reviewed the same way,
+with the base's records to go on. D1 to D4 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The draft ran the main testbench unchanged. It instantiates
+       ``umq_filter`` by name, so at the new level it elaborates the base's
+       RTL, never reaches the adapter, and fails to elaborate against the
+       derivative's netlist. Bench, gate simulation, coverage, the three
+       figures and every adapter mutant would measure the base or fail.
+     - high
+     - The testbench takes its top from the define ``UMQ_TOP``
+       (``umq_filter`` unless defined), the pairing cases are in the directed
+       run, where sign-off's mutants meet them, and the lockstep bench
+       instantiates both tops by name.
+     - sign-off's function checks at the new level (bench, gatesim,
+       coverage, mutants and the figures of umq_filter_single_log in
+       single-1 and release-1.6); make lockstep-full
+   * - D2
+     - The draft put a half select and a bypass select ahead of the core's
+       own select by slot bit 0. The base's worst path runs from the log's
+       read data through the confirm compare into the result queue at
+       +88.2 ps (SS, eco-1). Two AO22 at about 59 ps each, with 5% OCV, cost
+       about 124 ps and leave about -36 ps.
+     - high
+     - The macro's upper half goes straight to the core's port 1 and its
+       lower half to port 0 through the one bypass select, so the core's
+       select stays the half select, with the bypass hit registered early in
+       eight copies. The log's read path was read at placement first, and
+       SLVT on the selects stayed in reserve.
+     - sign-off's setup check (worst +61.1 ps at SS, from the pair register,
+       in single-1); the path classes at placement and after the ECO round
+       in single-1
+   * - D3
+     - The draft planned no simulation model for fakeram7_256x256. The kit's
+       model ORs each write into the old word, so after the ring wraps, row
+       0 written as {A1, A0} and later as {B1, B0} reads B0 OR A0, and the
+       bench and the lockstep run fail on a correct design.
+     - medium
+     - Our own model ``sim/macros/fakeram7_256x256.v`` (plain write, read
+       data held while idle, X on an unknown enable), with its ``[[macro]]``
+       entry and its place in the design's file list.
+     - make lockstep-full, whose runs wrap the ring many times; the
+       directed case of the wrap from slot 511 to 0
+   * - D4
+     - The draft said that the log is read only at odd edges. A wildcard
+       probe's confirm read is taken at edge 68, and after a false-hit
+       resume at either parity, so an adapter that steered by parity, or
+       moved the row write to a free odd edge, would collide with the
+       confirm.
+     - low
+     - The specification states the real rule: in the index pipeline reads
+       and writes fall on opposite edges, and no log write happens while a
+       scan runs. The adapter steers by ce and we alone and asserts that no
+       two accesses meet.
+     - the adapter's assertion in every RTL simulation of the derivative
+       (sign-off's bench, coverage and mutant runs, make single-bench,
+       make lockstep-full, check-reset); the pipeline model's run of the
+       derivative's log (make model)

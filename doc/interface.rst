@@ -8,6 +8,11 @@ the oldest live header that it matches, and the block answers every probe with
 one result. This document gives everything that can be seen at the ports and
 registers. The internal organization is in the specification.
 
+The derivative umq_filter_single_log, which keeps the log in one memory macro,
+behaves as umq_filter at every port and register, cycle for cycle: the same
+ports, timing, register map, ID value, modes and cycle counts. Everything
+below holds for both.
+
 Ports
 -----
 
@@ -414,7 +419,9 @@ The revision field counts the RTL's revisions of the register map and its
 fixes, not the layouts. The 1.2 GHz grade is a layout of its own of the same
 RTL and reads 0x00001801 as the base does, although it never had a metal
 change. Software that must tell the grades apart reads the chip's own
-identification, which names the grade that the chip was built with.
+identification, which names the grade that the chip was built with. The same
+holds for the derivative with one log macro (umq_filter_single_log), which
+reads 0x00001801 too.
 
 A CONTROL read gets OKAY and zero in every state, also while an APPLY is
 pending or the core is in reset, and changes nothing.

@@ -1681,3 +1681,207 @@ utilization was 51.8% in release 1.3 and is 50.7% in release 1.4 (base
 the base's 53.5 mW: the macros' estimates rise from 46.0 to 52.4 mW with the
 clock, and the cells' part rises with it. Static IR drop is 0.75% (4.7 mV) in
 release 1.4 and was 1.16% in release 1.3, against the limit of 2%.
+
+
+Derivative with one log macro
+-----------------------------
+
+The derivative umq_filter_single_log keeps the log's 512 records in one
+fakeram7_256x256 in place of u_log0 and u_log1, so the block has nine macros.
+It drops into the base's place: the outline, every pin shape, the ports, the
+function, the register map (ID 0x00001801 included), the modes, clocks, port
+budgets and cycle counts are the base's, at 1.06 GHz, and its ports behave as
+the base's cycle for cycle. The level and the top module are both
+``umq_filter_single_log``, so that its GDS top cell, LEF macro, Liberty cell
+and netlist modules can sit in one chip library beside the base's. The base,
+the narrower revision and the 1.2 GHz grade are not changed by it. Its
+sign-off limits are the base's, with the 256x256 priced at 4.0 mW because each
+of its accesses moves twice the bits of a 256x128.
+
+Memory
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 24 28
+
+   * - Instance
+     - Macro
+     - Wrapper
+     - Contents
+     - Addressing
+   * - u_log
+     - fakeram7_256x256
+     - umq_sram_256x256
+     - log records, two a row
+     - row s[8:1], slot s[0] in bits 128 s[0] + 127 to 128 s[0]
+
+Every other macro, instance name and address map is the base's. The macro is
+33.25 by 84.0 um (2,793 um2 by its LEF against 2,809 um2 for the two 256x128,
+and 2,751.9 um2 by its Liberty area, as the two together). Its 523 signal pins
+lie on its west edge on M4 at a 0.144 um pitch: ``rd_out`` in the lowest
+36.8 um, ``wd_in`` from 39.7 to 76.5 um, and address, enables and clock at the
+top. The kit's simulation model ORs each write into the old word, which breaks
+the log once the ring wraps (row 0 written as {A1, A0} and later as {B1, B0}
+would read B0 OR A0), so the simulator uses our own model
+``sim/macros/fakeram7_256x256.v``: a plain write, read data held while idle,
+and unknown data on an unknown enable or address.
+
+Pairing and bypass
+~~~~~~~~~~~~~~~~~~
+
+The core keeps its two log ports, port 0 for even slots and port 1 for odd
+ones, each with its own ce, we, row address, write data and read data. The
+adapter ``umq_log_pair`` joins them to the one macro. The macro has no write
+mask, so writing one record alone would overwrite the other half of its row.
+The log is filled in slot order, so the two slots of a row are written by two
+consecutive accepted headers, the even slot first. The adapter holds the even
+record, with its row, in a 128-bit pair register, and writes the row when the
+odd record comes, with both halves new. This halves the log's writes.
+
+Both old halves are dead when the row is written. Say the even slot has stamp
+T. Header T + 1 is accepted only while T + 1 - H < 512, so H > T - 511, and the
+previous lap's records of that row, stamps T - 512 and T - 511, are both older
+than H. Before the odd header comes the old odd half (stamp T - 511) can still
+be live, exactly when T - H = 511. That is why the even record must never be
+written alone: at a span of 511 with an even tail, a row write of {old odd
+half, new even record} would need the old odd half read first, and writing
+the even record with any other upper half would lose a live header.
+
+A read of the even slot that the pair register holds (valid, same row) is
+served from the register. The hit is registered at the read's edge, in eight
+copies that each drive 16 of the 128 selects, so the select settles long
+before the macro's read data. A read of the odd slot of the held row reads the
+macro, which still holds the previous lap's odd record, correctly, since the
+row has not been written. After the odd write the register's valid bit
+clears, and its record and row stay, so that a repeated odd write (a replay)
+writes the same row again. A core reset empties the register with the log;
+the first write after a reset goes to slot 0 and loads it again, and no log
+read comes before it, so the reset changes no output.
+
+.. list-table:: Adapter, by core access
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Core access
+     - Adapter
+   * - port 0 write (even slot)
+     - record and row into the pair register, no macro access
+   * - port 1 write (odd slot)
+     - macro write of row addr[1] with {odd record, pair record}
+   * - port 0 read (even slot)
+     - macro read of row addr[0]; bypass hit registered
+   * - port 1 read (odd slot)
+     - macro read of row addr[1]
+   * - read data
+     - port 1 gets bits 255:128 directly, port 0 gets bits 127:0 or the pair
+       record, by the registered hit
+
+Access rule
+~~~~~~~~~~~
+
+The base's core never presents two log accesses in one cycle, and the
+adapter relies on that rule. In the index pipeline an insert writes its record
+at edge 2 of its operation and an exact probe reads at edge 3, and operations
+are accepted every second edge, so reads and writes fall on opposite edges. No
+log write happens while a scan runs, because issue is held from the scan's
+start until its pop has entered issue, and the pop touches no log port. The
+scan's confirm read (edge 68 of a wildcard probe, and either parity after a
+false-hit resume) therefore meets no write. The adapter is steered by the
+ports' ce and we alone, never by edge parity, and it asserts in every
+simulation that the two ports are never enabled together and that an odd
+write finds the even record of its own row in the register. No stall is added,
+so the cycle counts are the base's.
+
+Read-path budget
+~~~~~~~~~~~~~~~~
+
+The base's worst setup path runs from the log's read data through the
+confirm's key compare into the result queue, at +88.2 ps at SS in eco-1. The
+macro's upper half goes straight to the core's port 1 and its lower half to
+port 0 through the one bypass select, so the core's own select by slot bit 0
+stays the half select, and the pair register is the only thing added to the
+read path. One AO22 at SS is about 59 ps, 62 ps with OCV, so the bypassed half
+was planned to keep about +26 ps. In the layout synthesis merges the bypass
+and the half select into one AO222 per bit, and the bypass hit, registered
+early, is off the critical input. The worst path of the derivative starts at
+the pair register instead: its outputs also feed the macro's write data,
+whose 50 ps hold took three hold buffers at the register, and the path runs
+from there through the AO222, the key compare and the result queue's select
+at +61.1 ps in sign-off's reading of the second layout of run single-1. In
+the signed-off layout the worst path is a table address (+57.1 ps), and the
+pair register's paths keep +53.2 ps in the flow's reading. The macro's own read data
+keep +63.2 ps in the flow's reading of the signed-off layout, against
++100.8 ps on the base. SLVT on the 128 selects is held in reserve and
+was not needed.
+
+Log column
+~~~~~~~~~~
+
+The log column (x 171.7 to 217.8 um of the core) holds one 33.25 um macro
+where it held two 16.72 um macros and a 12.7 um channel. The orientation
+follows the data flow. Write data come from the ingress in the west, and read
+data go to the result queue and the result pins on the east edge below the
+log. The macro therefore stands in the north, flush with the east edge, as
+drawn (R0) with its pins to the west, at x 184.6 to 217.8 and y 51.8 to
+135.8 um of the core. Its read data pins, the lowest 36.8 um of the edge, end
+just above the result queue. The 13 um west of the macro (x 171.7 to
+184.6 um) is free for the write data and the adapter, and the result queue
+keeps the base's band below the macro (y 0 to 49.8 um), with the result pins
+on the east edge below the macro's keep-out.
+
+The halo is the base's 2 um keep-out all round, which keeps rows and cells off
+the macro and, because the macro's north edge sits within 2.16 um of the
+core's edge, leaves no row there. The 523 pins at a 0.144 um pitch take every
+third M4 track (48 nm pitch) of the edge, so the wires leave on M4 and turn
+onto M3 and M5 in the 13 um band west of the macro. The global routes ended
+without overflow, with the tightest area in table 1, and the route guides
+along the edge fill M4 and M5 at their worst rows (run single-1). The macro's supply bars lie on M4 across its width,
+as on the other fakerams, and the SRAM grid lays M5 straps over them at a
+2.7 um pitch, tied up to the core's M6 straps. The clock tree treats the
+macro as it treated u_log0: its clock pin hangs on the register tree of the
+log column's tap, and the clock checks count it among the ``core_clk`` sinks.
+
+Every other column is the base's. The macros stand where the base's stand but
+for the log, so the spare-cell lattice, the clock trunk and the taps keep
+their places, and the column taps split at the macros' west edges as in the
+base, with the log column's split at u_log's west edge.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The derivative runs the base's stages from its own settings
+(``flow/umq_filter_single_log/setup.tcl``), which start from the base's and
+add the following, each for a cause seen in its first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Setting
+     - Cause
+   * - port buffers kept
+     - The timing-driven placement left nine header inputs on inverters of
+       their own, which the port buffering took for buffers, and a later
+       repair removed four port buffers, so sign-off found 13 ports without
+       one. Each signal port now gets a buffer after the first repair and
+       keeps it.
+   * - estimates from the extraction rules
+     - Hold at SS fell from 10.0 ps on the routed estimate to 5.1 ps once
+       extracted, as on the 1.2 GHz grade.
+   * - chains by clock leaf
+     - Chain neighbours on different clock leaves take hold buffers.
+   * - hold repair of missed ends only
+     - The ECO round padded 1,268 ends to the 10 ps margin where four missed
+       it.
+   * - spare reach over the rows
+     - The tree and the hold repair put cells into the rows west of the log
+       macro's top, which placement had left nearly empty, 32 to 42 um from
+       the nearest spare cluster. Points along every tenth row, 5 um apart,
+       are held within the 30 um reach as well as the placed cells, which
+       takes 35 clusters where the base's rule alone took 30.
+
+With them the hold buffers fell from at least 4,374 to 1,085 (the base has
+3,254) and the routed cells from 31,268 to 26,746 (run single-1). The levers
+of the 1.2 GHz grade that are not listed (hold runs merged into hold cells,
+Vt moves) were not needed and stay off.

@@ -47,3 +47,19 @@ umq_filter_fast,setup_slack_ns,0.033375
 umq_filter_fast,synth_cells,21396
 umq_filter_fast,timed_endpoints,23266
 umq_filter_fast,wire_length_um,318325
+umq_filter_single_log,bench_exact_cycles_per_op,2
+umq_filter_single_log,bench_exact_latency_cycles,5
+umq_filter_single_log,bench_wildcard_latency_cycles,70
+umq_filter_single_log,cell_area_um2,4236.39
+umq_filter_single_log,core_area_um2,29643.1
+umq_filter_single_log,die_area_um2,31190.7
+umq_filter_single_log,excepted_endpoints,372
+umq_filter_single_log,exceptions,16
+umq_filter_single_log,hold_slack_ns,0.007136
+umq_filter_single_log,max_delays_ns,12.943
+umq_filter_single_log,period_ns,0.943
+umq_filter_single_log,power_mw,50.8192
+umq_filter_single_log,setup_slack_ns,0.057078
+umq_filter_single_log,synth_cells,21816
+umq_filter_single_log,timed_endpoints,23826
+umq_filter_single_log,wire_length_um,316443

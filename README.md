@@ -10,22 +10,27 @@ the log.
 
 The block is one flat level, `umq_filter`, in ASAP7 with ten SRAM macros,
 running at 1.06 GHz (943 ps) with an AHB-Lite register port at 500 MHz. It
-comes in three configurations. The base and a narrower revision, whose east
+comes in four configurations. The base and a narrower revision, whose east
 edge is moved in by 10.908 um, both carry metal revision 1, a late fix of
 the register map made in metal alone with spare cells. The 1.2 GHz grade,
 `umq_filter_fast`, is a layout of its own of the same RTL at 833 ps in the
-base's outline and pins.
+base's outline and pins. The derivative `umq_filter_single_log` keeps the
+log in one fakeram7_256x256 in place of two fakeram_256x128, so it has nine
+macros, and drops into the base's place with the same ports, pins and
+behaviour.
 
 ![umq_filter after routing](doc/layout.png)
 
 The picture shows the base after routing. It is made by `make doc-picture`
 from the finished layout of the release run release-1.1, whose cells and
-places release 1.2 keeps.
+places release 1.2 keeps. The derivative's layout, with u_log in the
+north-east corner, is `doc/layout-single-log.png` (`make single-doc-picture`,
+single-1).
 
 ## Targets and measured results
 
 Figures are from eco-1 on the base, the run that signed off metal revision 1,
-and from recover-4 on the 1.2 GHz grade. The release runs release-1.4 and
+from recover-4 on the 1.2 GHz grade and from single-1 on the derivative with one log macro. The release runs release-1.4 and
 release-1.5 gave the same figures for both, and release-1.3 the same for the
 base. The narrower
 revision's figures are from eco-1 and stand in full in *Releases of
@@ -35,32 +40,33 @@ given in its column. The SRAMs have typical-only views and the
 specification's power estimates, so timing into and out of them, power and IR
 drop are estimates.
 
-| Target | Specification | Base (eco-1) | 1.2 GHz grade (recover-4) |
-|---|---|---|---|
-| core_clk | 943 ps (1.06 GHz), grade 833 ps (1.2 GHz) | setup slack +88.2 ps (func, SS) | setup slack +33.4 ps (func, SS) |
-| fab_clk | 2.0 ns | met within the same slack | met within the same slack |
-| scan shift mode | 10 ns on both clocks | setup slack +704.5 ps | setup slack +674.4 ps |
-| hold, SS and FF | met, 8 ps uncertainty | +24.1 ps (SS), +7.7 ps (FF) | +37.2 ps (SS), +12.1 ps (FF) |
-| port budgets | 380 ps on headers and probes, 425 ps on results, 1.0 ns on AHB-Lite | constrained and met (sdc, slack) | constrained and met, result_ready +33.4 ps |
-| port registers | within 30 ps of the mean arrival | 14.0 ps (SS), 8.8 ps (FF) | 18.2 ps (SS), 11.5 ps (FF) |
-| core clock skew | 80 ps | 32.1 ps (SS), 20.9 ps (FF), every sink with macros | 43.7 ps (SS), 27.6 ps (FF) |
-| insertion delay | 350 ps | 282.0 ps (SS) | 290.9 ps (SS) |
-| SLVT share | at most 35% of cells | 2.3% | 2.0% |
-| outline | 1.6:1, die at most 31,200 um2, grade in the base's outline and pins | core 217.8 x 136.1 um, die 31,190.7 um2 | the base's, every pin shape equal (frozen, compare-abstracts) |
-| utilization | 50% of the placed scan netlist | 50.0% placed without spares, 51.4% routed with them | 50.0% placed, 50.7% routed |
-| spare cells | about 1 to 2% of the cells, every cell within 30 um of a cluster | 561 cells (2.0%) in 33 clusters, 82.3 um2, worst reach 28.9 um (spares-1), 20 taken by metal revision 1 | 561 cells, 33 clusters, worst reach 29.8 um, all free |
-| metal-only change | cells and places, fill included, as in release 1.1 | 0 cells added, removed, resized or moved, 48 nets rerouted | not applicable, the grade is a layout of its own |
-| register map | CONTROL read OKAY and zero, ID 0x00001801 | bench and gate-level simulation of the changed netlist pass | the same, ID 0x00001801 |
-| signal layers | M1 to M7 | routing check passed | routing check passed |
-| static IR drop | 2% per rail | 0.74% (4.7 mV), estimate (1.07% with cells at the specification's estimate, ir-1) | 0.75% (4.7 mV), estimate (1.38%, ir-1) |
-| insert or exact probe rate | one every 2 cycles | 2.00 cycles an operation | 2.00 |
-| exact probe latency | 6 cycles | 5 | 5 |
-| wildcard latency | 72 cycles | 70 | 70 |
-| planned size | about 48,000 cells | 21,312 after synthesis of the layouts' RTL (21,207 for the shipped RTL), 28,587 routed with spares (corrected in the specification) | 21,396 after synthesis at 833 ps, 25,468 routed (307 hold cells) |
-| stash depth | 16 planned, 8 to 24 | 24 | 24 |
-| DRC, LVS, routing | clean | no violation, LVS passed, no router marker, every window clean in our own check except the latch-up rule (drc-1) | the same |
-| power | not a target | 53.5 mW on the workload, estimate | 60.5 mW, estimate (leakage 1.53 mW) |
-| narrower revision | east edge in by 1/20, about 53% | core 206.9 x 136.1 um, 54.4% routed, setup +71.0 ps (SS), hold +8.4 ps (FF), 52 nets rerouted by its change (eco-1) | not built at 1.2 GHz |
+| Target | Specification | Base (eco-1) | 1.2 GHz grade (recover-4) | Derivative with one log macro (single-1) |
+|---|---|---|---|---|
+| core_clk | 943 ps (1.06 GHz), grade 833 ps (1.2 GHz) | setup slack +88.2 ps (func, SS) | setup slack +33.4 ps (func, SS) | setup slack +57.1 ps (func, SS) |
+| fab_clk | 2.0 ns | met within the same slack | met within the same slack | met within the same slack |
+| scan shift mode | 10 ns on both clocks | setup slack +704.5 ps | setup slack +674.4 ps | setup slack +728.2 ps |
+| hold, SS and FF | met, 8 ps uncertainty | +24.1 ps (SS), +7.7 ps (FF) | +37.2 ps (SS), +12.1 ps (FF) | +28.3 ps (SS), +7.1 ps (FF) |
+| port budgets | 380 ps on headers and probes, 425 ps on results, 1.0 ns on AHB-Lite | constrained and met (sdc, slack) | constrained and met, result_ready +33.4 ps | constrained and met, result_data +153.9 ps |
+| port registers | within 30 ps of the mean arrival | 14.0 ps (SS), 8.8 ps (FF) | 18.2 ps (SS), 11.5 ps (FF) | 15.6 ps (SS), 8.8 ps (FF) |
+| core clock skew | 80 ps | 32.1 ps (SS), 20.9 ps (FF), every sink with macros | 43.7 ps (SS), 27.6 ps (FF) | 31.9 ps (SS), 20.4 ps (FF), u_log's clock pin included |
+| insertion delay | 350 ps | 282.0 ps (SS) | 290.9 ps (SS) | 291.0 ps (SS) |
+| SLVT share | at most 35% of cells | 2.3% | 2.0% | 3.2% |
+| outline | 1.6:1, die at most 31,200 um2, grade in the base's outline and pins | core 217.8 x 136.1 um, die 31,190.7 um2 | the base's, every pin shape equal (frozen, compare-abstracts) | the base's, every pin shape equal (frozen, compare-abstracts) |
+| utilization | 50% of the placed scan netlist | 50.0% placed without spares, 51.4% routed with them | 50.0% placed, 50.7% routed | 50.2% placed, 51.2% routed (base's target 50%) |
+| spare cells | about 1 to 2% of the cells, every cell within 30 um of a cluster | 561 cells (2.0%) in 33 clusters, 82.3 um2, worst reach 28.9 um (spares-1), 20 taken by metal revision 1 | 561 cells, 33 clusters, worst reach 29.8 um, all free | 595 cells in 35 clusters, every row within reach, all free |
+| metal-only change | cells and places, fill included, as in release 1.1 | 0 cells added, removed, resized or moved, 48 nets rerouted | not applicable, the grade is a layout of its own | not applicable, a layout of its own |
+| register map | CONTROL read OKAY and zero, ID 0x00001801 | bench and gate-level simulation of the changed netlist pass | the same, ID 0x00001801 | the same, ID 0x00001801 |
+| ports of the derivative | the base's at every port and register, cycle for cycle | | | both tops in lockstep over every testbench run, no output differs (lockstep-full) |
+| signal layers | M1 to M7 | routing check passed | routing check passed | routing check passed |
+| static IR drop | 2% per rail | 0.74% (4.7 mV), estimate (1.07% with cells at the specification's estimate, ir-1) | 0.75% (4.7 mV), estimate (1.38%, ir-1) | 0.77% (4.9 mV), estimate; 0.51% within 5 um of u_log |
+| insert or exact probe rate | one every 2 cycles | 2.00 cycles an operation | 2.00 | 2.00 |
+| exact probe latency | 6 cycles | 5 | 5 | 5 |
+| wildcard latency | 72 cycles | 70 | 70 | 70 |
+| planned size | about 48,000 cells | 21,312 after synthesis of the layouts' RTL (21,207 for the shipped RTL), 28,587 routed with spares (corrected in the specification) | 21,396 after synthesis at 833 ps, 25,468 routed (307 hold cells) | 21,816 after synthesis, 26,746 routed (1,085 hold buffers against the base's 3,254) |
+| stash depth | 16 planned, 8 to 24 | 24 | 24 | 24 |
+| DRC, LVS, routing | clean | no violation, LVS passed, no router marker, every window clean in our own check except the latch-up rule (drc-1) | the same | no violation on sign-off's draw, LVS passed, no router marker |
+| power | not a target | 53.5 mW on the workload, estimate | 60.5 mW, estimate (leakage 1.53 mW) | 50.8 mW, estimate (the 256x256 at 4.0 mW) |
+| narrower revision | east edge in by 1/20, about 53% | core 206.9 x 136.1 um, 54.4% routed, setup +71.0 ps (SS), hold +8.4 ps (FF), 52 nets rerouted by its change (eco-1) | not built at 1.2 GHz | none |
 
 ## Current release
 
@@ -92,8 +98,12 @@ synthesis against the RTL, the changed placed netlist against the
 synthesis), the early sign-off of the placed design and the floorplan rule
 check, spare rules included. It then does the same for the 1.2 GHz grade
 through its placement and spares (synthesis at 833 ps, equivalence in two
-steps, early sign-off, floorplan rules). CI calls it from `.ci/run`, which
-installs what it uses, and it took under 8 minutes on this machine.
+steps, early sign-off, floorplan rules), and for the derivative with one
+log macro: sign-off's design and bench checks at its level, the lockstep of
+both tops on two runs of the testbench, its synthesis, placement and spares,
+equivalence in two steps, early sign-off and floorplan rules. CI calls it
+from `.ci/run`, which installs what it uses. On this machine the whole of
+`.ci/run` took 14 minutes from a fresh clone of 1f662b3, 24 steps.
 
 | Target | What it does |
 |---|---|
@@ -118,6 +128,10 @@ installs what it uses, and it took under 8 minutes on this machine.
 | `make drc-sweep`, `drc-windows` | further draws of sign-off's DRC on each configuration (seeds in `flow/drc.mk`), printing only their verdicts, and the windows that each draw checked |
 | `make drc-full`, `drc-full-lup` | the kit flow's DRC deck on every window of each die, the own check that stands in for the windows that no draw reaches, and its latch-up rule on each whole die |
 | `make ir-compare`, `fast-ir-compare` | the static IR drop of the signed-off layout on the stages' inputs, on sign-off's and on the specification's estimate, side by side |
+| `make single-synth`, `single-eco`, `single-handoff`, `single-signoff` | the derivative with one log macro in `build/umq_filter_single_log/`: synthesis of `designs/umq_filter_single_log.json`, the base's stages with its settings ending with an ECO round, its views in `build/handoff/umq_filter_single_log/`, and its whole sign-off run followed by its project checks (`make single-checks`) |
+| `make single-bench`, `lockstep`, `lockstep-full` | the testbench's runs at the derivative's level, and both tops driven in lockstep with every output compared every cycle (two runs for CI, or all) |
+| `make single-paths`, `single-edge-congestion`, `single-ir-near-log` | the derivative's setup endpoints by path class, the route demand at the log macro's pin edge, and the IR drop near it from sign-off's maps |
+| `make check-netlist-modules` | the base's and the derivative's hand-off netlists read together, failing on a module that both define with different contents |
 | `make narrow-finish`, `narrow-metal`, `narrow-handoff`, `narrow-signoff` | the narrower revision in `build/umq_filter_narrow/`, its views in `build/handoff/umq_filter_narrow/`, and its whole sign-off run followed by its project checks, the pin comparison and `make narrow-logic` (its logic against the base's), as *Integration of umq_filter*, section Narrower revision, describes |
 
 The project needs the installed sign-off command `signoff`, which judges
@@ -130,14 +144,15 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 
 | File | Contents |
 |---|---|
-| `doc/specification.rst` | the specification, with floorplan, clocking, sizes and margins, late changes and the 1.2 GHz grade |
+| `doc/specification.rst` | the specification, with floorplan, clocking, sizes and margins, late changes, the 1.2 GHz grade and the derivative with one log macro |
 | `doc/interface.rst` | what is seen at the ports and registers |
-| `doc/integration.rst` | notes for chip integration, the narrower revision and the grade included |
+| `doc/integration.rst` | notes for chip integration, the narrower revision, the grade and the derivative included |
 | `doc/release.rst` | release notes of releases 1.0 to 1.4, and the known weaknesses |
 | `doc/design_review.rst` | faults found in the plan and what covers them |
 | `doc/models.rst` | the Murphi models |
 | `doc/layout.png` | the base after routing (`make doc-picture`, release-1.1's finished layout) |
 | `doc/spares.png` | the spare clusters of the base with their 30 um reach (`make spare-picture`) |
+| `doc/layout-single-log.png` | the final layout of the derivative with one log macro, from single-1 (`make single-doc-picture`) |
 | `doc/layout-fast.png` | the final layout of the 1.2 GHz grade of release 1.4, from recover-4 (`make fast-doc-picture`) |
 | `runs/runs.rst` | the table of runs and their records |
 | `tools/README.rst` | the team's tools, their versions and which step each runs |
