@@ -36,8 +36,8 @@ FLOW_NETLIST := $(LAYOUT_NETLIST)
 -include flow/flow.mk
 -include model/model.mk
 include eco/narrow.mk
-include flow/fast.mk
 include flow/single_log.mk
+include flow/fast.mk
 include flow/drc.mk
 include tests/lockstep.mk
 
