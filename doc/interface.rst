@@ -10,8 +10,8 @@ registers. The internal organization is in the specification.
 
 The derivative umq_filter_single_log, which keeps the log in one memory macro,
 behaves as umq_filter at every port and register, cycle for cycle: the same
-ports, timing, register map, ID value, modes and cycle counts. Everything
-below holds for both.
+ports, port budgets, register map, ID value, modes and cycle counts.
+Everything below holds for both.
 
 Ports
 -----

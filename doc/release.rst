@@ -10,9 +10,105 @@ east edge is moved in by 10.908 um as an ECO on the base's placed netlist
 046e4a2), and release 1.2 adds one late change to it, which is the only
 change of the RTL since the freeze. Release 1.3 adds a 1.2 GHz grade of the
 base, and release 1.4 lays that grade out again with far fewer hold buffers
-and less leakage. What the views carry and what the chip must constrain is
-described in *Integration of umq_filter*. What is known to be weak today is
+and less leakage. Release 1.6 adds a derivative with one log macro,
+umq_filter_single_log, in the base's outline and pins. What the views carry
+and what the chip must constrain is described in *Integration of umq_filter*. What is known to be weak today is
 listed in section Known weaknesses at the end.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit fed8231. It adds a derivative with one log macro,
+umq_filter_single_log, and ships the base, the narrower revision and the
+1.2 GHz grade as in release 1.5: their RTL, synthesis, layouts and views are
+unchanged. Commits after fed8231 change run records, documents and the
+checksums of ``make check-layouts``, which now hold the derivative's final
+DEF and netlist as well (commit 8a350a9).
+
+Every figure below comes from the release run release-1.6, made from a
+fresh clone of the release commit with an empty build folder and HOME.
+``make ci`` passed 24 steps in 13.7 minutes. All four configurations ended
+in SIGNOFF PASS with the release bars and 30 checks passed, the record check
+passed 18 of 18 on each, every project check passed, and the mutants check
+read 30 of 30 and control 20 of 20 on each. The base's, the narrower
+revision's and the grade's GDS are byte-equal to release 1.5's, and every
+abstract's outline and pins compare equal, the derivative's with the base's.
+The kit flow's deck on every window of the derivative's die found no marker
+in a rule that sign-off judges, and sign-off's draw with two more passed.
+
+The derivative
+~~~~~~~~~~~~~~
+
+The log's two fakeram_256x128 are one fakeram7_256x256 holding two records
+a row, so the block has nine macros (specification, section Derivative with
+one log macro). An adapter between the core's two log ports and the macro
+holds each even record in a pair register until the odd record of its row
+comes, writes the row whole, and serves a read of the held record from the
+register. The core and every other unit are the base's files, unchanged.
+The derivative has the base's outline, pins, ports, register map (ID
+0x00001801), modes, clocks, budgets and cycle counts, and its ports behave
+as the base's cycle for cycle: the lockstep bench drove both tops with
+every run of the testbench and no output differed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless noted)
+     - Base
+     - Derivative
+   * - setup slack, func
+     - +88.2 ps
+     - +57.1 ps (u_displace's table register to u_chain0's address)
+   * - hold slack, FF
+     - +7.7 ps
+     - +7.1 ps
+   * - cells, synthesis / routed with spares
+     - 21,207 / 28,587
+     - 21,816 / 26,746
+   * - hold buffers
+     - 3,254
+     - 1,085
+   * - utilization, placed / routed
+     - 50.0% / 51.4%
+     - 50.2% / 51.2%
+   * - SLVT
+     - 2.3%
+     - 3.2%
+   * - skew / insertion delay
+     - 32.1 / 282.0 ps
+     - 31.9 / 291.0 ps
+   * - workload power
+     - 53.5 mW
+     - 50.8 mW
+   * - static IR drop, worst rail / near the log
+     - 0.74% / 0.74%
+     - 0.77% / 0.51%
+
+The derivative runs the base's stages from its own settings, which add
+kept port buffers, estimates from the extraction rules, chains by clock
+leaf, hold repair of missed ends only and spare reach over the rows, each
+for a fault of its first layout (run record single-1).
+
+What else changed
+~~~~~~~~~~~~~~~~~
+
+- The testbench takes its top from ``UMQ_TOP``, and its directed run has
+  four cases of the pairing, which pass on both tops.
+- The pipeline model checks every read of the derivative's log against the
+  base's two macros, with three faulty variants that fail.
+- The floorplan rules have tap-reach, which stands in for the latch-up rule
+  ACTIVE.LUP.1 on every die: every standard cell lies within 30 um of a tap
+  in its own row. The three older dies pass it unchanged, at 25.5 um at
+  worst.
+- ``make check-netlist-modules`` reads the base's and the derivative's
+  hand-off netlists together and fails on a module that both define with
+  different contents.
+- The constraints find the fakeram macros by name pattern, so the same files
+  serve the derivative. The synthesis and equivalence scripts take the top
+  and the macros from the design, and the layout scripts take the log
+  column and the clock taps from the settings. None of it moved a released
+  layout.
+- CI covers the derivative and takes 14 minutes, within the 20 asked for.
 
 Release 1.5
 -----------
@@ -1007,7 +1103,7 @@ constraints.
 Known weaknesses
 ----------------
 
-These stand as of release 1.5. They were found by reasoning or by the runs,
+These stand as of release 1.6. They were found by reasoning or by the runs,
 and none of them fails a check today.
 
 Timing margins
@@ -1028,6 +1124,44 @@ Timing margins
   clock pins during repair. The route stage reroutes at the default width
   any such net whose wide wire keeps a fault, which release 1.0's narrower
   revision needed for one net and release 1.1 did not (run record clock-2).
+
+The derivative with one log macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every path class of the flow's reading lost 20 to 75 ps against the base
+  but the summary's and the AHB slave's (run record single-1). Sign-off
+  reads +57.1 ps against the base's +88.2 ps. The cause was not traced
+  beyond the layout being its own, with a third of the base's hold buffers.
+- The pair register's outputs drive both the macro's write data and the
+  bypass. The hold repair put the write data's hold buffers at the register,
+  ahead of the split, so the bypass path carries about 130 ps of them
+  (+61.1 ps in the second layout of single-1, +53.2 ps in the flow's
+  reading of the released one).
+- Hold at FF passes by 7.1 ps (a header input into its register), about
+  as thin as the base's 7.7 ps.
+- A core reset empties the pair register, but the first write after a reset
+  loads it again before any log read, so no output shows the reset and no
+  test can catch its loss.
+- The lockstep bench runs the RTL of both tops in the simulator, not their
+  netlists. It compares the outputs 1 ps after each clock edge and on every
+  change, so a difference shorter than that is not seen.
+- The pipeline model checks the derivative's log only without displacement
+  (that configuration did not finish with it), starts from reset without a
+  reset during operation, and takes the scan's confirm read earlier than the
+  RTL does (*Murphi models of umq_filter*, section Single log).
+- Sign-off's frozen check reads its start as a design of the configuration's
+  name, so the derivative's starts from a copy of the base's signed-off DEF
+  with only the DESIGN line renamed (``make single-frozen-start``, which
+  fails on any other difference).
+- The hand-off netlists are flat, one module each, so
+  ``make check-netlist-modules`` compares their top names in practice. It
+  does not compare the cell or macro masters that the netlists use.
+- The derivative's top repeats the base's top wiring, because the base's
+  files stay as released. A change to ``rtl/umq_filter.sv`` must be made in
+  ``rtl/umq_filter_single_log.sv`` too, and only the lockstep bench would
+  show one that was missed.
+- The route demand at the log macro's edge is read from the route guides,
+  which overstate it. The router's own count (no overflow) is the verdict.
 
 The 1.2 GHz grade
 ~~~~~~~~~~~~~~~~~
@@ -1135,7 +1269,11 @@ Layout checks
   reach about 46% of each die's windows. Our own check runs the kit flow's
   deck on every window with 1 um of margin, but the latch-up rule
   ACTIVE.LUP.1, which needs 30 um of context, is not judged there, and its
-  whole-die run did not end (run record drc-1).
+  whole-die run did not end (run record drc-1). Since release 1.6 the
+  floorplan rule tap-reach stands in for it on every die: every standard
+  cell lies within 30 um of a tap in its own row, measured from the cell's
+  farther side edge (25.5 um at worst on each die). It leaves out devices
+  inside the macros and the deck's own way of merging the active.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -29,10 +29,11 @@ single-1).
 
 ## Targets and measured results
 
-Figures are from eco-1 on the base, the run that signed off metal revision 1,
-from recover-4 on the 1.2 GHz grade and from single-1 on the derivative with one log macro. The release runs release-1.4 and
-release-1.5 gave the same figures for both, and release-1.3 the same for the
-base. The narrower
+Figures are from eco-1 on the base, the run that signed off metal revision
+1, from recover-4 on the 1.2 GHz grade and from single-1 on the derivative
+with one log macro. The release runs release-1.4 to release-1.6 gave the
+same figures for the base and the grade, release-1.3 the same for the base,
+and release-1.6 the same for the derivative. The narrower
 revision's figures are from eco-1 and stand in full in *Releases of
 umq_filter*, section Release 1.2. Timing is at SS, 0.63 V, 100 C with 5% OCV
 unless noted. Where the grade's specification differs from the base's, it is
@@ -64,29 +65,31 @@ drop are estimates.
 | wildcard latency | 72 cycles | 70 | 70 | 70 |
 | planned size | about 48,000 cells | 21,312 after synthesis of the layouts' RTL (21,207 for the shipped RTL), 28,587 routed with spares (corrected in the specification) | 21,396 after synthesis at 833 ps, 25,468 routed (307 hold cells) | 21,816 after synthesis, 26,746 routed (1,085 hold buffers against the base's 3,254) |
 | stash depth | 16 planned, 8 to 24 | 24 | 24 | 24 |
-| DRC, LVS, routing | clean | no violation, LVS passed, no router marker, every window clean in our own check except the latch-up rule (drc-1) | the same | no violation on sign-off's draw, LVS passed, no router marker |
+| DRC, LVS, routing | clean | no violation, LVS passed, no router marker, every window clean in our own check except the latch-up rule (drc-1) | the same | no violation on sign-off's draw, every window clean in our own check but the latch-up rule, which tap-reach stands in for, LVS passed, no router marker (release-1.6) |
 | power | not a target | 53.5 mW on the workload, estimate | 60.5 mW, estimate (leakage 1.53 mW) | 50.8 mW, estimate (the 256x256 at 4.0 mW) |
 | narrower revision | east edge in by 1/20, about 53% | core 206.9 x 136.1 um, 54.4% routed, setup +71.0 ps (SS), hold +8.4 ps (FF), 52 nets rerouted by its change (eco-1) | not built at 1.2 GHz | none |
 
 ## Current release
 
-Release 1.5 is commit c54dbd9, and the commits after it change documents and
-run records only. It ships the layouts of release 1.4 unchanged, after the
-checks that a tape-out asks for. The release run release-1.5 signed off all
-three configurations under the release bars (SIGNOFF PASS, 30 checks passed each, control mutants 20 of 20 each). Older
-releases and every known weakness are described in *Releases of
-umq_filter*, the release notes.
+Release 1.6 is commit fed8231, and the commits after it change run records,
+documents and the checksums that `make check-layouts` holds. It adds the
+derivative with one log macro, `umq_filter_single_log`, and ships the base,
+the narrower revision and the 1.2 GHz grade unchanged (their layouts and
+views equal release 1.5's). The release run release-1.6 signed off all four
+configurations under the release bars (SIGNOFF PASS, 30 checks passed each,
+control mutants 20 of 20 each). Older releases and every known weakness are
+described in *Releases of umq_filter*, the release notes.
 
 | State | Item | Record |
 |---|---|---|
-| closed | Base, narrower revision and grade signed off under the release bars, layouts equal to releases 1.2 and 1.4 | release-1.5 |
-| closed | DRC on every window of each die by the kit deck, no marker in a rule that sign-off judges, and four more sign-off draws a die | drc-1, release-1.5 |
-| closed | Fabric-reset checks in the main testbench, control mutants 20 of 20 on every draw, no extra bench | tb-4 |
-| closed | The two IR figures traced: the stages price cells at default activity, sign-off's figure answers the limit | ir-1 |
-| closed | `make check-layouts` holds the grade's final DEF and netlist to release 1.4's too | release-1.5 |
-| open | The latch-up rule ACTIVE.LUP.1 is not judged by our window check, and its whole-die run did not end | drc-1 |
-| open | Sign-off's own draws reach about 46% of each die's windows | drc-1 |
-| open | Hold at FF passes by 7.7 ps on the base | *Releases of umq_filter*, section Known weaknesses |
+| closed | Derivative signed off under the release bars in the base's outline and pins: setup +57.1 ps (base +88.2), hold +7.1 ps at FF, 1,085 hold buffers (base 3,254) | single-1, release-1.6 |
+| closed | Both tops in lockstep over every testbench run, no output differs; the pairing cases in the directed run; the pipeline model checks every read of the single log | single-1, release-1.6 |
+| closed | Base, narrower revision and grade signed off again, layouts equal to releases 1.2 and 1.4, synthesis of the base byte-equal to release 1.5's | release-1.6 |
+| closed | Tap-reach rule (every cell within 30 um of a tap in its row) stands in for ACTIVE.LUP.1 on every die | release-1.6 |
+| closed | `make check-layouts` holds the derivative's final DEF and netlist too | release-1.6 |
+| open | Every path class of the derivative lost 20 to 75 ps against the base, not traced | single-1 |
+| open | Sign-off's own draws reach about 46% of each die's windows; the kit deck's whole-die latch-up run did not end | drc-1 |
+| open | Hold at FF passes by 7.7 ps on the base and 7.1 ps on the derivative | *Releases of umq_filter*, section Known weaknesses |
 
 ## Building and testing
 
