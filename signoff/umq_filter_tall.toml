@@ -1,0 +1,91 @@
+# Sign-off of umq_filter_tall, the derivative in a tall outline
+# The base's RTL under a thin top of the derivative's name, laid out at 1:1.6
+# (width to height) with the base's core area. Every instance sits one level
+# down, under u_filter. Outline, pin coordinates, macros, clock tree and wires
+# are its own, so there is no frozen comparison; the project's outline and
+# pin check holds the outline and each edge's pin order to the base's. The
+# layout is the finished one after an ECO round.
+include = "signoff/umq_filter_tall.limits.toml"
+design = "designs/umq_filter_tall.json"
+
+[files]
+synth = "build/umq_filter_tall/synth/umq_filter_tall.v"
+def = "build/umq_filter_tall/eco/umq_filter_tall.def"
+gds = "build/umq_filter_tall/eco/umq_filter_tall.gds"
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/umq_filter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/umq_filter.shift.sdc"]
+
+# Macro models
+# The kit's fakeram7_64x256 model is an empty stub and the others OR their
+# writes, so every macro is simulated with our own model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+# Clock gate cell model
+[sim]
+models = ["sim/cells/ICGx1_ASAP7_75t_R.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserted asynchronously, released through umq_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_filter.u_fab_reset_core_sync.*"]
+reason = "AHB-Lite HRESETn, which reaches the core domain only through its own umq_reset_sync"
+
+# Handshakes between core_clk and fab_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_filter.u_apply_fabric.apply_req", "u_filter.u_apply_core.apply_ack", "u_filter.u_status_fabric.status_req", "u_filter.u_status_core.status_ack"]
+reason = "four-phase request and acknowledge of the APPLY and STATUS handshakes, each into a umq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_filter.u_apply_fabric.req_seed0", "u_filter.u_apply_fabric.req_seed1"]
+reason = "the fabric copies of the seeds hold still while the APPLY request is high, and the core loads them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_filter.u_apply_core.taken_held"]
+reason = "the APPLY outcome holds still while the acknowledge is high, and the fabric takes it on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_filter.u_status_core.snapshot"]
+reason = "the status snapshot changes only while the acknowledge is low, and the fabric takes it on its synchronized acknowledge"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave supports no bursts, so it tells BUSY from IDLE and SEQ from NONSEQ by htrans[1] alone"
