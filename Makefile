@@ -37,6 +37,7 @@ FLOW_NETLIST := $(LAYOUT_NETLIST)
 -include model/model.mk
 include eco/narrow.mk
 include flow/single_log.mk
+include flow/tall.mk
 include flow/fast.mk
 include flow/drc.mk
 include tests/lockstep.mk
@@ -147,9 +148,9 @@ $(SIM_DIR)/%.pass: $(SIM_DIR)/inputs.sig
 # Sign-off
 SIGNOFF_CHECKS ?= checks
 
-# All four layouts: the base, its checks, the narrower ECO revision, whose
+# All five layouts: the base, its checks, the narrower ECO revision, whose
 # released layouts must equal release 1.2's, the 1.2 GHz grade, then the
-# derivative with one log macro.
+# derivative with one log macro and the derivative in a tall outline.
 signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
@@ -157,6 +158,7 @@ signoff: $(SIGNOFF_NEEDS)
 	$(MAKE) --no-print-directory check-layouts
 	$(MAKE) --no-print-directory fast-signoff
 	$(MAKE) --no-print-directory single-signoff
+	$(MAKE) --no-print-directory tall-signoff
 
 early: | $(EARLY_NEEDS)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/$(TOP).early -j $(SIGNOFF_JOBS)
@@ -291,7 +293,8 @@ ci-early: spares
 CI_STEPS := ci-function ci-mutants synth layout-synth place spares metal-placed equiv ci-early \
   check-floorplan fast-synth fast-place fast-spares fast-equiv fast-early fast-check-floorplan \
   single-ci-function lockstep single-synth single-place single-spares single-equiv single-early \
-  single-check-floorplan
+  single-check-floorplan tall-ci-function tall-synth tall-place tall-spares tall-equiv tall-early \
+  tall-check-floorplan tall-ci-outline
 
 ci: check-tools
 	@passed=0; \

@@ -440,17 +440,38 @@ if {$pin_width != $die_width} {
 # east edge, R0 on the west). The columns run west to east as the data flows,
 # each chain macro faces its key macro across a 12 um channel, each link macro
 # shares its key macro's column, u_sum1 shares u_sum0's, and the log macros of
-# the settings stand north with the last flush with the east edge.
-set plan {
-  u_key0 north MY   u_chain0 north R0   u_link0 south MY
-  u_key1 north MY   u_chain1 north R0   u_link1 south MY
-  u_sum0 north MY   u_sum1 south MY
+# the settings stand north with the last flush with the east edge. A layout
+# of its own floorplan gives these as macro_plan (side - for a macro flush
+# with neither edge), macro_rows (each row's wrappers west to east, which the
+# log macros of its side join) and macro_columns (pairs of one column).
+# A derivative under a thin top names the wrappers after its prefix.
+set prefix [expr {[info exists instance_prefix] ? $instance_prefix : ""}]
+if {![info exists macro_plan]} {
+  set macro_plan {
+    u_key0 north MY   u_chain0 north R0   u_link0 south MY
+    u_key1 north MY   u_chain1 north R0   u_link1 south MY
+    u_sum0 north MY   u_sum1 south MY
+  }
+  set macro_rows {{u_key0 u_chain0 u_key1 u_chain1 u_sum0}}
+  set macro_columns {u_key0 u_link0 u_key1 u_link1 u_sum0 u_sum1}
 }
-set order {u_key0 u_chain0 u_key1 u_chain1 u_sum0}
+set plan {}
+foreach {wrapper side orientation} $macro_plan {
+  lappend plan $prefix$wrapper $side $orientation
+}
+set rows {}
+foreach row $macro_rows {
+  lappend rows [lmap wrapper $row {string cat $prefix $wrapper}]
+}
 set east_macro {}
 foreach {name master column orientation} $log_macros {
-  lappend plan $name north $orientation
-  lappend order $name
+  set side [expr {$orientation in {R0 MY} ? "north" : "south"}]
+  lappend plan $name $side $orientation
+  set rows [lmap row $rows {
+    set first [lindex $row 0]
+    set first_side [lindex $plan [expr {[lsearch -exact $plan $first] + 1}]]
+    expr {$first_side eq $side ? [concat $row [list $name]] : $row}
+  }]
   if {$column eq "east"} {
     set east_macro $name
   }
@@ -477,26 +498,32 @@ foreach {wrapper side orientation} $plan {
     lappend faults "$wrapper is [$macro getOrient], not $orientation"
   }
   # flush: too close to the edge for a row beside its keep-out
+  if {$side eq "-"} {
+    continue
+  }
   set gap [expr {$side eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
   if {[microns $gap] >= $macro_keepout + $row_height} {
     lappend faults "$wrapper is not flush with the $side edge"
   }
 }
 if {[dict size $boxes] == [llength $plan] / 3} {
-  foreach west [lrange $order 0 end-1] east [lrange $order 1 end] {
-    if {[lindex [dict get $boxes $east] 0] < [lindex [dict get $boxes $west] 1]} {
-      lappend faults "$east does not lie east of $west"
+  foreach row $rows {
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      if {[lindex [dict get $boxes $east] 0] < [lindex [dict get $boxes $west] 1]} {
+        lappend faults "$east does not lie east of $west"
+      }
     }
   }
   foreach table {0 1} {
-    set channel [expr {[lindex [dict get $boxes u_chain$table] 0] - [lindex [dict get $boxes u_key$table] 1]}]
+    set channel [expr {[lindex [dict get $boxes ${prefix}u_chain$table] 0]
+                       - [lindex [dict get $boxes ${prefix}u_key$table] 1]}]
     if {abs($channel - 12.0) > 0.06} {
       lappend faults [format "the channel of table %d is %.2f um" $table $channel]
     }
   }
-  foreach {first second} {u_key0 u_link0 u_key1 u_link1 u_sum0 u_sum1} {
-    if {[lindex [dict get $boxes $first] 0] != [lindex [dict get $boxes $second] 0]} {
-      lappend faults "$second is not in the column of $first"
+  foreach {first second} $macro_columns {
+    if {[lindex [dict get $boxes $prefix$first] 0] != [lindex [dict get $boxes $prefix$second] 0]} {
+      lappend faults "$prefix$second is not in the column of $prefix$first"
     }
   }
   if {$east_macro eq ""
@@ -1277,12 +1304,14 @@ foreach macro $macros {
 # over the height that both cover. The rows south of the shorter chain macro
 # are open to logic.
 foreach table {0 1} {
-  if {![dict exists $wrapper_macros u_key$table] || ![dict exists $wrapper_macros u_chain$table]} {
+  set key ${prefix}u_key$table
+  set chain ${prefix}u_chain$table
+  if {![dict exists $wrapper_macros $key] || ![dict exists $wrapper_macros $chain]} {
     lappend faults "no channel of table $table to check, its macros were not found"
     continue
   }
-  set west [[dict get $wrapper_macros u_key$table] getBBox]
-  set east [[dict get $wrapper_macros u_chain$table] getBBox]
+  set west [[dict get $wrapper_macros $key] getBBox]
+  set east [[dict get $wrapper_macros $chain] getBBox]
   lappend blocked [list "the channel of table $table" [$west xMax] \
                      [expr {max([$west yMin], [$east yMin])}] [$east xMin] \
                      [expr {min([$west yMax], [$east yMax])}]]

@@ -81,7 +81,15 @@ set classes {
   other       {}                                    {}
 }
 
+# A derivative under a thin top names the base's instances after its prefix.
 proc path_class {start end} {
+  if {[info exists ::instance_prefix]} {
+    foreach name {start end} {
+      if {[string first $::instance_prefix [set $name]] == 0} {
+        set $name [string range [set $name] [string length $::instance_prefix] end]
+      }
+    }
+  }
   foreach {name start_pattern end_pattern} $::classes {
     if {($start_pattern eq {} || [regexp -- $start_pattern $start])
         && ($end_pattern eq {} || [regexp -- $end_pattern $end])} {

@@ -129,8 +129,8 @@ proc centroid {points} {
 }
 
 # Splits points into equal shares by x and gives each share's centroid.
-proc share_centroids {points shares} {
-  set sorted [lsort -real -index 0 $points]
+proc share_centroids {points shares {axis 0}} {
+  set sorted [lsort -real -index $axis $points]
   set count [llength $sorted]
   set found {}
   for {set share 0} {$share < $shares} {incr share} {

@@ -35,14 +35,21 @@ take_space [to_dbu [expr {$root_x - 4.0}]] [to_dbu $core_y0] \
   [to_dbu [expr {$root_x + 4.0}]] [to_dbu [expr {$core_y0 + 4.0}]]
 
 # targets
-# The fabric's clusters go to equal shares of its registers. Each lattice
+# The fabric's clusters go to equal shares of its registers, cut along the
+# longer side of their spread. Each lattice
 # point then gets a cluster at the cell of its diamond nearest to it, since
 # the point may lie on a macro, or one for each spare_dense_cells of its
 # cells at the centroids of equal shares of them. A point with under a twentieth of
 # that many cells gets none of its own. Cells left out of reach then get a
 # cluster at a time, each where it reaches the most of them.
 set targets {}
-foreach target [share_centroids $fabric $spare_fabric_clusters] {
+set spread {}
+foreach axis {0 1} {
+  set values [lsort -real [lmap point $fabric {lindex $point $axis}]]
+  lappend spread [expr {[lindex $values end] - [lindex $values 0]}]
+}
+set axis [expr {[lindex $spread 1] > [lindex $spread 0] ? 1 : 0}]
+foreach target [share_centroids $fabric $spare_fabric_clusters $axis] {
   lappend targets [list fab $target]
 }
 set origin_x [expr {($core_x0 + $core_x1) / 2}]

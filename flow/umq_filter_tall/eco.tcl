@@ -1,0 +1,2 @@
+# umq_filter_tall ECO round: the base's
+source flow/umq_filter/eco.tcl
