@@ -184,3 +184,52 @@ NETLIST_MODULE_FILES ?= build/handoff/$(TOP)/$(TOP).v $(SINGLE_HANDOFF)/$(SINGLE
 check-netlist-modules:
 	@$(CHECK_PYTHON) flow/check_netlist_modules.py $(NETLIST_MODULE_FILES)
 
+# Worst paths of two path classes, traced pair by pair in the base's metal
+# layout and in the derivative's final layout and at every stage before them
+# (flow/trace_paths.tcl). The class reports are made afresh in the trace
+# folder. The tree stages are also priced on global routes made in memory, as
+# the route stage prices them ahead of its repair. Nothing is written outside
+# the trace folder.
+TRACE_DIR := $(SINGLE_BUILD)/trace
+TRACE_CLASSES ?= wildcard probe-fanout
+TRACE_COUNT ?= 4
+TRACE_GROUPS ?= u_core.u_index.lookup_key* u_core.u_index.decide_hit* u_core.u_index.decide_stash_hit* \
+  u_core.u_scan.base* u_core.u_scan.winner_age* u_core.u_scan.match_lanes*
+TRACE_STAGES := floorplan/1_floorplan place/2_place cts/3_cts route/4_route finish/5_finish
+TRACE_BASE_ENV = FLOW_DESIGN=$(TOP) FLOW_BUILD=$(BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(LAYOUT_NETLIST)
+TRACE_SINGLE_ENV = FLOW_DESIGN=$(SINGLE_TOP) FLOW_BUILD=$(SINGLE_BUILD) FLOW_SDC=$(FUNC_SDC) \
+  FLOW_NETLIST=$(SINGLE_NETLIST)
+
+# $(call trace_classes,ENV,DATABASE,LABEL)
+trace_classes = $(1) FLOW_REPORT_DB=$(2) PATH_COUNT=30000 PATH_REPORT=$(TRACE_DIR)/$(3).classes.txt \
+  $(PNR) flow/path_classes.tcl > $(TRACE_DIR)/$(3).classes.log 2>&1 \
+  || { tail -n 20 $(TRACE_DIR)/$(3).classes.log; exit 1; }
+
+# $(call trace_layout,ENV,DATABASE,LABEL,SETTINGS)
+trace_layout = $(1) FLOW_REPORT_DB=$(2) TRACE_LABEL=$(3) TRACE_DIR=$(TRACE_DIR) \
+  TRACE_CLASSES='$(TRACE_CLASSES)' TRACE_COUNT=$(TRACE_COUNT) TRACE_GROUPS='$(TRACE_GROUPS)' \
+  TRACE_LISTS='$(TRACE_DIR)/single.classes.txt $(TRACE_DIR)/base.classes.txt' $(4) \
+  $(PNR) flow/trace_paths.tcl > $(TRACE_DIR)/$(3).log 2>&1 \
+  || { tail -n 20 $(TRACE_DIR)/$(3).log; exit 1; }
+
+.PHONY: single-trace-paths
+single-trace-paths:
+	@mkdir -p $(TRACE_DIR)
+	@$(call trace_classes,$(TRACE_BASE_ENV),$(BUILD)/metal/6_metal.odb,base)
+	@$(call trace_classes,$(TRACE_SINGLE_ENV),$(SINGLE_FINAL_DB),single)
+	@for stage in $(TRACE_STAGES); do \
+	  name=$${stage%/*}; \
+	  $(call trace_layout,$(TRACE_BASE_ENV),$(BUILD)/$$stage.odb,base.$$name); \
+	  $(call trace_layout,$(TRACE_SINGLE_ENV),$(SINGLE_BUILD)/$$stage.odb,single.$$name,\
+	    TRACE_REFERENCE=$(TRACE_DIR)/base.$$name.tsv); \
+	done
+	@$(call trace_layout,$(TRACE_BASE_ENV),$(BUILD)/cts/3_cts.odb,base.cts-routes,TRACE_PARASITICS=global_routing)
+	@$(call trace_layout,$(TRACE_SINGLE_ENV),$(SINGLE_BUILD)/cts/3_cts.odb,single.cts-routes,\
+	  TRACE_PARASITICS=global_routing TRACE_REFERENCE=$(TRACE_DIR)/base.cts-routes.tsv)
+	@$(call trace_layout,$(TRACE_BASE_ENV),$(BUILD)/metal/6_metal.odb,base.metal)
+	@$(call trace_layout,$(TRACE_SINGLE_ENV),$(SINGLE_FINAL_DB),single.$(SINGLE_FINAL),\
+	  TRACE_REFERENCE=$(TRACE_DIR)/base.metal.tsv)
+	@grep -A14 '^classes:' $(TRACE_DIR)/base.classes.txt | sed 's/^/base /'
+	@grep -A14 '^classes:' $(TRACE_DIR)/single.classes.txt | sed 's/^/derivative /'
+	@cat $(TRACE_DIR)/single.$(SINGLE_FINAL).compare.txt
+	@echo 'single-trace-paths: reports in $(TRACE_DIR)'
