@@ -371,3 +371,64 @@ with the base's records to go on. D1 to D4 are its faults.
        (sign-off's bench, coverage and mutant runs, make single-bench,
        make lockstep-full, check-reset); the pipeline model's run of the
        derivative's log (make model)
+
+Review of the derivative in a tall outline
+------------------------------------------
+
+The plan of the derivative umq_filter_tall was read against the base's
+settings and the derivative's first floorplan. T1 to T3 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The first floorplan set the 162 result pins between the log macros at
+       the base's pitch of 0.288 um. u_log1 stands at y 0 to 84 um of the
+       core and u_log0 at 131.76 to 215.76 um, so the space between their
+       keep-outs, less 1 um at each end, is 41.76 um. The pins need
+       161 x 0.288 = 46.37 um, so only 146 fit, and the top 16 would land in
+       front of u_log0, where M4 is blocked. The macros cannot move apart,
+       because the two rows and the band fill the height.
+     - medium
+     - The floorplan script derives the pitch as the largest whole number of
+       M4 tracks (0.048 um) that fits the space. That is 0.240 um, 5 tracks
+       and 38.64 um for all the pins, and the floorplan stage prints it. In
+       the layout the south macros stand 1.08 um higher (mirrored macros
+       need the half-step grid to keep their pins on tracks), so the space
+       is 40.68 um and the pins are centred in it, at y 91.26 to 129.90 um
+       of the die.
+     - make check-floorplan, rule pin-sides (result pins evenly spaced and
+       in bit order), and make check-outline, rule pin-order
+   * - T2
+     - The first floorplan's columns were too narrow for the macros with
+       their keep-outs. The tables need 49.4 um (2 + 16.72 + 12 + 16.72 + 2),
+       not 48. The summary column then leaves 8.7 um between the keep-outs of
+       u_sum0 and u_log0, a piece of row under 14 um that the tap step drops,
+       so lane logic placed beside each summary macro would have no rows.
+     - low
+     - The floorplan script derives the column edges from the macro widths,
+       the channel and the keep-outs. The summary macros stand at the north
+       and south edges with their lane logic in the rows between each macro
+       and the band, and the 8.7 um gap is left as a wire channel.
+     - make check-floorplan, rules macro-orientation (rows west to east,
+       12 um channels, shared columns, flush edges) and keep-outs, and the
+       placement recorded in tall-1
+   * - T3
+     - The thin top puts every instance one level down, so u_key0 becomes
+       u_filter.u_key0. Settings that name instances from the top (sign-off's
+       crossings, the flow's macro lookup, the clock columns, the scan and
+       clock checks and the path classes) would match nothing, and the
+       floorplan would stop with no fakeram_256x128 found under u_key0.
+     - low
+     - The derivative's settings take the prefix ``u_filter.``
+       (``instance_prefix``), and its log macros, clock columns and
+       sign-off crossings name their instances under it. The base's settings
+       are unchanged.
+     - the derivative's first floorplan, which found all ten macros, and
+       sign-off's crossing checks, which pass at its level

@@ -10,8 +10,11 @@ registers. The internal organization is in the specification.
 
 The derivative umq_filter_single_log, which keeps the log in one memory macro,
 behaves as umq_filter at every port and register, cycle for cycle: the same
-ports, port budgets, register map, ID value, modes and cycle counts.
-Everything below holds for both.
+ports, port budgets, register map, ID value, modes and cycle counts. The
+derivative in a tall outline, umq_filter_tall, is the base's RTL under a thin
+top of its own name, so every port and register behaves as the base's, cycle
+for cycle. Only the top module's name and the pin coordinates differ.
+Everything below holds for all three.
 
 Ports
 -----
@@ -420,8 +423,8 @@ fixes, not the layouts. The 1.2 GHz grade is a layout of its own of the same
 RTL and reads 0x00001801 as the base does, although it never had a metal
 change. Software that must tell the grades apart reads the chip's own
 identification, which names the grade that the chip was built with. The same
-holds for the derivative with one log macro (umq_filter_single_log), which
-reads 0x00001801 too.
+holds for the derivative with one log macro (umq_filter_single_log) and the
+derivative in a tall outline (umq_filter_tall), which read 0x00001801 too.
 
 A CONTROL read gets OKAY and zero in every state, also while an APPLY is
 pending or the core is in reset, and changes nothing.

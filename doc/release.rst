@@ -12,8 +12,10 @@ change of the RTL since the freeze. Release 1.3 adds a 1.2 GHz grade of the
 base, and release 1.4 lays that grade out again with far fewer hold buffers
 and less leakage. Release 1.6 adds a derivative with one log macro,
 umq_filter_single_log, in the base's outline and pins. What the views carry
-and what the chip must constrain is described in *Integration of umq_filter*. What is known to be weak today is
-listed in section Known weaknesses at the end.
+and what the chip must constrain is described in *Integration of
+umq_filter*. Section Figures by configuration gives every configuration's
+figures against the targets as they stand, and what is known to be weak
+today is listed in section Known weaknesses at the end.
 
 Release 1.6
 -----------
@@ -1099,6 +1101,168 @@ Thinnest margin
 The thinnest margin was hold at FF, +8.5 ps on the base and +7.5 ps on the
 narrower revision, against the 8 ps of uncertainty already in the
 constraints.
+
+Figures by configuration
+------------------------
+
+These are the figures of each configuration against the targets as they
+stand, each from the run that heads its column: eco-1 for the base (the run
+that signed off metal revision 1), recover-4 for the 1.2 GHz grade and
+single-1 for the derivative with one log macro. The release runs
+release-1.4 to release-1.6 read the same for the base and the grade,
+release-1.3 the same for the base, and release-1.6 the same for the
+derivative. Timing is sign-off's, at SS (0.63 V, 100 C) with 5% OCV, in the
+functional mode unless the row says otherwise. The SRAMs have typical-only
+views and the specification's power estimates, so timing into and out of
+them, power and IR drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 21 21 22
+
+   * - Target
+     - Specification
+     - Base (eco-1)
+     - Grade (recover-4)
+     - Single log (single-1)
+   * - core_clk
+     - 943 ps (1.06 GHz), grade 833 ps (1.2 GHz)
+     - setup slack +88.2 ps (func, SS)
+     - setup slack +33.4 ps (func, SS)
+     - setup slack +57.1 ps (func, SS)
+   * - fab_clk
+     - 2.0 ns
+     - met within the same slack
+     - met within the same slack
+     - met within the same slack
+   * - scan shift mode
+     - 10 ns on both clocks
+     - setup slack +704.5 ps
+     - setup slack +674.4 ps
+     - setup slack +728.2 ps
+   * - hold, SS and FF
+     - met with 8 ps uncertainty
+     - +24.1 ps (SS), +7.7 ps (FF)
+     - +37.2 ps (SS), +12.1 ps (FF)
+     - +28.3 ps (SS), +7.1 ps (FF)
+   * - port budgets
+     - 380 ps on headers and probes, 425 ps on results, 1.0 ns on AHB-Lite
+     - constrained and met (sign-off's sdc and slack items)
+     - constrained and met, result_ready +33.4 ps
+     - constrained and met, result_data +153.9 ps
+   * - port registers
+     - within 30 ps of the mean arrival
+     - 14.0 ps (SS), 8.8 ps (FF)
+     - 18.2 ps (SS), 11.5 ps (FF)
+     - 15.6 ps (SS), 8.8 ps (FF)
+   * - core clock skew
+     - 80 ps
+     - 32.1 ps (SS), 20.9 ps (FF), over every sink, the macros included
+     - 43.7 ps (SS), 27.6 ps (FF)
+     - 31.9 ps (SS), 20.4 ps (FF), u_log's clock pin included
+   * - insertion delay
+     - 350 ps
+     - 282.0 ps (SS)
+     - 290.9 ps (SS)
+     - 291.0 ps (SS)
+   * - SLVT share
+     - at most 35% of cells
+     - 2.3%
+     - 2.0%
+     - 3.2%
+   * - outline
+     - 1.6:1, die at most 31,200 um2, the grade in the base's outline and pins
+     - core 217.8 x 136.1 um, die 31,190.7 um2
+     - the base's, every pin shape equal (frozen check,
+       ``make compare-abstracts``)
+     - the base's, every pin shape equal (frozen check,
+       ``make compare-abstracts``)
+   * - utilization
+     - 50% of the placed scan netlist
+     - 50.0% placed without spares, 51.4% routed with them
+     - 50.0% placed, 50.7% routed
+     - 50.2% placed against the base's target of 50%, 51.2% routed
+   * - spare cells
+     - about 1 to 2% of the cells, every cell within 30 um of a cluster
+     - 561 cells (2.0%) in 33 clusters, 82.3 um2, worst reach 28.9 um
+       (spares-1), 20 of them taken by metal revision 1
+     - 561 cells in 33 clusters, worst reach 29.8 um, all free
+     - 595 cells in 35 clusters, every row within reach, all free
+   * - metal-only change
+     - cells and places, fill included, as in release 1.1
+     - 0 cells added, removed, resized or moved, 48 nets rerouted
+     - not applicable, the grade is a layout of its own
+     - not applicable, a layout of its own
+   * - register map
+     - CONTROL read OKAY and zero, ID 0x00001801
+     - bench and gate-level simulation of the changed netlist pass
+     - the same, ID 0x00001801
+     - the same, ID 0x00001801
+   * - ports and registers of the derivative
+     - the base's at every port and register, cycle for cycle
+     -
+     -
+     - both tops in lockstep over every testbench run, no output differs
+       (``make lockstep-full``)
+   * - signal layers
+     - M1 to M7
+     - routing check passed
+     - routing check passed
+     - routing check passed
+   * - static IR drop
+     - 2% per rail
+     - 0.74% (4.7 mV), estimate, and 1.07% with the cells at the
+       specification's estimate (ir-1)
+     - 0.75% (4.7 mV), estimate, and 1.38% with the cells at the
+       specification's estimate (ir-1)
+     - 0.77% (4.9 mV), estimate, and 0.51% within 5 um of u_log
+   * - insert or exact probe rate
+     - one every 2 cycles
+     - 2.00 cycles an operation
+     - 2.00
+     - 2.00
+   * - exact probe latency
+     - 6 cycles
+     - 5
+     - 5
+     - 5
+   * - wildcard latency
+     - 72 cycles
+     - 70
+     - 70
+     - 70
+   * - planned size
+     - about 48,000 cells, corrected in the specification
+     - 21,312 after synthesis of the layouts' RTL (21,207 for the shipped
+       RTL), 28,587 routed with spares
+     - 21,396 after synthesis at 833 ps, 25,468 routed (307 hold cells)
+     - 21,816 after synthesis, 26,746 routed (1,085 hold buffers against the
+       base's 3,254)
+   * - stash depth
+     - 16 planned, 8 to 24
+     - 24
+     - 24
+     - 24
+   * - DRC, LVS, routing
+     - clean
+     - no violation, LVS passed, no router marker, every window clean in our
+       own check except the latch-up rule (drc-1)
+     - the same as the base
+     - no violation on sign-off's draw, every window clean in our own check
+       but the latch-up rule, for which tap-reach stands in, LVS passed, no
+       router marker (release-1.6)
+   * - power
+     - not a target
+     - 53.5 mW on the workload, estimate
+     - 60.5 mW, estimate (leakage 1.53 mW)
+     - 50.8 mW, estimate (the 256x256 at 4.0 mW)
+
+The narrower revision's figures are those of eco-1 in section Release 1.2,
+with the rows that its change did not move in section Release 1.1. Its east
+edge is moved in by 1/20 against a target of about 53% utilization, and it
+reads a core of 206.9 x 136.1 um, 54.4% routed, setup slack +71.0 ps at SS,
+hold slack +8.4 ps at FF and 52 nets rerouted by its change. It was not
+built at 1.2 GHz and has no derivative.
 
 Known weaknesses
 ----------------
