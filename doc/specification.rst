@@ -1885,3 +1885,210 @@ With them the hold buffers fell from at least 4,374 to 1,085 (the base has
 3,254) and the routed cells from 31,268 to 26,746 (run single-1). The levers
 of the 1.2 GHz grade that are not listed (hold runs merged into hold cells,
 Vt moves) were not needed and stay off.
+
+Derivative in a tall outline
+----------------------------
+
+The derivative umq_filter_tall is the base's shipped RTL laid out for a slot
+that is taller than it is wide. Its outline is 1:1.6 (width to height) with
+the base's core area, so the die stays within the base's 31,200 um2. Ports,
+function, interface, register map (ID 0x00001801), modes, clocks, port
+budgets, uncertainty, skew and insertion-delay targets, cycle counts and the
+ten macros are the base's, at 1.06 GHz. Every pin keeps its edge and its
+order along that edge. Cells, macro places, pin coordinates, power grid,
+clock tree and wires are its own. The base, the narrower revision, the
+1.2 GHz grade and the derivative with one log macro are not changed by it.
+
+Thin top
+~~~~~~~~
+
+The level and its top module are both ``umq_filter_tall``, so that its GDS
+top cell, LEF macro, Liberty cell and netlist top module can sit in one chip
+library beside the base's and the single-log derivative's. The top
+(``rtl/umq_filter_tall.sv``) instantiates ``umq_filter`` as ``u_filter`` with
+every port connected, and no other RTL file changes, so synthesis gives the
+base's cells (21,207) one level down. Every instance then carries the prefix
+``u_filter.`` in the flat netlist. The derivative's settings name it
+(``instance_prefix``), and its log macros, clock columns, floorplan rules,
+path classes and the crossings of its sign-off configuration take it, while
+the base's settings stay as they are.
+
+Outline
+~~~~~~~
+
+The base's core area, 29,666 um2 from the frozen RTL's placed scan netlist
+(14,833 um2) at 50%, gives a height of the square root of 29,666 x 1.6,
+217.87 um, and a width of 136.17 um. Both round down to whole rows (0.27 um)
+and sites (0.054 um), as the base's do, to 806 rows and 2,521 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core
+     - 136.134 x 217.620 um, 29,625.5 um2
+   * - die, 2.16 um margin on every side
+     - 140.454 x 221.940 um, 31,172.4 um2
+   * - one more row
+     - die 222.210 um high, 31,210.3 um2, over the 31,200 um2 goal
+
+Floorplan
+~~~~~~~~~
+
+The data flow still runs west to east, from the header and probe pins to the
+result pins, but across the short side. Two 84 um macros fit one above the
+other in the 217.6 um height, so the ten macros stand in a north row and a
+south row, and a logic band across the middle carries the data flow east.
+Every macro faces the band with its read data. The fakeram pins lie on the
+west edge with read data lowest and address and clock highest, so the north
+macros stand as drawn (R0) or mirrored about the y axis (MY), and the south
+macros are mirrored about the x axis as well (MX, R180).
+
+The columns follow from the macro widths, the 12 um channel between a key
+macro and its chain macro, and the 2 um keep-outs. The script
+(``flow/umq_filter_tall/floorplan.tcl``) finds each macro by its master and
+wrapper and derives every edge from those sizes.
+
+.. list-table:: Macros, in core coordinates
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+   * - u_key0, u_key1
+     - MY, R180
+     - 26.03 to 42.75
+     - 131.76 to 215.76, 1.08 to 85.08
+   * - u_chain0, u_chain1
+     - R0, MX
+     - 54.76 to 71.48
+     - 129.60 to 171.60, 46.44 to 88.44
+   * - u_link0, u_link1
+     - R0, MX
+     - 54.76 to 63.12
+     - 174.96 to 216.96, 1.08 to 43.08
+   * - u_sum0, u_sum1
+     - MY, R180
+     - 73.44 to 106.69
+     - 170.64 to 217.44, 1.08 to 47.88
+   * - u_log0, u_log1
+     - R0, MX
+     - 119.39 to 136.11
+     - 131.76 to 215.76, 1.08 to 85.08
+
+The west column (x 0 to 24 um) holds the request registers, the arbiter, the
+hash and the stash, next to the header and probe pins, and the register
+slave, the crossings and the reset synchronizers in the south-west. The
+tables take 49.4 um (2 + 16.72 + 12 + 16.72 + 2). Each chain macro stands
+nearer the band than its link macro, so the chain's read data are nearest
+the band. The summary macros stand at the north and south edges, and their
+lane logic takes the rows between each and the band. The log macros stand
+flush with the east edge. Between the summary and log macros' keep-outs
+8.7 um remain, a row piece under 14 um that the tap step drops, so that gap
+is a wire channel, with the summary's pins on its west side and the log's on
+its east side.
+
+Macros go on the site grid in x and on a grid of 8 rows (2.16 um) in y,
+where their pins meet the M4 tracks. A macro mirrored about the x axis has
+its pins 0.024 um off the tracks on that grid, so the south macros take the
+grid moved up by half a step, which is why they stand at 1.08 um and not at
+the core's edge. The band runs between the keep-outs of the log macros, at
+y 87.08 to 129.76 um of the core, 42.68 um high. The base carried the same
+flows 218 um along a band of about 45 um. Here they travel 136 um. Over the
+macros only M5 to M7 are free, and M6 is the only horizontal signal layer
+there, so the band's congestion was read first at global route.
+
+Pins
+~~~~
+
+West and east pins are on M4 and south pins on M5, on whole tracks, in the
+base's order along each edge.
+
+.. list-table:: Pins, in die coordinates
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Pitch
+     - Span
+   * - west, from north to south
+     - 212 headers and probes
+     - 0.720 um (15 tracks)
+     - y 186.54 to 34.62 um, centred on the band
+   * - east, from south to north
+     - 162 results
+     - 0.240 um (5 tracks)
+     - y 91.26 to 129.90 um, between the log macros
+   * - south, from west to east
+     - 107 register slave, resets, clocks and scan
+     - 0.480 um (10 tracks)
+     - x 2.65 to 53.53 um, core_clk at the corner
+
+The header and probe pins are centred on the band, where the request
+registers and the stash meet the data flow. The result pins stand between
+the log macros' keep-outs less 1 um at each end, 40.68 um. The base's
+0.288 um would need 46.37 um, so the pitch is the largest whole number of
+tracks that fits, 0.240 um (38.64 um in all), centred in that space. The
+south pins keep to the west part of the edge next to the register slave, and
+where they lie in front of u_key1 they leave on M5 over it.
+
+Clock
+~~~~~
+
+The ``core_clk`` pin stays at the south-west corner. The tree is the base's
+by construction: a root buffer at the pin, a feed to a driver in the middle
+of a horizontal trunk, and a tap for each column (west logic, tables,
+summary, log), split at the west edges of u_key0, u_sum0 and u_log0. The
+trunk runs along the band at y 110.0 um of the die, on M6 and M7. Each
+macro's clock pin hangs on its column's tap, and the targets are measured
+over every ``core_clk`` sink, macros included. The farthest sink, u_log0's
+clock pin at the top of its pin edge, is about 118 um east and 215 um north
+of the pin.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grid is the base's by layer, width and pitch, with M5 straps over every
+macro's M4 supply bars and the M7 and M8 straps as the block's supply pins.
+The M8 straps now run across the short side, 20 a net of 140 um. The
+macro power estimates and the 2% per rail are the base's.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The derivative runs the base's stages from its own settings
+(``flow/umq_filter_tall/setup.tcl``), which start from the base's. Besides
+the outline, floorplan, pins and clock columns above, it changes two
+settings and adds one step, each for a cause seen in an earlier layout (run
+tall-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Setting
+     - Cause
+   * - five fabric spare clusters
+     - The fabric registers spread 62 um up the west column (the base's
+       spread 31 um along the south edge), and four equal shares of them
+       left one register out of the 30 um reach. The shares are also
+       cut along the longer side of the registers' spread, which is the
+       base's x.
+   * - hold repair of missed ends only
+     - Of the first layout's 4,699 hold buffers, 3,825 sat on scan inputs,
+       and the tree, route and ECO repairs padded ends that already met the
+       10 ps margin (the ECO round alone added 1,260).
+   * - slew repair in the ECO round
+     - In the second layout a hold buffer of the route stage drove one write
+       data bit into both log macros, from the band to the north and the
+       south row, at 369 ps slew at SS in sign-off's extraction against the
+       320 ps limit. The ECO round repairs every driver over 80% of its slew
+       limit on the extracted wires.
+
+The other levers of the earlier layouts (kept port buffers, estimates from
+the extraction rules, chains by clock leaf, spare reach over the rows) were
+not taken, since the first layout showed none of their faults: sign-off's
+electrical check found every port buffered, the routed and extracted hold
+differed by 1.1 ps, and every cell was within reach of a spare cluster.

@@ -6,29 +6,33 @@
 
 DRC_SWEEP_DIR := build/drc-sweep
 DRC_SWEEP_JOBS ?= 4
-DRC_CONFIGS := $(TOP) $(TOP)_narrow $(TOP)_fast $(SINGLE_TOP)
+DRC_CONFIGS := $(TOP) $(TOP)_narrow $(TOP)_fast $(SINGLE_TOP) $(TALL_TOP)
 DRC_GDS_$(TOP) := $(BUILD)/metal/$(TOP).gds
 DRC_GDS_$(TOP)_narrow := $(NARROW_BUILD)/metal/$(TOP).gds
 DRC_GDS_$(TOP)_fast := $(FAST_BUILD)/$(FAST_FINAL)/$(TOP).gds
 DRC_GDS_$(SINGLE_TOP) := $(SINGLE_BUILD)/$(SINGLE_FINAL)/$(SINGLE_TOP).gds
+DRC_GDS_$(TALL_TOP) := $(TALL_BUILD)/$(TALL_FINAL)/$(TALL_TOP).gds
 # sign-off's names of the configurations, which name its default run folders
 DRC_NAME_$(TOP) := $(TOP)
 DRC_NAME_$(TOP)_narrow := $(TOP)-narrow
 DRC_NAME_$(TOP)_fast := $(TOP)_fast
 DRC_NAME_$(SINGLE_TOP) := $(SINGLE_TOP)
+DRC_NAME_$(TALL_TOP) := $(TALL_TOP)
 
 # Seeds of each configuration's draws, picked by the windows that they add
 # (runs/drc-1.rst)
 DRC_SEEDS_$(TOP) := 15 28 10 6
 DRC_SEEDS_$(TOP)_narrow := 8 13 10 15
 DRC_SEEDS_$(TOP)_fast := 15 29 8 18
-# The derivative's draws take the grade's first two seeds, not picked for it.
+# The derivatives' draws take the grade's first two seeds, not picked for
+# them.
 DRC_SEEDS_$(SINGLE_TOP) := 15 29
+DRC_SEEDS_$(TALL_TOP) := 15 29
 
 DRC_DRAWS := $(foreach config,$(DRC_CONFIGS),$(addprefix $(config)-seed,$(DRC_SEEDS_$(config))))
 $(foreach config,$(DRC_CONFIGS),$(eval DRC_DRAW_DIRS_$(config) := \
   $(addprefix $(DRC_SWEEP_DIR)/$(config)-seed,$(DRC_SEEDS_$(config)))))
-DRC_LAYOUTS := metal narrow-metal fast-$(FAST_FINAL) $(FAST_DESIGN) single-$(SINGLE_FINAL)
+DRC_LAYOUTS := metal narrow-metal fast-$(FAST_FINAL) $(FAST_DESIGN) single-$(SINGLE_FINAL) tall-$(TALL_FINAL)
 
 .PHONY: drc-sweep drc-windows drc-full $(addprefix drc-draw-,$(DRC_DRAWS))
 drc-sweep: $(addprefix drc-draw-,$(DRC_DRAWS))
