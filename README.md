@@ -28,7 +28,8 @@ The picture shows the base after routing. It is made by `make doc-picture`
 from the finished layout of the release run release-1.1, whose cells and
 places release 1.2 keeps. The layout of the derivative with one log macro,
 with u_log in the north-east corner, is `doc/layout-single-log.png`
-(`make single-doc-picture`, single-1).
+(`make single-doc-picture`, single-1), and that of the derivative in a tall
+outline `doc/layout-tall.png` (`make tall-doc-picture`, tall-1).
 
 ## Targets and measured results
 
@@ -105,9 +106,13 @@ through its placement and spares (synthesis at 833 ps, equivalence in two
 steps, early sign-off, floorplan rules), and for the derivative with one
 log macro: sign-off's design and bench checks at its level, the lockstep of
 both tops on two runs of the testbench, its synthesis, placement and spares,
-equivalence in two steps, early sign-off and floorplan rules. CI calls it
-from `.ci/run`, which installs what it uses. On this machine the whole of
-`.ci/run` took 14 minutes from a fresh clone of 1f662b3, 24 steps.
+equivalence in two steps, early sign-off and floorplan rules, and for the
+derivative in a tall outline: sign-off's design and bench checks at its
+level, its synthesis, placement and spares, equivalence in two steps, early
+sign-off, floorplan rules and the outline and pin check. CI calls it
+from `.ci/run`, which installs what it uses. On this machine `make ci` took
+19.8 minutes for its 32 steps from a fresh clone of df501d1, with a sign-off
+run and a layout beside it, within the 20 minutes that CI is held to.
 
 | Target | What it does |
 |---|---|
@@ -116,15 +121,16 @@ from `.ci/run`, which installs what it uses. On this machine the whole of
 | `make narrow-finish`, `narrow-metal`, `narrow-handoff`, `narrow-signoff` | the narrower revision in `build/umq_filter_narrow/`, its views, and its sign-off run followed by its project checks, the pin comparison and `make narrow-logic` (its logic against the base's), as *Integration of umq_filter*, section Narrower revision, describes |
 | `make fast-synth`, `fast-place`, `fast-eco`, `fast-handoff`, `fast-signoff`, `fast-paths`, `fast-census`, `fast-hold-parts` | the 1.2 GHz grade in `build/umq_filter_fast/`: synthesis at 833 ps, the layout stages ending with an eco round of hold repair, its views, its sign-off run with `make fast-checks`, the 30 worst setup endpoints of a stage (`PATH_STAGE=STAGE`) by path class, the hold cells by class, and the parts of every hold check under one estimate of the wires |
 | `make single-synth`, `single-eco`, `single-handoff`, `single-signoff`, `single-paths`, `single-edge-congestion`, `single-ir-near-log` | the derivative with one log macro in `build/umq_filter_single_log/`: synthesis of `designs/umq_filter_single_log.json`, the base's stages with its settings ending with an ECO round, its views, its sign-off run with `make single-checks`, its setup endpoints by path class, the route demand at the log macro's pin edge and the IR drop near it |
+| `make tall-synth`, `tall-eco`, `tall-handoff`, `tall-signoff`, `tall-paths`, `tall-region-congestion`, `check-outline` | the derivative in a tall outline in `build/umq_filter_tall/`: synthesis of `designs/umq_filter_tall.json`, the base's stages with its own floorplan and settings ending with an ECO round, its views, its sign-off run with `make tall-checks`, its setup endpoints by path class, the route demand over the band and the key-to-chain channels with its map, and its outline, die area, pin edges and pin order against the base's |
 | `make single-bench`, `lockstep`, `lockstep-full` | the testbench's runs at the derivative's level, and both tops driven in lockstep with every output compared every cycle (two runs for CI, or all) |
-| `make signoff` | every stage from a clean checkout, the base's sign-off run and `make checks`, then `make narrow-signoff`, `check-layouts`, `fast-signoff` and `single-signoff` |
+| `make signoff` | every stage from a clean checkout, the base's sign-off run and `make checks`, then `make narrow-signoff`, `check-layouts`, `fast-signoff`, `single-signoff` and `tall-signoff` |
 | `make checks`, `check-cases` | the project's own checks (scan shift, four-state reset, floorplan, spare and scan rules on the changed layout, utilization, SLVT share, clock tree), and each of them run once on a bad input from `tests/cases`, which it must fail |
 | `make equiv` | equivalence of the synthesis with the RTL, then of the changed placed netlist with the synthesis |
 | `make metal-routes`, `compare-timing REFERENCE_SIGNOFF=DIR` | nets that the metal change routed anew in each revision, and slack through the change and clock arrivals against an earlier release's sign-off runs |
 | `make check-layouts`, `compare-abstracts REFERENCE_HANDOFF=DIR`, `check-netlist-modules` | the released layouts' DEF and netlists against their checksums in `flow/released_layouts.md5` (release 1.2 for both revisions, 1.4 for the grade, 1.6 for the derivative), the outline and pin shapes of each abstract against an earlier release's (the grade's and the derivative's against the base's), and the base's and the derivative's hand-off netlists read together, failing on a module that both define differently |
 | `make drc-sweep`, `drc-windows`, `drc-full`, `drc-full-lup` | further draws of sign-off's DRC on each die (seeds in `flow/drc.mk`) with their verdicts and the windows each draw checked, and the kit flow's deck on every window of each die, with its latch-up rule on the whole die |
 | `make ir-compare`, `fast-ir-compare` | the static IR drop of the signed-off layout on the stages' inputs, on sign-off's and on the specification's estimate, side by side |
-| `make doc-picture`, `spare-picture`, `fast-doc-picture`, `single-doc-picture` | the pictures in `doc/` (see Documents) |
+| `make doc-picture`, `spare-picture`, `fast-doc-picture`, `single-doc-picture`, `tall-doc-picture` | the pictures in `doc/` (see Documents) |
 | `make model` | the Murphi models of the messages and the pipeline, outside CI, which need the Debian package rumur (`apt-get install rumur`) |
 
 The project needs the installed sign-off command `signoff`, which judges
@@ -137,15 +143,16 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 
 | File | Contents |
 |---|---|
-| `doc/specification.rst` | the specification, with floorplan, clocking, sizes and margins, late changes, the 1.2 GHz grade and the derivative with one log macro |
+| `doc/specification.rst` | the specification, with floorplan, clocking, sizes and margins, late changes, the 1.2 GHz grade and the two derivatives |
 | `doc/interface.rst` | what is seen at the ports and registers |
-| `doc/integration.rst` | notes for chip integration, the narrower revision, the grade and the derivative included |
+| `doc/integration.rst` | notes for chip integration, the narrower revision, the grade and the derivatives included |
 | `doc/release.rst` | release notes of releases 1.0 to 1.6, the figures of each configuration and the known weaknesses |
 | `doc/design_review.rst` | faults found in the plan and what covers them |
 | `doc/models.rst` | the Murphi models |
 | `doc/layout.png` | the base after routing (`make doc-picture`, release-1.1's finished layout) |
 | `doc/spares.png` | the spare clusters of the base with their 30 um reach (`make spare-picture`) |
 | `doc/layout-single-log.png` | the final layout of the derivative with one log macro, from single-1 (`make single-doc-picture`) |
+| `doc/layout-tall.png` | the final layout of the derivative in a tall outline, from tall-1 (`make tall-doc-picture`) |
 | `doc/layout-fast.png` | the final layout of the 1.2 GHz grade of release 1.4, from recover-4 (`make fast-doc-picture`) |
 | `runs/runs.rst` | the table of runs and their records |
 | `tools/README.rst` | the team's tools, their versions and which step each runs |
