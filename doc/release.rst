@@ -1289,13 +1289,40 @@ Timing margins
   any such net whose wide wire keeps a fault, which release 1.0's narrower
   revision needed for one net and release 1.1 did not (run record clock-2).
 
+The derivative in a tall outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative umq_filter_tall is signed off (run record tall-1) but not
+released: no release run from a fresh clone was made, its hand-off views
+were not written or read back, ``make drc-full`` did not run on its die, and
+``make check-layouts`` does not hold its layout.
+
+- At placement every class but the SRAM-to-SRAM paths loses margin against
+  the base, the summary's writes 94 ps and the probe fan-out 65 ps, because
+  the data flow crosses the band and the logic of one flow stands 40 to
+  110 um apart. The tree and route repairs recover every class, so the
+  final layout keeps more margin than the base in each.
+- Hold at FF passes by 8.6 ps, about as thin as the base's 7.7 ps.
+- The ECO round's slew repair was added for one hold buffer that drives a
+  write-data bit into both log macros. The route stage's hold repair can
+  still place such a buffer on a net that spans both macro rows, and only
+  the ECO round catches its slew.
+- The IR drop near the north and south macro rows was not read from the
+  map, only sign-off's figure for the die (0.51%).
+
 The derivative with one log macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Every path class of the flow's reading lost 20 to 75 ps against the base
   but the summary's and the AHB slave's (run record single-1). Sign-off
-  reads +57.1 ps against the base's +88.2 ps. The cause was not traced
-  beyond the layout being its own, with a third of the base's hold buffers.
+  reads +57.1 ps against the base's +88.2 ps. The two largest losses were
+  traced on the released layouts (run record single-2). The wildcard class
+  lost the route stage's repair, which worked on the base only because its
+  tree stage had slowed that logic below the 20 ps margin. The worst
+  probe-fanout path lost 151 ps of data path to placement (its lookup key
+  register 27 um further east than in the base) and 48 ps to the skew
+  between two column taps. Why placement moved the lookup registers east is
+  still open.
 - The pair register's outputs drive both the macro's write data and the
   bypass. The hold repair put the write data's hold buffers at the register,
   ahead of the split, so the bypass path carries about 130 ps of them

@@ -63,3 +63,19 @@ umq_filter_single_log,setup_slack_ns,0.057078
 umq_filter_single_log,synth_cells,21816
 umq_filter_single_log,timed_endpoints,23826
 umq_filter_single_log,wire_length_um,316443
+umq_filter_tall,bench_exact_cycles_per_op,2
+umq_filter_tall,bench_exact_latency_cycles,5
+umq_filter_tall,bench_wildcard_latency_cycles,70
+umq_filter_tall,cell_area_um2,4256.85
+umq_filter_tall,core_area_um2,29625.5
+umq_filter_tall,die_area_um2,31172.4
+umq_filter_tall,excepted_endpoints,372
+umq_filter_tall,exceptions,16
+umq_filter_tall,hold_slack_ns,0.008606
+umq_filter_tall,max_delays_ns,12.943
+umq_filter_tall,period_ns,0.943
+umq_filter_tall,power_mw,53.7466
+umq_filter_tall,setup_slack_ns,0.120518
+umq_filter_tall,synth_cells,21207
+umq_filter_tall,timed_endpoints,23266
+umq_filter_tall,wire_length_um,335994

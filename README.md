@@ -33,7 +33,9 @@ outline `doc/layout-tall.png` (`make tall-doc-picture`, tall-1).
 
 ## Targets and measured results
 
-Each column names the run that measured its figures. The release runs
+Each column names the run that measured its figures. The tall derivative's
+figures come from its sign-off and project checks in tall-1, not yet from a
+release run. The release runs
 release-1.4 to release-1.6 gave the same figures for the base and the grade,
 release-1.3 the same for the base, and release-1.6 the same for the
 derivative with one log macro. Timing is at SS, 0.63 V, 100 C with 5% OCV
@@ -44,37 +46,39 @@ corners, is given in *Releases of umq_filter*, section Figures by
 configuration. The narrower revision's figures (eco-1) stand in the same
 notes, section Release 1.2.
 
-| Target | Specification | Base (eco-1) | Grade (recover-4) | Single log (single-1) |
-|---|---|---|---|---|
-| core_clk setup slack | 943 ps (1.06 GHz), grade 833 ps (1.2 GHz) | +88.2 ps | +33.4 ps | +57.1 ps |
-| fab_clk | 2.0 ns | met | met | met |
-| scan shift setup slack | 10 ns on both clocks | +704.5 ps | +674.4 ps | +728.2 ps |
-| hold slack at FF | met with 8 ps uncertainty | +7.7 ps | +12.1 ps | +7.1 ps |
-| port budgets | 380 ps headers and probes, 425 ps results, 1.0 ns AHB-Lite | met | met | met |
-| port registers | within 30 ps of the mean arrival | 14.0 ps | 18.2 ps | 15.6 ps |
-| core clock skew | 80 ps | 32.1 ps | 43.7 ps | 31.9 ps |
-| insertion delay | 350 ps | 282.0 ps | 290.9 ps | 291.0 ps |
-| SLVT share | at most 35% of cells | 2.3% | 2.0% | 3.2% |
-| outline | 1.6:1, die at most 31,200 um2 | 31,190.7 um2 | the base's | the base's |
-| utilization, placed | 50% of the scan netlist | 50.0% | 50.0% | 50.2% |
-| spare cells | about 1 to 2% of the cells, 30 um reach | 561 | 561 | 595 |
-| metal-only change | cells and places as in release 1.1 | 0 cells moved | own layout | own layout |
-| register map | CONTROL read OKAY and zero, ID 0x00001801 | passed | passed | passed |
-| ports and registers | as the base's, cycle for cycle | the reference | same RTL | no difference |
-| signal layers | M1 to M7 | met | met | met |
-| static IR drop | 2% per rail | 0.74% | 0.75% | 0.77% |
-| insert or exact probe rate | one every 2 cycles | 2.00 | 2.00 | 2.00 |
-| exact probe latency | 6 cycles | 5 | 5 | 5 |
-| wildcard latency | 72 cycles | 70 | 70 | 70 |
-| routed cells | about 48,000 planned, corrected in the specification | 28,587 | 25,468 | 26,746 |
-| stash depth | 16 planned, 8 to 24 | 24 | 24 | 24 |
-| DRC, LVS, routing | clean | clean | clean | clean |
-| power | not a target | 53.5 mW | 60.5 mW | 50.8 mW |
+| Target | Specification | Base (eco-1) | Grade (recover-4) | Single log (single-1) | Tall (tall-1) |
+|---|---|---|---|---|---|
+| core_clk setup slack | 943 ps (1.06 GHz), grade 833 ps (1.2 GHz) | +88.2 ps | +33.4 ps | +57.1 ps | +120.5 ps |
+| fab_clk | 2.0 ns | met | met | met | met |
+| scan shift setup slack | 10 ns on both clocks | +704.5 ps | +674.4 ps | +728.2 ps | +589.6 ps |
+| hold slack at FF | met with 8 ps uncertainty | +7.7 ps | +12.1 ps | +7.1 ps | +8.6 ps |
+| port budgets | 380 ps headers and probes, 425 ps results, 1.0 ns AHB-Lite | met | met | met | met |
+| port registers | within 30 ps of the mean arrival | 14.0 ps | 18.2 ps | 15.6 ps | 16.1 ps |
+| core clock skew | 80 ps | 32.1 ps | 43.7 ps | 31.9 ps | 47.3 ps |
+| insertion delay | 350 ps | 282.0 ps | 290.9 ps | 291.0 ps | 306.3 ps |
+| SLVT share | at most 35% of cells | 2.3% | 2.0% | 3.2% | 5.2% |
+| outline | 1.6:1, die at most 31,200 um2 | 31,190.7 um2 | the base's | the base's | 1:1.6, 31,172.4 um2 |
+| utilization, placed | 50% of the scan netlist | 50.0% | 50.0% | 50.2% | 49.9% |
+| spare cells | about 1 to 2% of the cells, 30 um reach | 561 | 561 | 595 | 510 |
+| metal-only change | cells and places as in release 1.1 | 0 cells moved | own layout | own layout | own layout |
+| register map | CONTROL read OKAY and zero, ID 0x00001801 | passed | passed | passed | passed |
+| ports and registers | as the base's, cycle for cycle | the reference | same RTL | no difference | same RTL |
+| signal layers | M1 to M7 | met | met | met | met |
+| static IR drop | 2% per rail | 0.74% | 0.75% | 0.77% | 0.51% |
+| insert or exact probe rate | one every 2 cycles | 2.00 | 2.00 | 2.00 | 2.00 |
+| exact probe latency | 6 cycles | 5 | 5 | 5 | 5 |
+| wildcard latency | 72 cycles | 70 | 70 | 70 | 70 |
+| routed cells | about 48,000 planned, corrected in the specification | 28,587 | 25,468 | 26,746 | 27,809 |
+| stash depth | 16 planned, 8 to 24 | 24 | 24 | 24 | 24 |
+| DRC, LVS, routing | clean | clean | clean | clean | clean on sign-off's draw |
+| power | not a target | 53.5 mW | 60.5 mW | 50.8 mW | 53.7 mW |
 
 ## Current release
 
-Release 1.6 is commit fed8231, and the commits after it change run records,
-documents and the checksums that `make check-layouts` holds. It adds the
+Release 1.6 is commit fed8231. The commits after it add the derivative in a
+tall outline, `umq_filter_tall`, signed off in tall-1 but not yet released,
+trace the single-log derivative's path-class losses, and change run records,
+documents and the checksums that `make check-layouts` holds. Release 1.6 adds the
 derivative with one log macro, `umq_filter_single_log`, and ships the base,
 the narrower revision and the 1.2 GHz grade unchanged (their layouts and
 views equal release 1.5's). The release run release-1.6 signed off all four
@@ -84,12 +88,16 @@ described in *Releases of umq_filter*, the release notes.
 
 | State | Item | Record |
 |---|---|---|
+| closed | Derivative in a tall outline, `umq_filter_tall`, signed off (SIGNOFF PASS, run with --record): setup +120.5 ps (base +88.2), hold +8.6 ps at FF, 2,628 hold buffers (base 3,254), every project check and the outline and pin check passed | tall-1 |
+| open | Release 1.7 not made: no release run from a fresh clone, no hand-off views of the tall derivative, no `make drc-full` on its die, and `make check-layouts` does not hold its layout yet | tall-1 |
+| open | The tall derivative's path classes lose 20 to 94 ps at placement against the base, from the data flow crossing the band; the repairs recover every class | tall-1 |
+| closed | The single-log derivative's two largest path-class losses traced to their causes | single-2 |
 | closed | Derivative with one log macro signed off under the release bars in the base's outline and pins | single-1, release-1.6 |
 | closed | Both tops in lockstep over every testbench run, no output differs | single-1, release-1.6 |
 | closed | Base, narrower revision and grade signed off again, layouts unchanged | release-1.6 |
 | closed | Tap-reach rule stands in for ACTIVE.LUP.1 on every die | release-1.6 |
 | closed | `make check-layouts` holds the derivative's final DEF and netlist too | release-1.6 |
-| open | Every path class of the derivative lost 20 to 75 ps against the base, not traced | single-1 |
+| open | Why placement moved the single-log derivative's lookup key registers east is not known | single-2 |
 | open | Sign-off's own draws reach about 46% of each die's windows, and the whole-die latch-up run did not end | drc-1 |
 | open | Hold at FF passes by 7.7 ps on the base and 7.1 ps on the derivative | *Releases of umq_filter*, section Known weaknesses |
 
