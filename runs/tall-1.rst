@@ -302,5 +302,6 @@ Not done
 The hand-off views, ``make check-netlist-modules`` with them, ``make
 drc-full`` on the derivative, the IR drop read near the macro rows from the
 map, and the release run were not made in this run. The hold census of the
-third layout was not taken. CI passed 32 steps in 19.8 minutes from a fresh
-clone of 61d0700 while this sign-off and a layout ran beside it.
+third layout was not taken. ``make ci`` passed 32 steps in 19.8 minutes
+from a fresh clone of 61d0700 while a sign-off and a layout ran beside it,
+and the whole of ``.ci/run`` in 16.8 minutes from a fresh clone of 31bad26.

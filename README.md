@@ -118,9 +118,10 @@ equivalence in two steps, early sign-off and floorplan rules, and for the
 derivative in a tall outline: sign-off's design and bench checks at its
 level, its synthesis, placement and spares, equivalence in two steps, early
 sign-off, floorplan rules and the outline and pin check. CI calls it
-from `.ci/run`, which installs what it uses. On this machine `make ci` took
-19.8 minutes for its 32 steps from a fresh clone of 61d0700, with a sign-off
-run and a layout beside it, within the 20 minutes that CI is held to.
+from `.ci/run`, which installs what it uses. On this machine the whole of
+`.ci/run` took 16.8 minutes for its 32 steps from a fresh clone of 31bad26,
+with a sign-off run beside it for most of that time, within the 20 minutes
+that CI is held to.
 
 | Target | What it does |
 |---|---|
