@@ -180,3 +180,15 @@ tall-region-congestion: tall-cts
 tall-ci-outline: tall-spares place
 	@$(MAKE) --no-print-directory check-outline TALL_OUTLINE_DEF=$(TALL_BUILD)/spares/$(TALL_TOP).def \
 	  TALL_OUTLINE_REFERENCE=$(PLACE_DEF)
+
+# Static IR drop near each macro of the north and south rows, from sign-off's
+# voltage maps of the derivative's last whole run (build/signoff/umq_filter_tall).
+# The macros are those placed in the final DEF; none found is an error.
+.PHONY: tall-ir-near-rows
+tall-ir-near-rows:
+	@def=$(TALL_BUILD)/$(TALL_FINAL)/$(TALL_TOP).def; \
+	  macros=$$(awk '$$1 == "-" && $$3 ~ /^fakeram/ { print $$2 }' $$def); \
+	  test -n "$$macros" || { echo "tall-ir-near-rows: ERROR, no macro in $$def"; exit 1; }; \
+	  for macro in $$macros; do \
+	    $(LAYOUT_PYTHON) flow/ir_near_macro.py build/signoff/$(TALL_TOP)/ir $$def $$macro 5.0 || exit 1; \
+	  done
