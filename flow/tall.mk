@@ -192,3 +192,18 @@ tall-ir-near-rows:
 	  for macro in $$macros; do \
 	    $(LAYOUT_PYTHON) flow/ir_near_macro.py build/signoff/$(TALL_TOP)/ir $$def $$macro 5.0 || exit 1; \
 	  done
+
+# Hold census of a stage of the derivative: hold cells by class and stage,
+# with the endpoints' hold slack at FF with and without them, for example
+# make tall-census CENSUS_STAGE=eco
+.PHONY: tall-census
+tall-census:
+	@db='$(firstword $(wildcard $(TALL_BUILD)/$(CENSUS_STAGE)/*.odb))'; \
+	  test -n "$$db" || { echo 'tall-census: no database in $(TALL_BUILD)/$(CENSUS_STAGE)'; exit 1; }; \
+	  FLOW_DESIGN=$(TALL_TOP) FLOW_BUILD=$(TALL_BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(TALL_NETLIST) \
+	  FLOW_REPORT_DB=$$db \
+	  CENSUS_NETLISTS='$(foreach stage,cts route,$(stage):$(TALL_BUILD)/$(stage)/$(TALL_TOP).v)' \
+	  CENSUS_REPORT=$(TALL_BUILD)/$(CENSUS_STAGE)/hold_census.txt \
+	  $(PNR) flow/hold_census.tcl > $(TALL_BUILD)/$(CENSUS_STAGE)/hold_census.log 2>&1 \
+	  || { tail -n 20 $(TALL_BUILD)/$(CENSUS_STAGE)/hold_census.log; exit 1; }
+	@cat $(TALL_BUILD)/$(CENSUS_STAGE)/hold_census.txt
