@@ -52,8 +52,11 @@ def drc_check(report_path):
 
 # A clip holds every via and wire that touches its window grown by a margin,
 # and whole cells. Vias are small, so the window is the one whose grown box
-# holds all of the clip's vias. Where that leaves several, the window that
-# contains the most shapes is taken.
+# holds the centres of all of the clip's vias. Centres, not whole boxes: a
+# via that touches the grown window reaches past it by up to its own size,
+# and the V5 vias of 0.288 um in the tall die's clips reach past the
+# tolerance, while their centres stay within it. Where that leaves several,
+# the window that contains the most shapes is taken.
 def clip_window(path):
     layout = db.Layout()
     layout.read(str(path))
@@ -70,7 +73,7 @@ def clip_window(path):
             box = shape.dbbox()
             boxes.append((box.left, box.bottom, box.right, box.top))
             if number in VIA_LAYERS:
-                vias += box
+                vias += box.center()
     if die is None or die.empty():
         raise Failure(f"{path}: no die boundary on layer {BOUNDARY_LAYER}")
     if vias.empty():
@@ -83,7 +86,7 @@ def clip_window(path):
                   if vias.left >= column * width - grow and vias.right <= (column + 1) * width + grow
                   and vias.bottom >= row * height - grow and vias.top <= (row + 1) * height + grow]
     if not candidates:
-        raise Failure(f"{path}: its vias ({vias}) lie in no window")
+        raise Failure(f"{path}: the centres of its vias ({vias}) lie in no window")
     if len(candidates) > 1:
         shapes = np.array(boxes)
         counts = []
