@@ -11,11 +11,122 @@ east edge is moved in by 10.908 um as an ECO on the base's placed netlist
 change of the RTL since the freeze. Release 1.3 adds a 1.2 GHz grade of the
 base, and release 1.4 lays that grade out again with far fewer hold buffers
 and less leakage. Release 1.6 adds a derivative with one log macro,
-umq_filter_single_log, in the base's outline and pins. What the views carry
+umq_filter_single_log, in the base's outline and pins, and release 1.7 a
+derivative in a tall outline, umq_filter_tall, the base's RTL laid out at
+1:1.6 with every pin on the base's edge and in its order. What the views carry
 and what the chip must constrain is described in *Integration of
 umq_filter*. Section Figures by configuration gives every configuration's
 figures against the targets as they stand, and what is known to be weak
 today is listed in section Known weaknesses at the end.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 34bab4d. It adds the derivative in a tall outline,
+umq_filter_tall, and ships the base, the narrower revision, the 1.2 GHz
+grade and the derivative with one log macro as in release 1.6: their RTL,
+synthesis, layouts and views are unchanged. Commits after 34bab4d change
+run records, documents, the checksums of ``make check-layouts``, which now
+hold the tall derivative's final DEF and netlist as well, add a make
+target for its hold census, and make ``make drc-windows`` place a clip by
+its vias' centres (commit e7f8bdf).
+
+Every figure below comes from the release run release-1.7, made from a
+fresh clone of the release commit with an empty build folder and HOME.
+``make ci`` passed 32 steps in 14.6 minutes. All five configurations ended
+in SIGNOFF PASS with the release bars, 30 checks passed on each of the four
+older ones and 29 on the tall derivative, whose frozen check does not apply.
+The record check passed 18 of 18 on each, every project check passed, and
+the mutants check read 30 of 30 and control 20 of 20 on each. The four older
+configurations' GDS are byte-equal to release 1.6's, and their abstracts'
+outline and pins compare equal. The kit flow's deck on every window of
+the tall derivative's die found no marker in a rule that sign-off judges,
+and sign-off's draw with two more passed.
+
+The derivative in a tall outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's RTL stands one level down under a thin top, ``umq_filter_tall``,
+that connects every port, so the GDS top cell, LEF macro, Liberty cell and
+netlist top module carry the derivative's name and one chip library can hold
+it beside the base and the single-log derivative (specification, section
+Derivative in a tall outline). Its ports, register map (ID 0x00001801),
+modes, clocks, budgets and cycle counts are the base's. The die is
+140.454 x 221.940 um (31,172.4 um2), the core 136.134 x 217.620 um at 1:1.6
+within a row and a site. The macros stand in a north and a south row with a
+logic band across the middle, the result pins between the two log macros on
+the east edge at 0.240 um, and every pin on the base's edge in the base's
+order (``make check-outline``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless noted)
+     - Base
+     - Tall derivative
+   * - setup slack, func
+     - +88.2 ps
+     - +120.5 ps (the ``result_ready`` port to the result queue's
+       ``out_data[137]``)
+   * - hold slack, SS / FF
+     - +24.1 / +7.7 ps
+     - +23.1 / +8.6 ps
+   * - shift setup slack
+     - +704.5 ps
+     - +589.6 ps
+   * - cells, synthesis / routed with spares
+     - 21,207 / 28,587
+     - 21,207 / 27,809
+   * - hold buffers
+     - 3,254
+     - 2,628
+   * - utilization, placed / routed
+     - 50.0% / 51.4%
+     - 49.9% / 51.2%
+   * - SLVT
+     - 2.3%
+     - 5.2%
+   * - skew / insertion delay
+     - 32.1 / 282.0 ps
+     - 47.3 / 306.3 ps
+   * - static IR drop, worst rail / near the macro rows
+     - 0.74% / 0.74% near the log
+     - 0.51% / 0.51%
+   * - workload power
+     - 53.5 mW
+     - 53.7 mW
+   * - clock to result_data in the views, SS / minimum period, SS
+     - 531.6 / 861.2 ps
+     - 565.3 / 827.4 ps
+
+The derivative runs the base's stages from its own settings with its own
+floorplan script, which finds the macros by query and derives its columns
+from their widths. It takes five fabric spare clusters, hold repair of
+missed ends only and slew repair in the ECO round, each for a fault of an
+earlier layout (run record tall-1). At placement every path class but the
+SRAM-to-SRAM paths lost against the base's, seven of them by 27 to 94 ps,
+each from the data flow crossing the band; in the final layout every class
+keeps more margin than the base's.
+
+What else changed
+~~~~~~~~~~~~~~~~~
+
+- The spare stage cuts each share of registers along the longer side of
+  their spread, the floorplan rules and the path classes take an instance
+  prefix, and the floorplan rules the macro rows of a tall die. None of it moved
+  a released layout (``make check-layouts``, 12 files equal).
+- ``make check-outline`` holds the tall derivative's aspect ratio, die area,
+  pin edges and pin order against the base's abstract or DEF, and fails on
+  the case outline-pins-swapped.
+- ``make check-netlist-modules`` reads three hand-off netlists.
+- ``make tall-region-congestion`` reads the route guides over the band and
+  the key-to-chain channels, with a map; ``make tall-ir-near-rows`` reads the
+  IR drop near each macro; ``make single-trace-paths`` traces the single-log
+  derivative's two largest path-class losses (run record single-2).
+- The README is shorter, with the detail of each configuration in section
+  Figures by configuration. CI covers the tall derivative through placement
+  and spares and took 14.6 minutes in the release run, within the 20 asked
+  for.
 
 Release 1.6
 -----------
@@ -1108,30 +1219,34 @@ Figures by configuration
 These are the figures of each configuration against the targets as they
 stand, each from the run that heads its column: eco-1 for the base (the run
 that signed off metal revision 1), recover-4 for the 1.2 GHz grade and
-single-1 for the derivative with one log macro. The release runs
-release-1.4 to release-1.6 read the same for the base and the grade,
-release-1.3 the same for the base, and release-1.6 the same for the
-derivative. Timing is sign-off's, at SS (0.63 V, 100 C) with 5% OCV, in the
+single-1 for the derivative with one log macro and tall-1 for the
+derivative in a tall outline. The release runs release-1.4 to release-1.7
+read the same for the base and the grade, release-1.3 the same for the
+base, release-1.6 and release-1.7 the same for the single-log derivative,
+and release-1.7 the same for the tall one. Timing is sign-off's, at SS (0.63 V, 100 C) with 5% OCV, in the
 functional mode unless the row says otherwise. The SRAMs have typical-only
 views and the specification's power estimates, so timing into and out of
 them, power and IR drop are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 21 21 22
+   :widths: 14 17 17 17 17 18
 
    * - Target
      - Specification
      - Base (eco-1)
      - Grade (recover-4)
      - Single log (single-1)
+     - Tall (tall-1)
    * - core_clk
      - 943 ps (1.06 GHz), grade 833 ps (1.2 GHz)
      - setup slack +88.2 ps (func, SS)
      - setup slack +33.4 ps (func, SS)
      - setup slack +57.1 ps (func, SS)
+     - setup slack +120.5 ps (func, SS)
    * - fab_clk
      - 2.0 ns
+     - met within the same slack
      - met within the same slack
      - met within the same slack
      - met within the same slack
@@ -1140,62 +1255,77 @@ them, power and IR drop are estimates.
      - setup slack +704.5 ps
      - setup slack +674.4 ps
      - setup slack +728.2 ps
+     - setup slack +589.6 ps
    * - hold, SS and FF
      - met with 8 ps uncertainty
      - +24.1 ps (SS), +7.7 ps (FF)
      - +37.2 ps (SS), +12.1 ps (FF)
      - +28.3 ps (SS), +7.1 ps (FF)
+     - +23.1 ps (SS), +8.6 ps (FF)
    * - port budgets
      - 380 ps on headers and probes, 425 ps on results, 1.0 ns on AHB-Lite
      - constrained and met (sign-off's sdc and slack items)
      - constrained and met, result_ready +33.4 ps
      - constrained and met, result_data +153.9 ps
+     - constrained and met, result_ready +120.5 ps
    * - port registers
      - within 30 ps of the mean arrival
      - 14.0 ps (SS), 8.8 ps (FF)
      - 18.2 ps (SS), 11.5 ps (FF)
      - 15.6 ps (SS), 8.8 ps (FF)
+     - 16.1 ps (SS), 11.7 ps (FF)
    * - core clock skew
      - 80 ps
      - 32.1 ps (SS), 20.9 ps (FF), over every sink, the macros included
      - 43.7 ps (SS), 27.6 ps (FF)
      - 31.9 ps (SS), 20.4 ps (FF), u_log's clock pin included
+     - 47.3 ps (SS), 25.5 ps (FF), the ten macros' clock pins included
    * - insertion delay
      - 350 ps
      - 282.0 ps (SS)
      - 290.9 ps (SS)
      - 291.0 ps (SS)
+     - 306.3 ps (SS)
    * - SLVT share
      - at most 35% of cells
      - 2.3%
      - 2.0%
      - 3.2%
+     - 5.2%
    * - outline
-     - 1.6:1, die at most 31,200 um2, the grade in the base's outline and pins
+     - 1.6:1, die at most 31,200 um2, the grade in the base's outline and
+       pins, the tall derivative at 1:1.6
      - core 217.8 x 136.1 um, die 31,190.7 um2
      - the base's, every pin shape equal (frozen check,
        ``make compare-abstracts``)
      - the base's, every pin shape equal (frozen check,
        ``make compare-abstracts``)
+     - 1:1.6, core 136.134 x 217.620 um, die 31,172.4 um2, every pin on the
+       base's edge in its order (``make check-outline``)
    * - utilization
      - 50% of the placed scan netlist
      - 50.0% placed without spares, 51.4% routed with them
      - 50.0% placed, 50.7% routed
      - 50.2% placed against the base's target of 50%, 51.2% routed
+     - 49.9% placed against the base's target of 50%, 51.2% routed
    * - spare cells
      - about 1 to 2% of the cells, every cell within 30 um of a cluster
      - 561 cells (2.0%) in 33 clusters, 82.3 um2, worst reach 28.9 um
        (spares-1), 20 of them taken by metal revision 1
      - 561 cells in 33 clusters, worst reach 29.8 um, all free
      - 595 cells in 35 clusters, every row within reach, all free
+     - 510 cells in 30 clusters (5 for the fabric), worst reach 29.4 um,
+       all free
    * - metal-only change
      - cells and places, fill included, as in release 1.1
      - 0 cells added, removed, resized or moved, 48 nets rerouted
      - not applicable, the grade is a layout of its own
      - not applicable, a layout of its own
+     - not applicable, a layout of its own
    * - register map
      - CONTROL read OKAY and zero, ID 0x00001801
      - bench and gate-level simulation of the changed netlist pass
+     - the same, ID 0x00001801
      - the same, ID 0x00001801
      - the same, ID 0x00001801
    * - ports and registers of the derivative
@@ -1204,8 +1334,11 @@ them, power and IR drop are estimates.
      -
      - both tops in lockstep over every testbench run, no output differs
        (``make lockstep-full``)
+     - the base's RTL under a thin top, every port connected; the
+       testbench and gate-level simulation pass at its level
    * - signal layers
      - M1 to M7
+     - routing check passed
      - routing check passed
      - routing check passed
      - routing check passed
@@ -1216,9 +1349,12 @@ them, power and IR drop are estimates.
      - 0.75% (4.7 mV), estimate, and 1.38% with the cells at the
        specification's estimate (ir-1)
      - 0.77% (4.9 mV), estimate, and 0.51% within 5 um of u_log
+     - 0.51% (3.2 mV), estimate, and at most 0.51% within 5 um of a
+       macro of the north or south row (release-1.7)
    * - insert or exact probe rate
      - one every 2 cycles
      - 2.00 cycles an operation
+     - 2.00
      - 2.00
      - 2.00
    * - exact probe latency
@@ -1226,8 +1362,10 @@ them, power and IR drop are estimates.
      - 5
      - 5
      - 5
+     - 5
    * - wildcard latency
      - 72 cycles
+     - 70
      - 70
      - 70
      - 70
@@ -1238,8 +1376,11 @@ them, power and IR drop are estimates.
      - 21,396 after synthesis at 833 ps, 25,468 routed (307 hold cells)
      - 21,816 after synthesis, 26,746 routed (1,085 hold buffers against the
        base's 3,254)
+     - 21,207 after synthesis (the base's), 27,809 routed (2,628 hold
+       buffers against the base's 3,254)
    * - stash depth
      - 16 planned, 8 to 24
+     - 24
      - 24
      - 24
      - 24
@@ -1251,11 +1392,15 @@ them, power and IR drop are estimates.
      - no violation on sign-off's draw, every window clean in our own check
        but the latch-up rule, for which tap-reach stands in, LVS passed, no
        router marker (release-1.6)
+     - no violation on sign-off's draw and two more, every window clean in
+       our own check but the latch-up rule, for which tap-reach stands in,
+       LVS passed, no router marker (release-1.7)
    * - power
      - not a target
      - 53.5 mW on the workload, estimate
      - 60.5 mW, estimate (leakage 1.53 mW)
      - 50.8 mW, estimate (the 256x256 at 4.0 mW)
+     - 53.7 mW, estimate
 
 The narrower revision's figures are those of eco-1 in section Release 1.2,
 with the rows that its change did not move in section Release 1.1. Its east
@@ -1267,7 +1412,7 @@ built at 1.2 GHz and has no derivative.
 Known weaknesses
 ----------------
 
-These stand as of release 1.6. They were found by reasoning or by the runs,
+These stand as of release 1.7. They were found by reasoning or by the runs,
 and none of them fails a check today.
 
 Timing margins
@@ -1292,11 +1437,6 @@ Timing margins
 The derivative in a tall outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative umq_filter_tall is signed off (run record tall-1) but not
-released: no release run from a fresh clone was made, its hand-off views
-were not written or read back, ``make drc-full`` did not run on its die, and
-``make check-layouts`` does not hold its layout.
-
 - At placement every class but the SRAM-to-SRAM paths loses margin against
   the base, the summary's writes 94 ps and the probe fan-out 65 ps, because
   the data flow crosses the band and the logic of one flow stands 40 to
@@ -1307,8 +1447,15 @@ were not written or read back, ``make drc-full`` did not run on its die, and
   write-data bit into both log macros. The route stage's hold repair can
   still place such a buffer on a net that spans both macro rows, and only
   the ECO round catches its slew.
-- The IR drop near the north and south macro rows was not read from the
-  map, only sign-off's figure for the die (0.51%).
+- The worst IR drop of the die, 0.51% on each rail, stands near the macro
+  rows (beside u_log0 and at u_link1), as an estimate from the
+  specification's macro powers (run record release-1.7).
+- Its skew, 47.3 ps at SS, is the highest of the five configurations, from
+  the longer tree of the tall core, and its clock-to-output times are up to
+  34 ps longer than the base's; both stay inside their targets.
+- The outline and pin check compares each edge's pin order with the base's
+  abstract, but not the pins' spacing against the chip's slot, which the
+  chip must check.
 
 The derivative with one log macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1457,7 +1604,9 @@ Layout checks
 
 - Sign-off's DRC draws favour the dense logic, so its draws cannot reach
   every window. The sweep's four draws a die and the sign-off run's own
-  reach about 46% of each die's windows. Our own check runs the kit flow's
+  reach about 46% of each of the three older dies' windows, and the
+  derivatives' three draws (the sign-off run's and two of the sweep) 34% of
+  the tall die's (release-1.7). Our own check runs the kit flow's
   deck on every window with 1 um of margin, but the latch-up rule
   ACTIVE.LUP.1, which needs 30 um of context, is not judged there, and its
   whole-die run did not end (run record drc-1). Since release 1.6 the

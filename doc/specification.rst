@@ -2053,7 +2053,10 @@ Power and IR drop
 The grid is the base's by layer, width and pitch, with M5 straps over every
 macro's M4 supply bars and the M7 and M8 straps as the block's supply pins.
 The M8 straps now run across the short side, 20 a net of 140 um. The
-macro power estimates and the 2% per rail are the base's.
+macro power estimates and the 2% per rail are the base's. ``make
+tall-ir-near-rows`` reads the drop within 5 um of each macro of the north
+and south rows from sign-off's voltage maps (run release-1.7: at most 0.51%
+on either rail, beside u_log0 and u_link1, which is the die's worst).
 
 Layout settings
 ~~~~~~~~~~~~~~~

@@ -10,15 +10,15 @@ the log.
 
 The block is one flat level, `umq_filter`, in ASAP7 with ten SRAM macros,
 running at 1.06 GHz (943 ps) with an AHB-Lite register port at 500 MHz. It
-comes in four released configurations. The base and a narrower revision,
+comes in five released configurations. The base and a narrower revision,
 whose east edge is moved in by 10.908 um, both carry metal revision 1, a
 late fix of the register map made in metal alone with spare cells. The
 1.2 GHz grade, `umq_filter_fast`, is a layout of its own of the same RTL at
 833 ps in the base's outline and pins. The derivative `umq_filter_single_log`
 keeps the log in one fakeram7_256x256 in place of two fakeram_256x128, so it
 has nine macros, and drops into the base's place with the same ports, pins
-and behaviour. A fifth, the derivative in a tall outline `umq_filter_tall`,
-is the same RTL under a thin top, laid out at 1:1.6 (width to height) for a
+and behaviour. The derivative in a tall outline, `umq_filter_tall`, is the
+same RTL under a thin top, laid out at 1:1.6 (width to height) for a
 slot taller than wide, in an outline and pin coordinates of its own but with
 every pin on the base's edge and in the base's order.
 
@@ -33,12 +33,11 @@ outline `doc/layout-tall.png` (`make tall-doc-picture`, tall-1).
 
 ## Targets and measured results
 
-Each column names the run that measured its figures. The tall derivative's
-figures come from its sign-off and project checks in tall-1, not yet from a
-release run. The release runs
-release-1.4 to release-1.6 gave the same figures for the base and the grade,
-release-1.3 the same for the base, and release-1.6 the same for the
-derivative with one log macro. Timing is at SS, 0.63 V, 100 C with 5% OCV
+Each column names the run that measured its figures. The release runs
+release-1.4 to release-1.7 gave the same figures for the base and the grade,
+release-1.3 the same for the base, release-1.6 and release-1.7 the same for
+the derivative with one log macro, and release-1.7 the same for the
+derivative in a tall outline. Timing is at SS, 0.63 V, 100 C with 5% OCV
 unless noted. The SRAMs have typical-only views and the specification's
 power estimates, so timing into and out of them, power and IR drop are
 estimates. How each figure was measured, with the figures at the other
@@ -70,36 +69,36 @@ notes, section Release 1.2.
 | wildcard latency | 72 cycles | 70 | 70 | 70 | 70 |
 | routed cells | about 48,000 planned, corrected in the specification | 28,587 | 25,468 | 26,746 | 27,809 |
 | stash depth | 16 planned, 8 to 24 | 24 | 24 | 24 | 24 |
-| DRC, LVS, routing | clean | clean | clean | clean | clean on sign-off's draw |
+| DRC, LVS, routing | clean | clean | clean | clean | clean |
 | power | not a target | 53.5 mW | 60.5 mW | 50.8 mW | 53.7 mW |
 
 ## Current release
 
-Release 1.6 is commit fed8231. The commits after it add the derivative in a
-tall outline, `umq_filter_tall`, signed off in tall-1 but not yet released,
-trace the single-log derivative's path-class losses, and change run records,
-documents and the checksums that `make check-layouts` holds. Release 1.6 adds the
-derivative with one log macro, `umq_filter_single_log`, and ships the base,
-the narrower revision and the 1.2 GHz grade unchanged (their layouts and
-views equal release 1.5's). The release run release-1.6 signed off all four
-configurations under the release bars (SIGNOFF PASS, 30 checks passed each,
-control mutants 20 of 20 each). Older releases and every known weakness are
+Release 1.7 is commit 34bab4d. The commits after it change run records and
+documents, add the tall derivative's final DEF and netlist to the checksums
+that `make check-layouts` holds, add its hold census as a make target, and
+make `make drc-windows` place a DRC clip by its vias' centres.
+Release 1.7 adds the derivative in a tall outline, `umq_filter_tall`, and
+ships the base, the narrower revision, the 1.2 GHz grade and the derivative
+with one log macro unchanged (their layouts and views equal release 1.6's).
+The release run release-1.7 signed off all five configurations under the
+release bars (SIGNOFF PASS, 30 checks passed on each of the four older ones
+and 29 on the tall derivative, whose frozen check does not apply; control
+mutants 20 of 20 each). Older releases and every known weakness are
 described in *Releases of umq_filter*, the release notes.
 
 | State | Item | Record |
 |---|---|---|
-| closed | Derivative in a tall outline, `umq_filter_tall`, signed off (SIGNOFF PASS, run with --record): setup +120.5 ps (base +88.2), hold +8.6 ps at FF, 2,628 hold buffers (base 3,254), every project check and the outline and pin check passed | tall-1 |
-| open | Release 1.7 not made: no release run from a fresh clone, no hand-off views of the tall derivative, no `make drc-full` on its die, and `make check-layouts` does not hold its layout yet | tall-1 |
-| open | The tall derivative's path classes lose 20 to 94 ps at placement against the base, from the data flow crossing the band; the repairs recover every class | tall-1 |
+| closed | Derivative in a tall outline, `umq_filter_tall`, signed off under the release bars: setup +120.5 ps (base +88.2), hold +8.6 ps at FF, 2,628 hold buffers (base 3,254), every project check and the outline and pin check passed | tall-1, release-1.7 |
+| closed | Its hand-off views written and read back, its netlist read with the base's and the single-log derivative's, sign-off's DRC draw and two more clean, and every window clean by `make drc-full` | release-1.7 |
+| closed | IR drop near the north and south macro rows read from sign-off's maps: at most 0.51% on either rail | release-1.7 |
+| closed | Base, narrower revision, grade and single-log derivative signed off again, layouts unchanged (`make check-layouts`, 12 files equal) | release-1.7 |
+| closed | `make check-layouts` holds the tall derivative's final DEF and netlist too | release-1.7 |
 | closed | The single-log derivative's two largest path-class losses traced to their causes | single-2 |
-| closed | Derivative with one log macro signed off under the release bars in the base's outline and pins | single-1, release-1.6 |
-| closed | Both tops in lockstep over every testbench run, no output differs | single-1, release-1.6 |
-| closed | Base, narrower revision and grade signed off again, layouts unchanged | release-1.6 |
-| closed | Tap-reach rule stands in for ACTIVE.LUP.1 on every die | release-1.6 |
-| closed | `make check-layouts` holds the derivative's final DEF and netlist too | release-1.6 |
+| open | Seven of the tall derivative's path classes lose 27 to 94 ps at placement against the base, from the data flow crossing the band; the repairs recover every class | tall-1 |
 | open | Why placement moved the single-log derivative's lookup key registers east is not known | single-2 |
-| open | Sign-off's own draws reach about 46% of each die's windows, and the whole-die latch-up run did not end | drc-1 |
-| open | Hold at FF passes by 7.7 ps on the base and 7.1 ps on the derivative | *Releases of umq_filter*, section Known weaknesses |
+| open | Sign-off's own draws reach about 46% of each older die's windows and 34% of the tall die's, and the whole-die latch-up run did not end | drc-1, release-1.7 |
+| open | Hold at FF passes by 7.7 ps on the base, 7.1 ps on the single-log derivative and 8.6 ps on the tall one | *Releases of umq_filter*, section Known weaknesses |
 
 ## Building and testing
 
@@ -120,8 +119,9 @@ level, its synthesis, placement and spares, equivalence in two steps, early
 sign-off, floorplan rules and the outline and pin check. CI calls it
 from `.ci/run`, which installs what it uses. On this machine the whole of
 `.ci/run` took 16.8 minutes for its 32 steps from a fresh clone of 31bad26,
-with a sign-off run beside it for most of that time, within the 20 minutes
-that CI is held to.
+with a sign-off run beside it for most of that time, and `make ci` 14.6
+minutes in the release run release-1.7, within the 20 minutes that CI is
+held to.
 
 | Target | What it does |
 |---|---|
@@ -130,13 +130,13 @@ that CI is held to.
 | `make narrow-finish`, `narrow-metal`, `narrow-handoff`, `narrow-signoff` | the narrower revision in `build/umq_filter_narrow/`, its views, and its sign-off run followed by its project checks, the pin comparison and `make narrow-logic` (its logic against the base's), as *Integration of umq_filter*, section Narrower revision, describes |
 | `make fast-synth`, `fast-place`, `fast-eco`, `fast-handoff`, `fast-signoff`, `fast-paths`, `fast-census`, `fast-hold-parts` | the 1.2 GHz grade in `build/umq_filter_fast/`: synthesis at 833 ps, the layout stages ending with an eco round of hold repair, its views, its sign-off run with `make fast-checks`, the 30 worst setup endpoints of a stage (`PATH_STAGE=STAGE`) by path class, the hold cells by class, and the parts of every hold check under one estimate of the wires |
 | `make single-synth`, `single-eco`, `single-handoff`, `single-signoff`, `single-paths`, `single-edge-congestion`, `single-ir-near-log` | the derivative with one log macro in `build/umq_filter_single_log/`: synthesis of `designs/umq_filter_single_log.json`, the base's stages with its settings ending with an ECO round, its views, its sign-off run with `make single-checks`, its setup endpoints by path class, the route demand at the log macro's pin edge and the IR drop near it |
-| `make tall-synth`, `tall-eco`, `tall-handoff`, `tall-signoff`, `tall-paths`, `tall-region-congestion`, `check-outline` | the derivative in a tall outline in `build/umq_filter_tall/`: synthesis of `designs/umq_filter_tall.json`, the base's stages with its own floorplan and settings ending with an ECO round, its views, its sign-off run with `make tall-checks`, its setup endpoints by path class, the route demand over the band and the key-to-chain channels with its map, and its outline, die area, pin edges and pin order against the base's |
+| `make tall-synth`, `tall-eco`, `tall-handoff`, `tall-signoff`, `tall-paths`, `tall-region-congestion`, `tall-ir-near-rows`, `tall-census`, `check-outline` | the derivative in a tall outline in `build/umq_filter_tall/`: synthesis of `designs/umq_filter_tall.json`, the base's stages with its own floorplan and settings ending with an ECO round, its views, its sign-off run with `make tall-checks`, its setup endpoints by path class, the route demand over the band and the key-to-chain channels with its map, the IR drop near each macro, its hold cells by class, and its outline, die area, pin edges and pin order against the base's |
 | `make single-bench`, `lockstep`, `lockstep-full` | the testbench's runs at the derivative's level, and both tops driven in lockstep with every output compared every cycle (two runs for CI, or all) |
 | `make signoff` | every stage from a clean checkout, the base's sign-off run and `make checks`, then `make narrow-signoff`, `check-layouts`, `fast-signoff`, `single-signoff` and `tall-signoff` |
 | `make checks`, `check-cases` | the project's own checks (scan shift, four-state reset, floorplan, spare and scan rules on the changed layout, utilization, SLVT share, clock tree), and each of them run once on a bad input from `tests/cases`, which it must fail |
 | `make equiv` | equivalence of the synthesis with the RTL, then of the changed placed netlist with the synthesis |
 | `make metal-routes`, `compare-timing REFERENCE_SIGNOFF=DIR` | nets that the metal change routed anew in each revision, and slack through the change and clock arrivals against an earlier release's sign-off runs |
-| `make check-layouts`, `compare-abstracts REFERENCE_HANDOFF=DIR`, `check-netlist-modules` | the released layouts' DEF and netlists against their checksums in `flow/released_layouts.md5` (release 1.2 for both revisions, 1.4 for the grade, 1.6 for the derivative), the outline and pin shapes of each abstract against an earlier release's (the grade's and the derivative's against the base's), and the base's and the derivative's hand-off netlists read together, failing on a module that both define differently |
+| `make check-layouts`, `compare-abstracts REFERENCE_HANDOFF=DIR`, `check-netlist-modules` | the released layouts' DEF and netlists against their checksums in `flow/released_layouts.md5` (release 1.2 for both revisions, 1.4 for the grade, 1.6 and 1.7 for the derivatives), the outline and pin shapes of each abstract against an earlier release's (the grade's and the single-log derivative's against the base's), and the hand-off netlists of the base and both derivatives read together, failing on a module that two define differently |
 | `make drc-sweep`, `drc-windows`, `drc-full`, `drc-full-lup` | further draws of sign-off's DRC on each die (seeds in `flow/drc.mk`) with their verdicts and the windows each draw checked, and the kit flow's deck on every window of each die, with its latch-up rule on the whole die |
 | `make ir-compare`, `fast-ir-compare` | the static IR drop of the signed-off layout on the stages' inputs, on sign-off's and on the specification's estimate, side by side |
 | `make doc-picture`, `spare-picture`, `fast-doc-picture`, `single-doc-picture`, `tall-doc-picture` | the pictures in `doc/` (see Documents) |
@@ -155,7 +155,7 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 | `doc/specification.rst` | the specification, with floorplan, clocking, sizes and margins, late changes, the 1.2 GHz grade and the two derivatives |
 | `doc/interface.rst` | what is seen at the ports and registers |
 | `doc/integration.rst` | notes for chip integration, the narrower revision, the grade and the derivatives included |
-| `doc/release.rst` | release notes of releases 1.0 to 1.6, the figures of each configuration and the known weaknesses |
+| `doc/release.rst` | release notes of releases 1.0 to 1.7, the figures of each configuration and the known weaknesses |
 | `doc/design_review.rst` | faults found in the plan and what covers them |
 | `doc/models.rst` | the Murphi models |
 | `doc/layout.png` | the base after routing (`make doc-picture`, release-1.1's finished layout) |
