@@ -2,13 +2,18 @@
 # netlist, with scan held off
 # tclsh tools/equiv.tcl THREADS NETLIST STAGES OUT_DIR RTL_FILES..
 # tclsh tools/equiv.tcl THREADS NETLIST - OUT_DIR --golden-netlist GOLDEN
+# tclsh tools/equiv.tcl THREADS NETLIST - OUT_DIR --golden-netlist GOLDEN --points
+# With --points the registers are paired by name and one sweep lists every
+# point that differs or rests on a register without partner (report.json).
 
 lassign $argv threads netlist stages out_dir
 set netlist [file normalize $netlist]
 set rtl_files [lrange $argv 4 end]
 set golden_netlist ""
+set points 0
 if {[lindex $rtl_files 0] eq "--golden-netlist"} {
   set golden_netlist [file normalize [lindex $rtl_files 1]]
+  set points [expr {[lindex $rtl_files 2] eq "--points"}]
   set rtl_files {}
 }
 # The design's top and its macros: umq_filter by default, or the derivative's
@@ -105,6 +110,10 @@ if {[file isdirectory $stages]} {
 }
 
 # Job
+set claim "mode: replace"
+if {$points} {
+  set claim "registers: paired\nsearch: points\nmax_reported_differences: 1000"
+}
 # Two clocks need control_rule off, which leaves glitches and crossings to
 # the crossing check of sign-off.
 set quoted_libs [join [lmap lib $libs { format "'%s'" $lib }] ", "]
@@ -115,7 +124,7 @@ puts $channel "input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: \[$quoted_libs\]
-mode: replace
+$claim
 golden_x: $golden_x
 coarse_cells: true
 clock: \['core_clk', 'fab_clk'\]
@@ -127,9 +136,31 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'$hints"
 close $channel
 
-# Only exit 0 is a proof; 2 is no answer and fails as well.
+# Only exit 0 is a proof; 2 is no answer and fails as well. A sweep for
+# points ends with 1 or 2 where there are any, and counts when its report
+# holds the diagnosis.
 cd $work
+file delete -force report.json
 set status [catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]
+if {$points} {
+  if {$status && !([lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"
+                   && [lindex [dict get $options -errorcode] 2] in {1 2})} {
+    puts stderr "equiv: the sweep for points stopped: $message"
+    exit 1
+  }
+  if {![file exists report.json]} {
+    puts stderr "equiv: the sweep for points wrote no report"
+    exit 1
+  }
+  set channel [open report.json]
+  set report [read $channel]
+  close $channel
+  if {![string match {*"diagnosis"*"unmatched"*} $report]} {
+    puts stderr "equiv: the sweep for points left no diagnosis in report.json"
+    exit 1
+  }
+  exit 0
+}
 set code 0
 if {$status} {
   set code 1

@@ -51,6 +51,9 @@ EQUIV_VERSION = $(shell $(EQUIV) --version 2>/dev/null) $(SYNTH_VERSION)
 prove = tclsh tools/equiv.tcl $(EQUIV_THREADS) $(1) $(2) $(3) $(4)
 # $(call prove_netlists,NETLIST,GOLDEN_NETLIST,OUT_DIR)
 prove_netlists = tclsh tools/equiv.tcl $(EQUIV_THREADS) $(1) - $(3) --golden-netlist $(2)
+# $(call sweep_points,NETLIST,GOLDEN_NETLIST,OUT_DIR) lists in OUT_DIR/report.json
+# every point that differs or rests on a register without partner
+sweep_points = $(call prove_netlists,$(1),$(2),$(3)) --points
 
 # Installed tools
 .PHONY: check-tools
