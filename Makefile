@@ -39,6 +39,7 @@ include eco/narrow.mk
 include flow/single_log.mk
 include flow/tall.mk
 include flow/fast.mk
+include eco/revb/revb.mk
 include flow/drc.mk
 include tests/lockstep.mk
 
@@ -150,7 +151,8 @@ SIGNOFF_CHECKS ?= checks
 
 # All five layouts: the base, its checks, the narrower ECO revision, whose
 # released layouts must equal release 1.2's, the 1.2 GHz grade, then the
-# derivative with one log macro and the derivative in a tall outline.
+# derivative with one log macro and the derivative in a tall outline, and
+# revision B made on each of the five.
 signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
@@ -159,6 +161,7 @@ signoff: $(SIGNOFF_NEEDS)
 	$(MAKE) --no-print-directory fast-signoff
 	$(MAKE) --no-print-directory single-signoff
 	$(MAKE) --no-print-directory tall-signoff
+	$(MAKE) --no-print-directory revb-signoff
 
 early: | $(EARLY_NEEDS)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/$(TOP).early -j $(SIGNOFF_JOBS)
@@ -294,7 +297,7 @@ CI_STEPS := ci-function ci-mutants synth layout-synth place spares metal-placed 
   check-floorplan fast-synth fast-place fast-spares fast-equiv fast-early fast-check-floorplan \
   single-ci-function lockstep single-synth single-place single-spares single-equiv single-early \
   single-check-floorplan tall-ci-function tall-synth tall-place tall-spares tall-equiv tall-early \
-  tall-check-floorplan tall-ci-outline
+  tall-check-floorplan tall-ci-outline revb-ci-function revb-placed revb-placed-equiv
 
 ci: check-tools
 	@passed=0; \
