@@ -35,10 +35,18 @@ DRC_SEEDS_$(TOP)_fast := 15 29 8 18
 DRC_SEEDS_$(SINGLE_TOP) := 15 29
 DRC_SEEDS_$(TALL_TOP) := 15 29
 
+# Revision B of each configuration, on its changed layout, with the first
+# two seeds of the configuration that it starts from
+DRC_CONFIGS += $(addsuffix _revb,$(REVB_CONFIGS))
+$(foreach config,$(REVB_CONFIGS),$(eval DRC_GDS_$(config)_revb := $(REVB_DIR)/$(config)/change/$(REVB_TOP_$(config)).gds))
+$(foreach config,$(REVB_CONFIGS),$(eval DRC_NAME_$(config)_revb := $(DRC_NAME_$(config))-revb))
+$(foreach config,$(REVB_CONFIGS),$(eval DRC_SEEDS_$(config)_revb := $(wordlist 1,2,$(DRC_SEEDS_$(config)))))
+
 DRC_DRAWS := $(foreach config,$(DRC_CONFIGS),$(addprefix $(config)-seed,$(DRC_SEEDS_$(config))))
 $(foreach config,$(DRC_CONFIGS),$(eval DRC_DRAW_DIRS_$(config) := \
   $(addprefix $(DRC_SWEEP_DIR)/$(config)-seed,$(DRC_SEEDS_$(config)))))
-DRC_LAYOUTS := metal narrow-metal fast-$(FAST_FINAL) $(FAST_DESIGN) single-$(SINGLE_FINAL) tall-$(TALL_FINAL)
+DRC_LAYOUTS := metal narrow-metal fast-$(FAST_FINAL) $(FAST_DESIGN) single-$(SINGLE_FINAL) tall-$(TALL_FINAL) \
+  $(addprefix revb-,$(REVB_CONFIGS))
 drc_config = $(word 1,$(subst -seed, ,$(1)))
 drc_seed = $(word 2,$(subst -seed, ,$(1)))
 

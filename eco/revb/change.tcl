@@ -110,6 +110,36 @@ if {[dict size $new_cells] + [dict size $new_registers] == 0} {
   flow_fail "$change_file names no cell"
 }
 
+# An input port's signal after its buffers. Where the repair split the port
+# over several buffers and inverters, the new logic joins the buffer with
+# the most loads.
+proc port_signal {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    flow_fail "change: no input port $name"
+  }
+  set best ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![is_buffer_or_inverter $inst]} {
+      flow_fail "change: input port $name drives [$inst getName], which is no buffer"
+    }
+    if {![[liberty_cell $inst] is_buffer]} {
+      continue
+    }
+    set output [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
+    set loads [llength [$output getITerms]]
+    if {$best eq "" || $loads > $best_loads} {
+      set best $output
+      set best_loads $loads
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "change: input port $name drives nothing"
+  }
+  return $best
+}
+
 # Existing signals, all found before the first edit
 set signals {}
 proc signal_of {reference} {
@@ -122,7 +152,7 @@ proc signal_of {reference} {
       set net [new_net $block [db_name revb_[lindex $reference 1]]]
     }
     in {
-      set net [find_source $block [list input [lindex $reference 1]]]
+      set net [port_signal $block [lindex $reference 1]]
     }
     pin {
       lassign $reference kind name pin
@@ -479,6 +509,26 @@ proc leaf_sinks {net} {
   }
   return $count
 }
+# The clock port behind a net through buffers and inverters alone, empty
+# behind a clock gate
+proc free_clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match "*dbBTerm*" $driver]} {
+      return [$driver getName]
+    }
+    set source [$driver getInst]
+    if {![is_buffer_or_inverter $source]} {
+      return ""
+    }
+    set net [[lindex [signal_iterms $source INPUT] 0] getNet]
+  }
+  return ""
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![is_register $inst] || [dict exists $spares [$inst getName]] || [dict exists $added [$inst getName]]} {
@@ -497,7 +547,10 @@ foreach inst [$block getInsts] {
   } else {
     set place [inst_point [$driver getInst]]
   }
-  set domain [clock_source $net]
+  set domain [free_clock_source $net]
+  if {$domain eq ""} {
+    continue
+  }
   if {![dict exists $leaves $domain $net]} {
     dict set leaves $domain $net [list $place [leaf_sinks $net]]
   }
