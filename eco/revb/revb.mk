@@ -84,6 +84,13 @@ REVB_SPARES_$(TALL_TOP) := $(TALL_BUILD)/spares/spares.txt
 REVB_TAKEN_$(TOP) := $(BUILD)/metal/metal.txt
 REVB_TAKEN_$(TOP)_narrow := $(NARROW_BUILD)/metal/metal.txt
 
+REVB_SETTINGS_$(TOP)_narrow := eco/narrow/setup.tcl
+REVB_SETTINGS_$(TOP)_fast := $(FAST_SETTINGS)
+# The layout library of every configuration, fixed here so that a make of
+# another design's views reads the same signature
+REVB_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) flow/stage/common.tcl tools/router_steps.tcl \
+  flow/$(TOP)/setup.tcl constraints/$(TOP).grades.tcl
+
 REVB_QUOTE := '
 
 # $(call revb_points,START_NETLIST,GOLDEN,OUT_DIR,CHANGE_FILE,ENV) sweeps for
@@ -110,7 +117,7 @@ $(2)/synth/$(REVB_TOP_$(1)).v: $(2)/synth/inputs.sig
 $(2)/change/inputs.md5: $(2)/synth/$(REVB_TOP_$(1)).v FORCE | $(REVB_LAYOUT_$(1))
 	@SIGNATURE_EXTRA='$(EQUIV_VERSION) $(PNR) $(FLOW_THREADS)' scripts/signature $$@ \
 	  $(2)/synth/$(REVB_TOP_$(1)).v $(REVB_START_$(1)) $(REVB_SPARES_$(1)) $(REVB_TAKEN_$(1)) \
-	  $(FLOW_LIBRARY) $(wildcard flow/$(REVB_TOP_$(1))/setup.tcl) eco/revb/change.tcl eco/revb/cones.py \
+	  $(REVB_LIBRARY) $(wildcard flow/$(REVB_TOP_$(1))/setup.tcl) $(REVB_SETTINGS_$(1)) eco/revb/change.tcl eco/revb/cones.py \
 	  tools/equiv.tcl flow/gds_merge.py
 
 $(2)/change/6_revb.odb: $(2)/change/inputs.md5
@@ -143,7 +150,7 @@ REVB_PLACED := $(REVB_DIR)/$(TOP)/placed
 $(REVB_PLACED)/inputs.md5: $(REVB_DIR)/$(TOP)/synth/$(TOP).v FORCE | metal-placed
 	@SIGNATURE_EXTRA='$(EQUIV_VERSION) $(PNR) $(FLOW_THREADS)' scripts/signature $@ \
 	  $(REVB_DIR)/$(TOP)/synth/$(TOP).v $(BUILD)/metal_placed/2_metal.odb $(BUILD)/spares/spares.txt \
-	  $(BUILD)/metal_placed/metal.txt $(FLOW_LIBRARY) eco/revb/change.tcl eco/revb/cones.py tools/equiv.tcl
+	  $(BUILD)/metal_placed/metal.txt $(REVB_LIBRARY) eco/revb/change.tcl eco/revb/cones.py tools/equiv.tcl
 
 $(REVB_PLACED)/2_revb.odb: $(REVB_PLACED)/inputs.md5
 	$(call revb_points,$(BUILD)/metal_placed/$(TOP).v,$(REVB_DIR)/$(TOP)/synth/$(TOP).v,$(REVB_PLACED)/points,$(REVB_PLACED)/change.txt)
@@ -244,8 +251,15 @@ REVB_HANDOFF_LEF_$(TALL_TOP) := $(TALL_HANDOFF)/$(TALL_TOP).lef
 REVB_REFERENCE_HANDOFF ?= build/handoff
 .PHONY: revb-handoff $(addprefix revb-handoff-,$(REVB_CONFIGS)) revb-compare-abstracts revb-netlist-modules
 
+REVB_HANDOFF_LIBRARY_$(TOP) = $(FLOW_LIBRARY)
+REVB_HANDOFF_LIBRARY_$(TOP)_narrow = $(NARROW_LIBRARY)
+REVB_HANDOFF_LIBRARY_$(TOP)_fast = $(FAST_LIBRARY)
+REVB_HANDOFF_LIBRARY_$(SINGLE_TOP) = $(SINGLE_LIBRARY)
+REVB_HANDOFF_LIBRARY_$(TALL_TOP) = $(TALL_LIBRARY)
+
 $(addprefix revb-handoff-,$(REVB_CONFIGS)): revb-handoff-%: revb-%
 	@$(REVB_FLOW_ENV_$*) $(MAKE) --no-print-directory handoff FLOW_DESIGN=$(REVB_TOP_$*) \
+	  FLOW_LIBRARY='$(REVB_HANDOFF_LIBRARY_$*)' \
 	  FLOW_BUILD=$(REVB_DIR)/$* FLOW_SDC=$(FUNC_SDC) HANDOFF_DIR=build/handoff/$*_revb \
 	  FLOW_LAYOUT_DB=$(REVB_DIR)/$*/change/6_revb.odb
 
@@ -271,3 +285,17 @@ revb-netlist-modules:
 revb-picture: revb-$(TOP)
 	python3 eco/revb/picture.py $(REVB_DIR)/$(TOP)/change/$(TOP).def $(REVB_DIR)/$(TOP)/change/revb.txt \
 	  doc/revb-change.png --lef $(REVB_LEFS)
+
+# Arrival at each hrdata port on the start layout and on revision B's, side
+# by side (latest at SS, earliest at FF, in ps)
+.PHONY: $(addprefix revb-port-delays-,$(REVB_CONFIGS))
+$(addprefix revb-port-delays-,$(REVB_CONFIGS)): revb-port-delays-%: revb-%
+	@for layout in start change; do \
+	  if [ $$layout = start ]; then db=$(REVB_START_$*); else db=$(REVB_DIR)/$*/change/6_revb.odb; fi; \
+	  $(REVB_FLOW_ENV_$*) FLOW_SDC=$(FUNC_SDC) REVB_LAYOUT=$$db REVB_REPORT=$(REVB_DIR)/$*/port_delays_$$layout.txt \
+	    $(PNR) eco/revb/port_delays.tcl > $(REVB_DIR)/$*/port_delays_$$layout.log 2>&1 \
+	    || { tail -n 20 $(REVB_DIR)/$*/port_delays_$$layout.log; exit 1; }; \
+	done
+	@echo 'port, start latest SS, revision B latest SS, start earliest FF, revision B earliest FF (ps)'
+	@paste $(REVB_DIR)/$*/port_delays_start.txt $(REVB_DIR)/$*/port_delays_change.txt | grep -v '^#' \
+	  | awk '{ printf "%-11s %7s %7s %7s %7s\n", $$1, $$2, $$5, $$3, $$6 }'
