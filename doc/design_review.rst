@@ -432,3 +432,106 @@ settings and the derivative's first floorplan. T1 to T3 are its faults.
        are unchanged.
      - the derivative's first floorplan, which found all ten macros, and
        sign-off's crossing checks, which pass at its level
+
+Review of revision B
+--------------------
+
+The plan of revision B, which adds HIGHWATER on every configuration as an
+ECO in every layer, was reviewed from the RTL change, the released layouts
+with their spare and metal records, and the plan's method. B1 to B5 are its
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The draft found the change by comparing registers by name and copied
+       each changed register's fan-in cone. ``hrdata`` is a combinational
+       cone from the read flags to the ports and lies in no register's
+       fan-in, and ID bits 0 and 1 change there as well. The new read flag
+       would drive nothing, so a read of 0x014 returns zero, ID still reads
+       0x00001801, and sign-off's equivalence check fails on ``hrdata`` in
+       every configuration. ``error_first`` keeps its inputs and only its
+       function changes, so a test by fan-in misses it too, and a HIGHWATER
+       read would get ERROR.
+     - high
+     - A change point is every point that the equivalence checker cannot
+       prove between the start netlist and revision B's synthesis, register
+       next states and output ports alike. Their cones are copied and the
+       proof is run again.
+     - sign-off's equiv and rtl checks of each revision B; the ID and
+       HIGHWATER reads of the testbench
+   * - B2
+     - The draft stitched each new flop in beside its nearest scan
+       neighbour. The 32 new core flops sit together by the status logic,
+       so they would land in one or two of the seven ``core_clk`` chains of
+       703 to 704 flops, which grow to about 719 to 735. The scan rule
+       (chains of a domain within one flop) then fails the floorplan check
+       and ``make checks`` on every layout.
+     - medium
+     - The new flops are first shared out among their domain's chains by
+       count, and each then goes in at the nearest point of its own chain.
+       Shift hold at FF is read on every new link.
+     - the floorplan and scan rules of each revision B; sign-off's shift
+       timing
+   * - B3
+     - The draft put revision B into rtl/. It edits lines that the metal
+       patch adds (the legal-address and write-direction decode, the ID
+       term of the read data, the revision constant), so that patch no
+       longer applies in reverse. Release 1.1's RTL and the base's and the
+       narrower revision's layouts could not be rebuilt, and CI's synthesis
+       of the layouts' RTL fails. The requirements also keep a frozen
+       design's RTL as it is and put an ECO's RTL and test changes in a
+       patch in eco/, applied to a copy.
+     - medium
+     - rtl/ and the testbench stay at release 1.7. Revision B is a forward
+       patch in eco/ that make applies to a copy, and each configuration's
+       revision B has a sign-off configuration of its own.
+     - ``make check-layouts``; CI's synthesis of the layouts' RTL
+   * - B4
+     - The draft's clean-up removed every cell that no longer drives
+       anything, spares included. In the base and the narrower revision,
+       metal revision 1 feeds ``error_first`` through the OAI21x1 and an
+       inverter of cluster 00 and drives ``hrdata`` bits 0, 11 and 12
+       through spares, so the spare-cluster rules would fail (cluster 00
+       without its OAI21x1, too few complete fabric clusters). The draft's
+       reason for changing every layer, one spare flop a cluster, was wrong
+       as well. Each cluster holds two SDFHx1 and one DFFASRHQNx1 (99 flops
+       on the base), and the shortage is local: the fabric clusters have 11
+       free flops against the 17 new ``fab_clk`` flops, and the 14 free
+       flops within 30 um of the fabric logic are the same 14 that the core
+       side would need.
+     - medium
+     - Spares stay out of the clean-up. A spare that the change frees is
+       disconnected, tied off again and counted as free. The reason is
+       restated from each layout's own count by clock, reach and type
+       (specification, section Revision B).
+     - the spare-cluster rules of each revision B; the change's cell list;
+       ``flow/spare_reach.py`` on each start layout
+   * - B5
+     - The APPLY outcome and the snapshot cross by separate handshakes. A
+       snapshot with the old marks (0x0001C1F4, say), taken one core cycle
+       before the APPLY is taken, reaches the fabric at the edge that clears
+       apply_pending with the APPLY taken. The next snapshot, with the marks
+       cleared, arrives about 16 ns later, so for about eight fabric cycles
+       STATUS shows the APPLY taken while HIGHWATER still shows the old
+       marks.
+     - low
+     - The APPLY handshake stays. The interface specification states the
+       bound, and the testbench checks it.
+     - the testbench's highwater test
+
+The review also worked these through and found them sound: the field
+widths (512 headers in 10 bits, 24 stash entries in 5), the marks after a
+taken APPLY, which are zero whether the clear or the update wins, the
+crossing's bound of one period, which covers the 16 new snapshot bits
+because it is set between the clocks, the decode at 0x018 and at unaligned
+addresses, which still get ERROR, the read path, whose one more AND-OR term
+meets about 548 ps of setup slack, and the time that the new steps add to
+CI.

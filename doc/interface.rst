@@ -326,6 +326,12 @@ Registers
 The AHB-Lite slave decodes ``haddr[11:0]``. Every access is a 32-bit word
 (``hsize`` = 2) at an aligned address.
 
+Revision B, a late change made on every configuration, adds the read-only
+register HIGHWATER at 0x014 and raises ID to 0x00001802. A part without
+revision B, as release 1.7 ships it, has no HIGHWATER and reads ID
+0x00001801, and an access to 0x014 gets ERROR there as at any other address
+outside the table. Everything else in this section holds for both.
+
 .. list-table::
    :header-rows: 1
 
@@ -357,8 +363,13 @@ The AHB-Lite slave decodes ``haddr[11:0]``. Every access is a 32-bit word
    * - 0x010
      - ID
      - R
-     - 0x00001801
-     - fields below
+     - 0x00001802
+     - fields below (0x00001801 without revision B)
+   * - 0x014
+     - HIGHWATER
+     - R
+     - 0x00000000
+     - fields below, from revision B on
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -409,8 +420,8 @@ until the first copy arrives.
      - Meaning
    * - 7:0
      - revision
-     - metal revision, 1 since ID was added and raised by every later metal-only
-       change of the layout
+     - revision of the register map, 1 from metal revision 1 (which added
+       ID) and 2 from revision B
    * - 12:8
      - stash_depth
      - STASH_DEPTH, 24 by default
@@ -418,13 +429,68 @@ until the first copy arrives.
      - zero
      -
 
-The revision field counts the RTL's revisions of the register map and its
-fixes, not the layouts. The 1.2 GHz grade is a layout of its own of the same
-RTL and reads 0x00001801 as the base does, although it never had a metal
-change. Software that must tell the grades apart reads the chip's own
-identification, which names the grade that the chip was built with. The same
-holds for the derivative with one log macro (umq_filter_single_log) and the
-derivative in a tall outline (umq_filter_tall), which read 0x00001801 too.
+The revision field counts the RTL's revisions of the register map, not the
+layouts. The 1.2 GHz grade is a layout of its own of the same RTL and reads
+ID as the base does, although it never had a metal change. Software that
+must tell the grades apart reads the chip's own identification, which names
+the grade that the chip was built with. The same holds for the derivative
+with one log macro (umq_filter_single_log) and the derivative in a tall
+outline (umq_filter_tall).
+
+.. list-table:: HIGHWATER
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - occupancy
+     - the most live headers in the log at once, 0 to 512
+   * - 10
+     - zero
+     -
+   * - 15:11
+     - stash
+     - the most stash entries in use at once
+   * - 16
+     - overflow
+     - the overflow flag has been set
+   * - 31:17
+     - zero
+     -
+
+Each field covers the time since the marks were last cleared. The marks are
+kept in the core and follow its registered STATUS fields in every core
+cycle. The copy in the fabric carries the STATUS fields of one core cycle
+together with marks that include those fields, so within one copy
+HIGHWATER is never below STATUS, field by field (occupancy, stash and
+overflow). A mark never falls until it is cleared, so
+no copy holds lower marks than an earlier one unless a clear was made
+between the two. For example, after a burst that filled the log to 500
+headers, used 24 stash entries and set the overflow flag, HIGHWATER reads
+0x0001C1F4 until the marks are cleared, however far the log has drained
+since.
+
+A core reset clears the marks, and so does an APPLY that the core takes. A
+refused APPLY leaves them, and so does a fabric reset alone. An APPLY that a
+fabric reset abandons clears them if the core took it. When a clear and an
+update fall in one cycle the clear wins. The result is the same either way,
+because the core takes an APPLY only with the log and the stash empty and
+issue held, and the overflow flag is clear whenever the occupancy is zero.
+
+The APPLY handshake is unchanged. Its outcome crosses to the fabric apart
+from the copy of the marks, so for up to one refresh of the copy after
+apply_pending clears with the APPLY taken, HIGHWATER can still read the
+marks from before the clear. A HIGHWATER value is as old as the STATUS core
+fields, so a HIGHWATER read whose data phase ends 17 fabric cycles (34 ns)
+or more after the edge at which apply_pending clears reads the marks counted
+from the clear.
+
+HIGHWATER reads zero while core_reset is set, and for the few cycles after
+a fabric reset until the first copy arrives, as the core fields of STATUS
+do. After a core reset the marks start again from zero. After a fabric
+reset alone the core keeps its marks, and HIGHWATER shows them again from
+the first copy.
 
 A CONTROL read gets OKAY and zero in every state, also while an APPLY is
 pending or the core is in reset, and changes nothing.
@@ -435,8 +501,8 @@ with a two-cycle ERROR: ``hreadyout`` low and ``hresp`` high, then both high.
 IDLE and BUSY transfers get OKAY and change nothing. ERROR is given to:
 
 - an access whose ``hsize`` is not 2, or whose address is unaligned or not in
-  the table (0x014 included),
-- a write of STATUS or ID,
+  the table (0x018 included),
+- a write of STATUS, ID or HIGHWATER,
 - a CONTROL write while the core is in reset or an APPLY is pending,
 - a SEED0 or SEED1 write while an APPLY is pending.
 
@@ -470,12 +536,12 @@ Resets
      - Effect
    * - core_rst_n
      - 16 ns (8 fab_clk cycles)
-     - clears the log, index, stash, overflow flag, result queue and seeds in
-       use; fabric registers keep their values
+     - clears the log, index, stash, overflow flag, result queue, seeds in
+       use and high-water marks; fabric registers keep their values
    * - fab_rst_n
      - 8 fab_clk cycles
      - clears SEED0, SEED1, apply_pending and apply_refused; the core keeps
-       its log, index and seeds in use
+       its log, index, seeds in use and high-water marks
 
 Both lengths come from the slower clock. Each reset is synchronized into the
 other domain through two stages and must be seen there, and the APPLY and

@@ -494,6 +494,9 @@ acknowledge is seen.
        request. STATUS is thereby refreshed continuously and is always one
        consistent core cycle. It reads zero while the core is in reset.
 
+Revision B carries the core's high-water marks in the same snapshot, above
+the STATUS fields (section Revision B).
+
 The core reset, synchronized into ``fab_clk``, also drives the core_reset bit
 of STATUS and the ERROR of a CONTROL write during a core reset.
 
@@ -503,7 +506,8 @@ ID, ORed into the output buffers of those ``hrdata`` bits. A later metal-only
 change raises ``METAL_REVISION`` by one in the RTL and moves the flag's ORs in
 metal to the bits of the new value (a spare gate for each new bit, a cut for
 each old one), so that software can tell the metal revision of a part from ID
-alone (section Late changes).
+alone (section Late changes). Revision B could not be made in metal, and
+its patch renames the constant to ``MAP_REVISION`` and sets it to 2.
 
 Every crossing path (synchronizer inputs and the bundled seeds and snapshot)
 is bounded in both directions with ``set_max_delay -ignore_clock_latency`` of
@@ -1276,7 +1280,9 @@ for each new gate, cuts that spare's tie connections, makes the plan's
 connections, and routes only the nets that it touched. Every cell and place,
 fill included, stays as it was. The same edits run in CI on the placed
 database with its spares, where the equivalence check proves them against the
-changed RTL.
+changed RTL. A change that the spares cannot carry is made in every layer
+as an ECO on the released layouts, and its RTL stays out of rtl/ (section
+Revision B).
 
 Metal revision 1
 ~~~~~~~~~~~~~~~~
@@ -1370,6 +1376,296 @@ are read from sign-off after the change: both links of the chain hold at FF
 with 15.8 ps or more in either revision, and the spread of the ``fab_clk``
 sinks stayed at 2.2 ps (base) and 1.6 ps (narrower revision) at SS (run
 record eco-1).
+
+Revision B
+~~~~~~~~~~
+
+Revision B adds the read-only register HIGHWATER at 0x014, which holds the
+highest occupancy and stash use since the marks were last cleared and
+whether the overflow flag has been set, and raises the map revision in ID
+to 2 (interface specification, section Registers). It is made on all five
+configurations, and unlike metal revision 1 it changes every layer.
+
+The marks sit in ``umq_core`` beside the status registers and follow the
+registered status fields, so their compares stay off the index and log
+paths. A mark register lags its field by one cycle, and the snapshot takes
+the higher of each mark and its field, so a snapshot's marks are never below
+its own status fields. The occupancy and stash marks each need a compare
+and a select, the overflow mark an OR, and a core reset or an APPLY that
+the core takes clears them. The first version compared the marks with the
+unregistered occupancy and stash count, and the stash count's adder tree
+then left the mark path 17.6 ps of setup slack at SS in the base's change
+(run record revb-1). They cross to the fabric in the STATUS snapshot,
+which grows from 17 to 33 bits with the marks above the STATUS fields. The
+new registers are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 10 38
+
+   * - Register
+     - Clock
+     - Flops
+     - Module
+   * - ``mark_occupancy``, ``mark_stash``, ``mark_overflow``
+     - core_clk
+     - 16
+     - ``umq_core``
+   * - ``snapshot[32:17]``
+     - core_clk
+     - 16
+     - ``umq_status_core``
+   * - ``core_status[32:17]``
+     - fab_clk
+     - 16
+     - ``umq_status_fabric``
+   * - ``read_highwater``
+     - fab_clk
+     - 1
+     - ``umq_ahb_regs``
+
+That is 32 new ``core_clk`` flops and 17 new ``fab_clk`` flops. In the
+fabric the slave also decodes 0x014 as a legal address that refuses a
+write, which changes the function of ``error_first`` but not its inputs,
+and each of the 16 ``hrdata`` bits that HIGHWATER drives gets one more
+AND-OR term. ``METAL_REVISION`` of ``umq_pkg`` becomes ``MAP_REVISION``
+with the value 2, so an ID read turns bit 1 of ``hrdata`` on and bit 0 off.
+The APPLY outcome and the snapshot still cross by their own handshakes, and
+the interface specification bounds how long HIGHWATER can lag a taken
+APPLY (design review, item B5).
+
+Why not in metal
+^^^^^^^^^^^^^^^^
+
+We count a spare flop as usable when it lies within the spare rule's 30 um
+of the logic that it joins, and counted each layout's spares that way. The
+script ``flow/spare_reach.py`` reads a layout's final DEF, its spare record
+and, for the base and the narrower revision, the record of the spares that
+metal revision 1 took. It takes the centroid of the registers that the new
+flops join (``u_status_fabric.core_status`` and ``u_ahb_regs.read_*`` on
+``fab_clk``, ``u_core.status_*`` and ``u_status_core.snapshot`` on
+``core_clk``) and counts the free spare flops, SDFHx1 and DFFASRHQNx1,
+within 30 um of it, centre to centre (Manhattan), with cell sizes from the
+kit's LEFs under ``FLOW_HOME``. A spare flop's clock pin is tied low, so a
+flop of any cluster can join either tree, and one in reach of both groups
+counts for each. For the base the command is::
+
+  python3 flow/spare_reach.py build/umq_filter/metal/umq_filter.def \
+    build/umq_filter/spares/spares.txt --metal build/umq_filter/metal/metal.txt
+
+and it ends with::
+
+  both domains: 49 needed, 14 free spare flops in reach of either
+  fab_clk: 17 needed, 14 free spare flops in reach (98 free in the layout)
+  core_clk: 32 needed, 14 free spare flops in reach (98 free in the layout)
+
+.. list-table:: Free spare flops within 30 um of the logic, against the new flops
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration
+     - fab_clk
+     - core_clk
+     - either clock
+     - free in the layout
+   * - base
+     - 14 of 17
+     - 14 of 32
+     - 14 of 49
+     - 98
+   * - narrower revision
+     - 14 of 17
+     - 14 of 32
+     - 14 of 49
+     - 95
+   * - 1.2 GHz grade
+     - 15 of 17
+     - 12 of 32
+     - 18 of 49
+     - 102
+   * - single-log derivative
+     - 15 of 17
+     - 18 of 32
+     - 18 of 49
+     - 105
+   * - tall derivative
+     - 18 of 17
+     - 16 of 32
+     - 19 of 49
+     - 90
+
+The other rows come from the same command on each layout's final DEF and
+spare record, with the metal record for the narrower revision as well. The
+grade and the two derivatives carry metal revision 1 in their RTL, so
+their layouts have no metal record and every spare is free.
+
+Every layout has about twice as many free spare flops as the change needs
+(90 to 105 against 49), but not where it needs them. The core's status and
+snapshot registers sit by the crossing, about 15 um from the fabric logic in
+the base, so both clocks draw on the same few clusters there. Only the tall
+derivative has enough for the fabric side alone, and that would leave 2
+flops in reach for the 32 of the core. Gates are short as well in the base
+and the narrower revision, where metal revision 1 took every AO221 of the
+four fabric clusters and all but one AO32, NAND2 and NOR2, and the 16 new
+AND-OR terms of ``hrdata`` would need their gates from those same clusters.
+A metal change is therefore not possible on any configuration (design
+review, item B4).
+
+Start layouts
+^^^^^^^^^^^^^
+
+Each configuration's revision B starts from its released layout, which
+``make check-layouts`` holds to its checksum:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Configuration
+     - Start layout
+     - Release
+   * - base
+     - the metal revision 1 layout
+     - 1.2
+   * - narrower revision
+     - the metal revision 1 layout
+     - 1.2
+   * - 1.2 GHz grade
+     - the final layout after the ECO round
+     - 1.4
+   * - single-log derivative
+     - the final layout after the ECO round
+     - 1.6
+   * - tall derivative
+     - the final layout after the ECO round
+     - 1.7
+
+Method
+^^^^^^
+
+The change is made on each start layout in these steps:
+
+1. Revision B is synthesized with the configuration's own settings.
+2. The equivalence checker compares the start layout's netlist with that
+   synthesis. Every point that it cannot prove, a register's next state or
+   an output port, is a change point (design review, item B1).
+3. The cones of the change points are copied from the new synthesis into
+   the start database, and the cells of the old cones that then drive
+   nothing are removed. Spare cells stay out of that clean-up. A spare that
+   the change frees is disconnected, tied off again and counted as free
+   (item B4).
+4. The proof is run again, between the changed netlist and the synthesis.
+5. Each new cell is placed at the centroid of the pins that it connects and
+   legalized with every start cell locked.
+6. Each new flop becomes a scan flop on the nearest leaf buffer of its own
+   clock that has room, that is fewer than 24 sinks. The tree was built
+   with clusters of 20, and the fabric's nine leaves held 165 flops, too
+   few places for 18 more. A leaf behind a clock gate is never taken. The new flops of a domain are first shared out
+   among its chains by count, and each then goes into its own chain at the
+   nearest point, so the chains of a domain stay within one flop of each
+   other (item B2). No chain ends on the first stage of a synchronizer.
+7. Only the nets whose pins changed are routed again.
+8. An ECO round of repair follows, and its changes are counted. It mends
+   only ends that miss, with every start cell held, since the start layout
+   meets every limit and a margin would pad ends that the change never
+   touched.
+9. Sign-off's frozen check holds the ports, pins, pin order, outline and
+   placement to the start layout, and every exception is listed with its
+   reason.
+
+The new logic stays off the two loops that set the clock, the index read
+and the scan. The 16 new snapshot bits fall under the crossing's bound of
+one ``core_clk`` period, which is set between the clocks and so covers them
+without a new constraint. The read data gain one AND-OR term ahead of the
+``hrdata`` buffers, on a path that had +548.2 ps of setup slack at SS in
+the base's layout and +561.2 ps in the narrower revision's after metal
+revision 1 (run record eco-1).
+
+Where revision B lives
+^^^^^^^^^^^^^^^^^^^^^^
+
+rtl/ and the testbench stay as release 1.7 has them, so every released
+layout still rebuilds from them and the reverse of the metal patch still
+applies (design review, item B3). Revision B is the patch
+``eco/revb/revb.patch``, which ``make revb-src`` applies to a copy of rtl/,
+tb/ and the design files. ``make revb`` makes the change on all five start
+layouts (``make revb-NAME`` on one), ``make revb-signoff`` signs off each
+with its project checks, and ``make revb-handoff`` writes its views. Each
+configuration's revision B has its own sign-off configuration
+(``signoff/NAME_revb.toml``) with the same locked limits, a ``[frozen]``
+table that lists the removed cells with their reason, and a goal of no
+start cell moved.
+
+Figures of the change
+^^^^^^^^^^^^^^^^^^^^^
+
+The table below gives, for each configuration, the cells added and
+removed, the spares freed, the cells that the ECO round added or resized,
+the nets routed again, the new clock sinks with the number of leaves that
+they joined, and the chain lengths before and after the change, from the
+change records of run revb-1 (generated by ``eco/revb/figures.py``). No
+start cell moved in any layout (sign-off's ``cells_moved``, 0 in each). The
+base and the narrower revision add 50 registers, one more than the others,
+because the ID read flag that metal revision 1 put on a spare flop is a
+register of its own in revision B's synthesis, and the spare is freed.
+
+.. list-table:: Figures of the change
+   :header-rows: 1
+
+   * - Layout
+     - Cells added
+     - Removed
+     - Spares freed
+     - Repair cells
+     - Resized
+     - Nets rerouted
+     - New clock sinks on leaves
+     - Chain lengths (flops)
+   * - base
+     - 288
+     - 33
+     - 20
+     - 8
+     - 0
+     - 490
+     - 50 on 11
+     - core_clk 703-704 before, 708 after; fab_clk 162 before, 180 after
+   * - narrower
+     - 288
+     - 33
+     - 20
+     - 7
+     - 0
+     - 484
+     - 50 on 8
+     - core_clk 703-704 before, 708 after; fab_clk 162 before, 180 after
+   * - grade
+     - 282
+     - 33
+     - 0
+     - 23
+     - 1
+     - 498
+     - 49 on 12
+     - core_clk 703-704 before, 708 after; fab_clk 163 before, 180 after
+   * - single-log
+     - 299
+     - 34
+     - 0
+     - 15
+     - 0
+     - 497
+     - 49 on 12
+     - core_clk 724-725 before, 728-729 after; fab_clk 163 before, 180 after
+   * - tall
+     - 285
+     - 34
+     - 0
+     - 10
+     - 0
+     - 475
+     - 49 on 10
+     - core_clk 703-704 before, 708 after; fab_clk 163 before, 180 after
 
 
 1.2 GHz grade
