@@ -1415,6 +1415,48 @@ Known weaknesses
 These stand as of release 1.7. They were found by reasoning or by the runs,
 and none of them fails a check today.
 
+Revision B
+~~~~~~~~~~
+
+These stand for revision B as made on this machine's build (run record
+revb-1), ahead of release 1.8.
+
+- Release 1.8 has not been made. The five revisions B are signed off on
+  the working build, not from a fresh clone under the release bars, and
+  the drc-full sweep of their dies has not run.
+- The change stage finds its change points by the equivalence checker's
+  sweep with registers paired by name. A change that renamed a register
+  would show as a new register and a dead one, and the stage would copy a
+  register that needs none. Revision B renames none.
+- A new flop joins the nearest leaf with fewer than 24 sinks, above the
+  tree's clusters of 20, so the leaves nearest the new logic fill to 24
+  sinks first (two or three ``fab_clk`` leaves in each configuration and one
+  ``core_clk`` leaf in four of them). The grade's skew and port register spread grew by 8.8
+  and 9.2 ps (to 52.5 and 27.4 ps at SS, within 80 and 30 ps), and which
+  new sinks moved them was not traced.
+- The testbench measures the bound on old marks after a taken APPLY from the
+  STATUS read that shows the APPLY taken, not from the edge at which
+  apply_pending clears, so it checks a slightly looser bound than the
+  interface specification states. On the final RTL no read after the
+  outcome showed old marks, so the allowance is not exercised; a mutant
+  that never clears the marks fails it.
+- A HIGHWATER bit 16 stuck at 0 is caught only by the highwater and directed
+  runs, since the random and registers runs never reach the overflow.
+- The change copies each cone back to registers, so the cone that clears
+  the marks re-derives the core's APPLY decision from the busy flags and
+  loads ``u_displace.active`` again, the start of the worst setup path of
+  the base, the narrower revision and both derivatives. It cost the tall
+  derivative 15.2 ps of setup and the single-log derivative 10.0 ps (run
+  record revb-1). Sharing the start's decision net would need the sweep to
+  list equivalent nets.
+- The ECO round mends only ends that miss, so a new scan link keeps what it
+  has: the single-log derivative's hold at FF is +2.7 ps on the link from
+  ``u_core.mark_stash[0]`` to a stash key register.
+- The clock to result_data in the views grew against release 1.7, by
+  15.9 ps at SS on the base, 25.3 ps on the narrower revision and 12.8 ps on
+  the grade, although the result queue is not part of the change. Which
+  clock or route change moved it was not traced.
+
 Timing margins
 ~~~~~~~~~~~~~~
 
@@ -1609,7 +1651,9 @@ Layout checks
   the tall die's (release-1.7). Our own check runs the kit flow's
   deck on every window with 1 um of margin, but the latch-up rule
   ACTIVE.LUP.1, which needs 30 um of context, is not judged there, and its
-  whole-die run did not end (run record drc-1). Since release 1.6 the
+  whole-die run did not end (run record drc-1). On tiles of the base die
+  with 32 um of context it ran out of memory on 14 of 15 tiles (run record
+  lup-1), so it is still not judged on any die. Since release 1.6 the
   floorplan rule tap-reach stands in for it on every die: every standard
   cell lies within 30 um of a tap in its own row, measured from the cell's
   farther side edge (25.5 um at worst on each die). It leaves out devices

@@ -100,6 +100,30 @@ described in *Releases of umq_filter*, the release notes.
 | open | Sign-off's own draws reach about 46% of each older die's windows and 34% of the tall die's, and the whole-die latch-up run did not end | drc-1, release-1.7 |
 | open | Hold at FF passes by 7.7 ps on the base, 7.1 ps on the single-log derivative and 8.6 ps on the tall one | *Releases of umq_filter*, section Known weaknesses |
 
+## Revision B, for release 1.8
+
+Revision B adds the read-only HIGHWATER register at 0x014 (the highest log
+occupancy, stash use and overflow since the last core reset or taken APPLY)
+and reads ID 0x00001802 (*Interface of umq_filter*, section Registers). It
+is made as an ECO in every layer on the released layout of each of the five
+configurations: rtl/ and tb/ stay as release 1.7 has them, and
+`eco/revb/revb.patch` is applied to a copy. `make revb` makes the change on
+every start layout, `make revb-signoff` signs off each revision B with its
+project checks, and `make revb-handoff` writes its views (*Specification of
+umq_filter*, section Revision B). Release 1.8 has not been made yet.
+
+| State | Item | Record |
+|---|---|---|
+| closed | All five revisions B signed off (SIGNOFF PASS, 29 passed, mutants 30 of 30 and control 20 of 20 each), every project check passed, no start cell moved, each change proved against revision B's synthesis | revb-1 |
+| closed | Base: 288 cells added, 33 removed, 20 spares freed, 8 repair cells, 490 nets rerouted, setup +84.5 ps (release +88.2), hold +6.4 ps at FF (+7.7) | revb-1 |
+| closed | Setup at SS: narrower +63.3 ps (+71.0), grade +33.4 (+33.4), single log +47.1 (+57.1), tall +105.3 (+120.5); hold at FF +9.1, +6.2, +2.7 and +8.2 ps | revb-1 |
+| open | The copied cone that clears the marks loads `u_displace.active` again, the start of the worst setup path of four configurations (15.2 ps lost on the tall derivative) | revb-1 |
+| open | The single-log derivative's hold at FF is +2.7 ps, on a new scan link | revb-1 |
+| open | Release 1.8 from a fresh clone: the release bars, every hand-off view, the abstracts against release 1.7's and drc-full of the five changed dies | none yet |
+| open | The latch-up rule on tiles ran out of memory on 14 of the base die's 15 tiles; the tap-reach rule stays its stand-in | lup-1 |
+
+![Revision B on the base layout: new cells in magenta, freed spares in yellow, rerouted wires in cyan](doc/revb-change.png)
+
 ## Building and testing
 
 The test command is `make ci`. It runs the testbench, coverage and mutants
@@ -116,7 +140,11 @@ both tops on two runs of the testbench, its synthesis, placement and spares,
 equivalence in two steps, early sign-off and floorplan rules, and for the
 derivative in a tall outline: sign-off's design and bench checks at its
 level, its synthesis, placement and spares, equivalence in two steps, early
-sign-off, floorplan rules and the outline and pin check. CI calls it
+sign-off, floorplan rules and the outline and pin check, and for revision
+B: sign-off's design and bench checks on its patched RTL, its synthesis, the
+change on the base's placed database with its spares and metal revision 1,
+and the proof of the changed netlist against revision B's synthesis. CI
+calls it
 from `.ci/run`, which installs what it uses. On this machine the whole of
 `.ci/run` took 16.8 minutes for its 32 steps from a fresh clone of 31bad26,
 with a sign-off run beside it for most of that time, and `make ci` 14.6
@@ -132,12 +160,13 @@ held to.
 | `make single-synth`, `single-eco`, `single-handoff`, `single-signoff`, `single-paths`, `single-edge-congestion`, `single-ir-near-log` | the derivative with one log macro in `build/umq_filter_single_log/`: synthesis of `designs/umq_filter_single_log.json`, the base's stages with its settings ending with an ECO round, its views, its sign-off run with `make single-checks`, its setup endpoints by path class, the route demand at the log macro's pin edge and the IR drop near it |
 | `make tall-synth`, `tall-eco`, `tall-handoff`, `tall-signoff`, `tall-paths`, `tall-region-congestion`, `tall-ir-near-rows`, `tall-census`, `check-outline` | the derivative in a tall outline in `build/umq_filter_tall/`: synthesis of `designs/umq_filter_tall.json`, the base's stages with its own floorplan and settings ending with an ECO round, its views, its sign-off run with `make tall-checks`, its setup endpoints by path class, the route demand over the band and the key-to-chain channels with its map, the IR drop near each macro, its hold cells by class, and its outline, die area, pin edges and pin order against the base's |
 | `make single-bench`, `lockstep`, `lockstep-full` | the testbench's runs at the derivative's level, and both tops driven in lockstep with every output compared every cycle (two runs for CI, or all) |
-| `make signoff` | every stage from a clean checkout, the base's sign-off run and `make checks`, then `make narrow-signoff`, `check-layouts`, `fast-signoff`, `single-signoff` and `tall-signoff` |
+| `make revb-src`, `revb`, `revb-NAME`, `revb-signoff`, `revb-checks-NAME`, `revb-handoff`, `revb-compare-abstracts`, `revb-netlist-modules`, `check-snapshot`, `revb-picture` | revision B: the patched copy in `build/revb/src/`, the change on each released layout in `build/revb/NAME/` (NAME is `umq_filter`, `umq_filter_narrow`, `umq_filter_fast`, `umq_filter_single_log` or `umq_filter_tall`), its sign-off with the project checks, its views and their comparison with the start's, the crossing bound on every snapshot bit, and the picture of the base's change |
+| `make signoff` | every stage from a clean checkout, the base's sign-off run and `make checks`, then `make narrow-signoff`, `check-layouts`, `fast-signoff`, `single-signoff`, `tall-signoff` and `revb-signoff` |
 | `make checks`, `check-cases` | the project's own checks (scan shift, four-state reset, floorplan, spare and scan rules on the changed layout, utilization, SLVT share, clock tree), and each of them run once on a bad input from `tests/cases`, which it must fail |
 | `make equiv` | equivalence of the synthesis with the RTL, then of the changed placed netlist with the synthesis |
 | `make metal-routes`, `compare-timing REFERENCE_SIGNOFF=DIR` | nets that the metal change routed anew in each revision, and slack through the change and clock arrivals against an earlier release's sign-off runs |
 | `make check-layouts`, `compare-abstracts REFERENCE_HANDOFF=DIR`, `check-netlist-modules` | the released layouts' DEF and netlists against their checksums in `flow/released_layouts.md5` (release 1.2 for both revisions, 1.4 for the grade, 1.6 and 1.7 for the derivatives), the outline and pin shapes of each abstract against an earlier release's (the grade's and the single-log derivative's against the base's), and the hand-off netlists of the base and both derivatives read together, failing on a module that two define differently |
-| `make drc-sweep`, `drc-windows`, `drc-full`, `drc-full-lup` | further draws of sign-off's DRC on each die (seeds in `flow/drc.mk`) with their verdicts and the windows each draw checked, and the kit flow's deck on every window of each die, with its latch-up rule on the whole die |
+| `make drc-sweep`, `drc-windows`, `drc-full`, `drc-full-lup`, `drc-lup` | further draws of sign-off's DRC on each die, revision B's included (seeds in `flow/drc.mk`), with their verdicts and the windows each draw checked, the kit flow's deck on every window of each die after the draws that its judgement reads, and its latch-up rule on the whole die or on tiles with 32 um of context |
 | `make ir-compare`, `fast-ir-compare` | the static IR drop of the signed-off layout on the stages' inputs, on sign-off's and on the specification's estimate, side by side |
 | `make doc-picture`, `spare-picture`, `fast-doc-picture`, `single-doc-picture`, `tall-doc-picture` | the pictures in `doc/` (see Documents) |
 | `make model` | the Murphi models of the messages and the pipeline, outside CI, which need the Debian package rumur (`apt-get install rumur`) |
