@@ -1453,9 +1453,10 @@ revb-1), ahead of release 1.8.
   has: the single-log derivative's hold at FF is +2.7 ps on the link from
   ``u_core.mark_stash[0]`` to a stash key register.
 - The clock to result_data in the views grew against release 1.7, by
-  15.9 ps at SS on the base, 25.3 ps on the narrower revision and 12.8 ps on
-  the grade, although the result queue is not part of the change. Which
-  clock or route change moved it was not traced.
+  15.9 ps at SS on the base, 25.3 ps on the narrower revision, 12.8 ps on
+  the grade, 0.3 ps on the single-log derivative and 28.6 ps on the tall
+  one, although the result queue is not part of the change. Which clock or
+  route change moved it was not traced.
 
 Timing margins
 ~~~~~~~~~~~~~~

@@ -9,8 +9,8 @@ proved each result against revision B's synthesis, signed each off with
 with ``make revb-checks-NAME``. It ran on this machine's build, whose start
 layouts carry the checksums of ``make check-layouts``, from commits
 f028bb7 to 324738d. It is not a release run: release 1.8 is made later from
-a fresh clone, and the drc-full sweep of the changed dies, the hand-off
-views and the abstract comparison are recorded with it.
+a fresh clone, and the drc-full sweep of the changed dies is recorded with
+it.
 
 What the first attempts showed
 ------------------------------
@@ -60,6 +60,24 @@ Results
   mutants: 30 of 30 caught, control 20 of 20 caught (each configuration)
   revb-umq_filter-check-scan PASS  8 chains of 5136 flops, 2576 bits compared, 0 failing
   revb-umq_filter-check-snapshot PASS  worst slack 684.0 ps over 33 bits under the one-period bound
+
+The 16 snapshot bits that revision B added stay under the crossing's bound
+of one ``core_clk`` period, set from ``core_clk`` to ``fab_clk`` (SS, each
+layout on its own parasitics). The worst of all 33 bits, from
+``make check-snapshot``::
+
+  revb-umq_filter-check-snapshot PASS  worst slack 684.0 ps over 33 bits under the one-period bound
+  revb-umq_filter_narrow-check-snapshot PASS  worst slack 699.3 ps over 33 bits under the one-period bound
+  revb-umq_filter_fast-check-snapshot PASS  worst slack 574.5 ps over 33 bits under the one-period bound
+  revb-umq_filter_single_log-check-snapshot PASS  worst slack 715.4 ps over 33 bits under the one-period bound
+  revb-umq_filter_tall-check-snapshot PASS  worst slack 672.1 ps over 33 bits under the one-period bound
+
+and the new bits of the base (bit, arrival, required, slack in ps)::
+
+  17 191.1 914.9 723.8    21 162.4 913.9 751.4    25 194.7 913.8 719.1    29 182.4 914.8 732.4
+  18 170.6 915.1 744.6    22 161.5 914.8 753.3    26 173.7 915.6 741.9    30 178.3 916.0 737.7
+  19 181.2 913.3 732.1    23 178.0 913.7 735.7    27 173.7 914.9 741.2    31 175.5 916.2 740.7
+  20 241.1 925.1 684.0    24 175.2 913.7 738.5    28 170.8 916.4 745.6    32 180.5 913.9 733.4
 
 The record check reads N/A in these runs, which wrote each configuration's
 row of ``runs/signoff.csv``. Every project check passed on all five
@@ -158,10 +176,28 @@ hold at FF fell 5.9 ps. The grade's clock figures moved most: skew from
 43.7 to 52.5 ps and the port register spread from 18.2 to 27.4 ps at SS,
 within their 80 and 30 ps. Which new sinks moved them was not traced.
 
+Hand-off views
+--------------
+
+``make revb-handoff`` wrote and read back every view of the five
+revisions B, with the timing models within 0.7 ps of the block at every
+corner. ``make revb-compare-abstracts`` against release 1.7's views found
+the outline and every pin shape equal on all five, and
+``make revb-netlist-modules`` read the three top-level netlists together::
+
+  compare-abstract: PASS, outline and every pin shape equal, 483 pins, 222.156 x 140.4 um (base, grade, single log)
+  compare-abstract: PASS, outline and every pin shape equal, 483 pins, 211.248 x 140.4 um (narrower)
+  compare-abstract: PASS, outline and every pin shape equal, 483 pins, 140.454 x 221.94 um (tall)
+  check-netlist-modules: PASS, 3 netlists, 3 modules, none shared
+
+Clock to result_data at SS in the views grew against release 1.7's: base
+547.5 ps (531.6), narrower 592.2 (566.9), grade 551.3 (538.5), single log
+575.9 (575.6) and tall 593.9 (565.3). The result queue is not part of the
+change, and which clock or route change moved it was not traced.
+
 What was not run
 ----------------
 
-The drc-full sweep of the five changed dies, the hand-off views with their
-read-back and abstract comparison, and a release run from a fresh clone
-were not part of this run. The five sign-off runs each judged sign-off's own
-DRC draw, which passed.
+The drc-full sweep of the five changed dies and a release run from a fresh
+clone were not part of this run. The five sign-off runs each judged
+sign-off's own DRC draw, which passed.

@@ -119,7 +119,9 @@ umq_filter*, section Revision B). Release 1.8 has not been made yet.
 | closed | Setup at SS: narrower +63.3 ps (+71.0), grade +33.4 (+33.4), single log +47.1 (+57.1), tall +105.3 (+120.5); hold at FF +9.1, +6.2, +2.7 and +8.2 ps | revb-1 |
 | open | The copied cone that clears the marks loads `u_displace.active` again, the start of the worst setup path of four configurations (15.2 ps lost on the tall derivative) | revb-1 |
 | open | The single-log derivative's hold at FF is +2.7 ps, on a new scan link | revb-1 |
-| open | Release 1.8 from a fresh clone: the release bars, every hand-off view, the abstracts against release 1.7's and drc-full of the five changed dies | none yet |
+| closed | Views of all five written and read back, abstracts equal to release 1.7's, the three top-level netlists read together | revb-1 |
+| open | Clock to result_data in the views up to 28.6 ps later at SS than release 1.7's (tall derivative), cause not traced | revb-1 |
+| open | Release 1.8 from a fresh clone: the release bars and drc-full of the five changed dies | none yet |
 | open | The latch-up rule on tiles ran out of memory on 14 of the base die's 15 tiles; the tap-reach rule stays its stand-in | lup-1 |
 
 ![Revision B on the base layout: new cells in magenta, freed spares in yellow, rerouted wires in cyan](doc/revb-change.png)
