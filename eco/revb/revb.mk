@@ -299,3 +299,12 @@ $(addprefix revb-port-delays-,$(REVB_CONFIGS)): revb-port-delays-%: revb-%
 	@echo 'port, start latest SS, revision B latest SS, start earliest FF, revision B earliest FF (ps)'
 	@paste $(REVB_DIR)/$*/port_delays_start.txt $(REVB_DIR)/$*/port_delays_change.txt | grep -v '^#' \
 	  | awk '{ printf "%-11s %7s %7s %7s %7s\n", $$1, $$2, $$5, $$3, $$6 }'
+
+# Worst setup paths into and out of revision B's new registers and through
+# its new cells, from the flow's timer at SS
+.PHONY: $(addprefix revb-new-paths-,$(REVB_CONFIGS))
+$(addprefix revb-new-paths-,$(REVB_CONFIGS)): revb-new-paths-%: revb-%
+	@$(REVB_FLOW_ENV_$*) FLOW_SDC=$(FUNC_SDC) REVB_LAYOUT=$(REVB_DIR)/$*/change/6_revb.odb \
+	  REVB_RECORD=$(REVB_DIR)/$*/change/revb.txt $(PNR) eco/revb/new_paths.tcl > $(REVB_DIR)/$*/new_paths.log 2>&1 \
+	  || { tail -n 20 $(REVB_DIR)/$*/new_paths.log; exit 1; }
+	@grep '^new-paths:' $(REVB_DIR)/$*/new_paths.log
