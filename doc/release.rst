@@ -19,6 +19,96 @@ umq_filter*. Section Figures by configuration gives every configuration's
 figures against the targets as they stand, and what is known to be weak
 today is listed in section Known weaknesses at the end.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 84cf540. It ships revision B of all five
+configurations: the read-only HIGHWATER register at 0x014 and ID 0x00001802
+(*Interface of umq_filter*, section Registers), made as an ECO in every
+layer on each configuration's released layout (specification, section
+Revision B). rtl/ and tb/ are release 1.7's, every start layout equals its
+release (``make check-layouts``, 14 files equal), and revision B's RTL and
+bench are the patch ``eco/revb/revb.patch``. The release-1.7 configurations
+stay available unchanged.
+
+Every figure below comes from the release run release-1.8, made from a
+fresh clone of the release commit with an empty build folder and HOME.
+``make ci`` passed 35 steps in 16.0 minutes. The five revisions B ended in
+SIGNOFF PASS with the release bars, 30 checks passed on each, the record
+check passed 18 of 18, mutants 30 of 30 and control 20 of 20 on each, and
+every project check passed. Their changed DEF files are byte-equal to those
+of run revb-1, whose change records give the figures of the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless noted)
+     - Base
+     - Narrower
+     - Grade
+     - Single log
+     - Tall
+   * - cells added / removed / spares freed / repair cells
+     - 288 / 33 / 20 / 8
+     - 288 / 33 / 20 / 7
+     - 282 / 33 / 0 / 16
+     - 299 / 34 / 0 / 18
+     - 285 / 34 / 0 / 10
+   * - nets rerouted / start cells moved
+     - 490 / 0
+     - 484 / 0
+     - 498 / 0
+     - 497 / 0
+     - 475 / 0
+   * - setup slack, func (release 1.7)
+     - +84.5 (+88.2) ps
+     - +63.3 (+71.0) ps
+     - +33.4 (+33.4) ps
+     - +47.1 (+57.1) ps
+     - +105.3 (+120.5) ps
+   * - hold slack at FF (release 1.7)
+     - +6.4 (+7.7) ps
+     - +9.1 (+8.4) ps
+     - +6.2 (+12.1) ps
+     - +2.7 (+7.1) ps
+     - +8.2 (+8.6) ps
+   * - skew / insertion delay
+     - 32.1 / 282.1 ps
+     - 56.3 / 288.1 ps
+     - 52.5 / 299.9 ps
+     - 32.0 / 291.3 ps
+     - 50.7 / 309.9 ps
+   * - worst snapshot bit under the crossing bound
+     - +684.0 ps
+     - +699.3 ps
+     - +574.5 ps
+     - +715.4 ps
+     - +672.1 ps
+   * - worst path through the new cells (flow's timer)
+     - +173.2 ps, ``haddr[11]`` to ``read_highwater``
+     - +189.2 ps, ``haddr[11]`` to ``read_highwater``
+     - +83.2 ps, ``status_occupancy[2]`` to ``mark_occupancy[0]``
+     - +211.6 ps, ``status_occupancy[2]`` to ``snapshot[25]``
+     - +187.7 ps, ``status_occupancy[3]`` to ``snapshot[24]``
+
+The paths through the new cells come from ``make revb-new-paths-NAME``,
+added after the release commit, on run revb-1's layouts, whose DEF files
+equal the release run's. The losses on ``u_displace.active``'s paths,
+which the new cells load but do not lie on, and their cause are in run
+record revb-1 and section Known weaknesses.
+
+What else changed
+~~~~~~~~~~~~~~~~~
+
+- ``make drc-full`` gives each die's judgement the sweep's draws that it
+  reads as prerequisites, so it runs from an empty build. The latch-up rule
+  was tried on tiles of the base die with 32 um of context and ran out of
+  memory on 14 of 15 tiles (run record lup-1); the tap-reach rule stays its
+  stand-in.
+- CI applies revision B's patch, runs sign-off's design and bench checks on
+  its RTL, makes the change on the base's placed database and proves it
+  against revision B's synthesis.
+
 Release 1.7
 -----------
 

@@ -74,55 +74,36 @@ notes, section Release 1.2.
 
 ## Current release
 
-Release 1.7 is commit 34bab4d. The commits after it change run records and
-documents, add the tall derivative's final DEF and netlist to the checksums
-that `make check-layouts` holds, add its hold census as a make target, and
-make `make drc-windows` place a DRC clip by its vias' centres.
-Release 1.7 adds the derivative in a tall outline, `umq_filter_tall`, and
-ships the base, the narrower revision, the 1.2 GHz grade and the derivative
-with one log macro unchanged (their layouts and views equal release 1.6's).
-The release run release-1.7 signed off all five configurations under the
-release bars (SIGNOFF PASS, 30 checks passed on each of the four older ones
-and 29 on the tall derivative, whose frozen check does not apply; control
-mutants 20 of 20 each). Older releases and every known weakness are
-described in *Releases of umq_filter*, the release notes.
-
-| State | Item | Record |
-|---|---|---|
-| closed | Derivative in a tall outline, `umq_filter_tall`, signed off under the release bars: setup +120.5 ps (base +88.2), hold +8.6 ps at FF, 2,628 hold buffers (base 3,254), every project check and the outline and pin check passed | tall-1, release-1.7 |
-| closed | Its hand-off views written and read back, its netlist read with the base's and the single-log derivative's, sign-off's DRC draw and two more clean, and every window clean by `make drc-full` | release-1.7 |
-| closed | IR drop near the north and south macro rows read from sign-off's maps: at most 0.51% on either rail | release-1.7 |
-| closed | Base, narrower revision, grade and single-log derivative signed off again, layouts unchanged (`make check-layouts`, 12 files equal) | release-1.7 |
-| closed | `make check-layouts` holds the tall derivative's final DEF and netlist too | release-1.7 |
-| closed | The single-log derivative's two largest path-class losses traced to their causes | single-2 |
-| open | Seven of the tall derivative's path classes lose 27 to 94 ps at placement against the base, from the data flow crossing the band; the repairs recover every class | tall-1 |
-| open | Why placement moved the single-log derivative's lookup key registers east is not known | single-2 |
-| open | Sign-off's own draws reach about 46% of each older die's windows and 34% of the tall die's, and the whole-die latch-up run did not end | drc-1, release-1.7 |
-| open | Hold at FF passes by 7.7 ps on the base, 7.1 ps on the single-log derivative and 8.6 ps on the tall one | *Releases of umq_filter*, section Known weaknesses |
-
-## Revision B, for release 1.8
-
-Revision B adds the read-only HIGHWATER register at 0x014 (the highest log
+Release 1.8 is commit 84cf540. It ships revision B of all five
+configurations: the read-only HIGHWATER register at 0x014 (the highest log
 occupancy, stash use and overflow since the last core reset or taken APPLY)
-and reads ID 0x00001802 (*Interface of umq_filter*, section Registers). It
-is made as an ECO in every layer on the released layout of each of the five
-configurations: rtl/ and tb/ stay as release 1.7 has them, and
-`eco/revb/revb.patch` is applied to a copy. `make revb` makes the change on
-every start layout, `make revb-signoff` signs off each revision B with its
-project checks, and `make revb-handoff` writes its views (*Specification of
-umq_filter*, section Revision B). Release 1.8 has not been made yet.
+and ID 0x00001802 (*Interface of umq_filter*, section Registers), made as
+an ECO in every layer on each configuration's released layout. rtl/ and
+tb/ stay as release 1.7 has them, every start layout equals its release
+(`make check-layouts`), and `eco/revb/revb.patch` is applied to a copy.
+`make revb` makes the change on every start layout, `make revb-signoff`
+signs off each revision B with its project checks, and `make revb-handoff`
+writes its views (*Specification of umq_filter*, section Revision B). The
+release run release-1.8 signed off all five revisions B under the release
+bars (SIGNOFF PASS, 30 checks passed on each, record 18 of 18, control
+mutants 20 of 20). Older releases, the figures of every configuration and
+every known weakness are described in *Releases of umq_filter*, the release
+notes.
 
 | State | Item | Record |
 |---|---|---|
-| closed | All five revisions B signed off (SIGNOFF PASS, 29 passed, mutants 30 of 30 and control 20 of 20 each), every project check passed, no start cell moved, each change proved against revision B's synthesis | revb-1 |
-| closed | Base: 288 cells added, 33 removed, 20 spares freed, 8 repair cells, 490 nets rerouted, setup +84.5 ps (release +88.2), hold +6.4 ps at FF (+7.7) | revb-1 |
-| closed | Setup at SS: narrower +63.3 ps (+71.0), grade +33.4 (+33.4), single log +47.1 (+57.1), tall +105.3 (+120.5); hold at FF +9.1, +6.2, +2.7 and +8.2 ps | revb-1 |
+| closed | All five revisions B signed off under the release bars, every project check passed, no start cell moved, each change proved against revision B's synthesis | revb-1, release-1.8 |
+| closed | Base: 288 cells added, 33 removed, 20 spares freed, 8 repair cells, 490 nets rerouted, setup +84.5 ps (release 1.7 +88.2), hold +6.4 ps at FF (+7.7) | revb-1, release-1.8 |
+| closed | Setup at SS: narrower +63.3 ps (+71.0), grade +33.4 (+33.4), single log +47.1 (+57.1), tall +105.3 (+120.5); hold at FF +9.1, +6.2, +2.7 and +8.2 ps | release-1.8 |
+| closed | Views of all five written and read back, abstracts equal to release 1.7's, the three top-level netlists read together | revb-1, release-1.8 |
+| open | drc-full of the five changed dies | release-1.8 |
 | open | The copied cone that clears the marks loads `u_displace.active` again, the start of the worst setup path of four configurations (15.2 ps lost on the tall derivative) | revb-1 |
 | open | The single-log derivative's hold at FF is +2.7 ps, on a new scan link | revb-1 |
-| closed | Views of all five written and read back, abstracts equal to release 1.7's, the three top-level netlists read together | revb-1 |
 | open | Clock to result_data in the views up to 28.6 ps later at SS than release 1.7's (tall derivative), cause not traced | revb-1 |
-| open | Release 1.8 from a fresh clone: the release bars and drc-full of the five changed dies | none yet |
 | open | The latch-up rule on tiles ran out of memory on 14 of the base die's 15 tiles; the tap-reach rule stays its stand-in | lup-1 |
+| open | Seven of the tall derivative's path classes lose 27 to 94 ps at placement against the base; the repairs recover every class | tall-1 |
+| open | Why placement moved the single-log derivative's lookup key registers east is not known | single-2 |
+| open | Sign-off's own draws reach about 46% of each older die's windows and 34% of the tall die's | drc-1, release-1.7 |
 
 ![Revision B on the base layout: new cells in magenta, freed spares in yellow, rerouted wires in cyan](doc/revb-change.png)
 
@@ -147,11 +128,10 @@ B: sign-off's design and bench checks on its patched RTL, its synthesis, the
 change on the base's placed database with its spares and metal revision 1,
 and the proof of the changed netlist against revision B's synthesis. CI
 calls it
-from `.ci/run`, which installs what it uses. On this machine the whole of
-`.ci/run` took 16.8 minutes for its 32 steps from a fresh clone of 31bad26,
-with a sign-off run beside it for most of that time, and `make ci` 14.6
-minutes in the release run release-1.7, within the 20 minutes that CI is
-held to.
+from `.ci/run`, which installs what it uses. `make ci` took 16.0 minutes
+for its 35 steps in the release run release-1.8, within the 20 minutes that
+CI is held to, and the whole of `.ci/run` 21.0 minutes from a fresh clone
+of 324738d with three sign-off runs beside it.
 
 | Target | What it does |
 |---|---|
