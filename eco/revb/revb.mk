@@ -308,3 +308,9 @@ $(addprefix revb-new-paths-,$(REVB_CONFIGS)): revb-new-paths-%: revb-%
 	  REVB_RECORD=$(REVB_DIR)/$*/change/revb.txt $(PNR) eco/revb/new_paths.tcl > $(REVB_DIR)/$*/new_paths.log 2>&1 \
 	  || { tail -n 20 $(REVB_DIR)/$*/new_paths.log; exit 1; }
 	@grep '^new-paths:' $(REVB_DIR)/$*/new_paths.log
+
+# Released revisions B: their final DEF and netlists join the checksums that
+# make check-layouts holds (release 1.8)
+RELEASED_FILES += $(foreach config,$(REVB_CONFIGS),\
+  $(REVB_DIR)/$(config)/change/$(REVB_TOP_$(config)).def $(REVB_DIR)/$(config)/change/$(REVB_TOP_$(config)).v)
+layout-checksums check-layouts: revb
