@@ -257,8 +257,11 @@ REVB_HANDOFF_LIBRARY_$(TOP)_fast = $(FAST_LIBRARY)
 REVB_HANDOFF_LIBRARY_$(SINGLE_TOP) = $(SINGLE_LIBRARY)
 REVB_HANDOFF_LIBRARY_$(TALL_TOP) = $(TALL_LIBRARY)
 
+# The inner make takes the changed database as made: a layout library given
+# on its command line would reach the start layout's own stages too, and
+# change their signatures.
 $(addprefix revb-handoff-,$(REVB_CONFIGS)): revb-handoff-%: revb-%
-	@$(REVB_FLOW_ENV_$*) $(MAKE) --no-print-directory handoff FLOW_DESIGN=$(REVB_TOP_$*) \
+	@$(REVB_FLOW_ENV_$*) $(MAKE) --no-print-directory -o $(REVB_DIR)/$*/change/6_revb.odb handoff FLOW_DESIGN=$(REVB_TOP_$*) \
 	  FLOW_LIBRARY='$(REVB_HANDOFF_LIBRARY_$*)' \
 	  FLOW_BUILD=$(REVB_DIR)/$* FLOW_SDC=$(FUNC_SDC) HANDOFF_DIR=build/handoff/$*_revb \
 	  FLOW_LAYOUT_DB=$(REVB_DIR)/$*/change/6_revb.odb
