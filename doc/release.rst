@@ -1525,9 +1525,13 @@ release-1.8).
 - A new flop joins the nearest leaf with fewer than 24 sinks, above the
   tree's clusters of 20, so the leaves nearest the new logic fill to 24
   sinks first (two or three ``fab_clk`` leaves in each configuration and one
-  ``core_clk`` leaf in four of them). The grade's skew and port register spread grew by 8.8
-  and 9.2 ps (to 52.5 and 27.4 ps at SS, within 80 and 30 ps), and which
-  new sinks moved them was not traced.
+  ``core_clk`` leaf in four of them). The leaf is chosen by distance, not
+  by arrival: in the grade five new snapshot bits joined the leaf that
+  already held the latest sinks (19 to 24 loads, 5.1 ps slower) at the far
+  end of its wire, and became the latest sink and the widest port register,
+  so skew and port register spread grew by 8.8 and 9.2 ps (to 52.5 and
+  27.4 ps at SS, within 80 and 30 ps; run record revb-trace-1). Leaves that
+  gained sinks slowed by up to 10.4 ps, with every register on them.
 - The testbench measures the bound on old marks after a taken APPLY from the
   STATUS read that shows the APPLY taken, not from the edge at which
   apply_pending clears, so it checks a slightly looser bound than the
@@ -1549,8 +1553,13 @@ release-1.8).
 - The clock to result_data in the views grew against release 1.7, by
   15.9 ps at SS on the base, 25.3 ps on the narrower revision, 12.8 ps on
   the grade, 0.3 ps on the single-log derivative and 28.6 ps on the tall
-  one, although the result queue is not part of the change. Which clock or
-  route change moved it was not traced.
+  one, although the result queue is not part of the change. result_data is
+  gated by the core reset synchronizer's output, and the change hangs the
+  cone that clears the marks on that register's own output (one load more,
+  6 to 21 ps more clock-to-output); in the grade its repair put two buffers
+  ahead of the reset buffer that gates result_data (run record
+  revb-trace-1). Taking the reset from the buffered reset net would need the
+  sweep to list equivalent nets, as for ``u_displace.active``.
 
 Timing margins
 ~~~~~~~~~~~~~~

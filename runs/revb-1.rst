@@ -174,7 +174,8 @@ on a new chain link from ``u_core.mark_stash[0]`` to a stash key register's
 SI, which the ECO round leaves as it is since it does not miss. The grade's
 hold at FF fell 5.9 ps. The grade's clock figures moved most: skew from
 43.7 to 52.5 ps and the port register spread from 18.2 to 27.4 ps at SS,
-within their 80 and 30 ps. Which new sinks moved them was not traced.
+within their 80 and 30 ps. Which new sinks moved them was not traced in
+this run; run record revb-trace-1 traced it later.
 
 Hand-off views
 --------------
@@ -193,7 +194,8 @@ the outline and every pin shape equal on all five, and
 Clock to result_data at SS in the views grew against release 1.7's: base
 547.5 ps (531.6), narrower 592.2 (566.9), grade 551.3 (538.5), single log
 575.9 (575.6) and tall 593.9 (565.3). The result queue is not part of the
-change, and which clock or route change moved it was not traced.
+change, and which clock or route change moved it was not traced in this
+run; run record revb-trace-1 traced it later.
 
 What was not run
 ----------------

@@ -312,6 +312,24 @@ $(addprefix revb-new-paths-,$(REVB_CONFIGS)): revb-new-paths-%: revb-%
 	  || { tail -n 20 $(REVB_DIR)/$*/new_paths.log; exit 1; }
 	@grep '^new-paths:' $(REVB_DIR)/$*/new_paths.log
 
+# Where the change moved the clock: the tree's stage delays, core_clk's
+# latest and earliest sinks, the port registers and the clock-to-output of
+# result_data, result_valid and hrdata, on the start layout and on revision
+# B's at one corner (REVB_CORNER, SS unless given), set side by side by
+# eco/revb/clock_trace.py
+REVB_CORNER ?= SS
+.PHONY: $(addprefix revb-clock-trace-,$(REVB_CONFIGS))
+$(addprefix revb-clock-trace-,$(REVB_CONFIGS)): revb-clock-trace-%: revb-%
+	@for layout in start change; do \
+	  if [ $$layout = start ]; then db=$(REVB_START_$*); else db=$(REVB_DIR)/$*/change/6_revb.odb; fi; \
+	  $(REVB_FLOW_ENV_$*) FLOW_SDC=$(FUNC_SDC) REVB_CORNER=$(REVB_CORNER) REVB_LAYOUT=$$db \
+	    REVB_REPORT=$(REVB_DIR)/$*/clock_trace_$${layout}_$(REVB_CORNER).txt \
+	    $(PNR) eco/revb/clock_trace.tcl > $(REVB_DIR)/$*/clock_trace_$${layout}_$(REVB_CORNER).log 2>&1 \
+	    || { tail -n 20 $(REVB_DIR)/$*/clock_trace_$${layout}_$(REVB_CORNER).log; exit 1; }; \
+	done
+	@python3 eco/revb/clock_trace.py $(REVB_DIR)/$*/clock_trace_start_$(REVB_CORNER).txt \
+	  $(REVB_DIR)/$*/clock_trace_change_$(REVB_CORNER).txt
+
 # Released revisions B: their final DEF and netlists join the checksums that
 # make check-layouts holds (release 1.8)
 RELEASED_FILES += $(foreach config,$(REVB_CONFIGS),\

@@ -100,7 +100,7 @@ notes.
 | open | drc-full of the narrower revision's and the grade's changed dies, not run yet | release-1.8 |
 | open | The copied cone that clears the marks loads `u_displace.active` again, the start of the worst setup path of four configurations (15.2 ps lost on the tall derivative) | revb-1 |
 | open | The single-log derivative's hold at FF is +2.7 ps, on a new scan link | revb-1 |
-| open | Clock to result_data in the views up to 28.6 ps later at SS than release 1.7's (tall derivative), cause not traced | revb-1 |
+| open | Clock to result_data in the views up to 28.6 ps later at SS than release 1.7's (tall derivative): the clear cone loads the core reset synchronizer's output, which gates result_data | revb-1, revb-trace-1 |
 | open | The latch-up rule on tiles ran out of memory on 14 of the base die's 15 tiles; the tap-reach rule stays its stand-in | lup-1 |
 | open | Seven of the tall derivative's path classes lose 27 to 94 ps at placement against the base; the repairs recover every class | tall-1 |
 | open | Why placement moved the single-log derivative's lookup key registers east is not known | single-2 |
