@@ -107,6 +107,17 @@ Leaves that gained sinks slowed by up to 10.4 ps (narrower,
 them moved with them; the registers' hold and setup margins that this cost
 are inside the sign-off figures of release-1.8.
 
+hrdata's earliest arrival at FF, one corner a session
+-----------------------------------------------------
+
+``make revb-port-delays-umq_filter`` reads SS and FF in one session. As a
+timer can mix the clock latencies of corners loaded together, the earliest
+arrival at FF of every hrdata bit was read again with FF alone loaded, on
+both of the base's layouts. All 64 figures equal the two-corner session's to
+0.1 ps (hrdata[12] 130.6 and 146.9 ps, hrdata[16] 143.2 and 129.8 ps), so
+the integration notes' FF figures stand. This one-corner reading was made
+by a session script that is not part of the project.
+
 What would remove them
 ----------------------
 
