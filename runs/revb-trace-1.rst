@@ -110,13 +110,15 @@ are inside the sign-off figures of release-1.8.
 hrdata's earliest arrival at FF, one corner a session
 -----------------------------------------------------
 
-``make revb-port-delays-umq_filter`` reads SS and FF in one session. As a
-timer can mix the clock latencies of corners loaded together, the earliest
-arrival at FF of every hrdata bit was read again with FF alone loaded, on
-both of the base's layouts. All 64 figures equal the two-corner session's to
-0.1 ps (hrdata[12] 130.6 and 146.9 ps, hrdata[16] 143.2 and 129.8 ps), so
-the integration notes' FF figures stand. This one-corner reading was made
-by a session script that is not part of the project.
+``make revb-port-delays-umq_filter`` read SS and FF in one session, and
+``make revb-new-paths-NAME`` loaded both while it reported SS. As a timer can
+mix the clock latencies of corners loaded together, both now load one
+corner a session (commit after 81fa78d). On the base, all 64 hrdata figures
+of the new target (latest at SS, earliest at FF, start and revision B) equal
+the old one-session figures to 0.1 ps (hrdata[12] 130.6 and 146.9 ps at
+FF, hrdata[16] 143.2 and 129.8 ps), and the three new-path lines are the
+same (+173.2, +212.1 and +173.2 ps), so the integration notes' figures and
+release-1.8's stand.
 
 What would remove them
 ----------------------

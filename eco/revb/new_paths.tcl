@@ -1,3 +1,6 @@
+# One corner a session: a timer can mix the clock latencies of corners
+# loaded together.
+set stage_corners {ss SS}
 source flow/stage/common.tcl
 
 # Worst setup paths at SS into and out of the registers that revision B

@@ -290,18 +290,21 @@ revb-picture: revb-$(TOP)
 	  doc/revb-change.png --lef $(REVB_LEFS)
 
 # Arrival at each hrdata port on the start layout and on revision B's, side
-# by side (latest at SS, earliest at FF, in ps)
+# by side (latest at SS, earliest at FF, in ps), one session a layout and
+# corner
 .PHONY: $(addprefix revb-port-delays-,$(REVB_CONFIGS))
 $(addprefix revb-port-delays-,$(REVB_CONFIGS)): revb-port-delays-%: revb-%
-	@for layout in start change; do \
+	@for layout in start change; do for corner in SS FF; do \
 	  if [ $$layout = start ]; then db=$(REVB_START_$*); else db=$(REVB_DIR)/$*/change/6_revb.odb; fi; \
-	  $(REVB_FLOW_ENV_$*) FLOW_SDC=$(FUNC_SDC) REVB_LAYOUT=$$db REVB_REPORT=$(REVB_DIR)/$*/port_delays_$$layout.txt \
-	    $(PNR) eco/revb/port_delays.tcl > $(REVB_DIR)/$*/port_delays_$$layout.log 2>&1 \
-	    || { tail -n 20 $(REVB_DIR)/$*/port_delays_$$layout.log; exit 1; }; \
-	done
+	  $(REVB_FLOW_ENV_$*) FLOW_SDC=$(FUNC_SDC) REVB_CORNER=$$corner REVB_LAYOUT=$$db \
+	    REVB_REPORT=$(REVB_DIR)/$*/port_delays_$${layout}_$$corner.txt \
+	    $(PNR) eco/revb/port_delays.tcl > $(REVB_DIR)/$*/port_delays_$${layout}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(REVB_DIR)/$*/port_delays_$${layout}_$$corner.log; exit 1; }; \
+	done; done
 	@echo 'port, start latest SS, revision B latest SS, start earliest FF, revision B earliest FF (ps)'
-	@paste $(REVB_DIR)/$*/port_delays_start.txt $(REVB_DIR)/$*/port_delays_change.txt | grep -v '^#' \
-	  | awk '{ printf "%-11s %7s %7s %7s %7s\n", $$1, $$2, $$5, $$3, $$6 }'
+	@paste $(REVB_DIR)/$*/port_delays_start_SS.txt $(REVB_DIR)/$*/port_delays_change_SS.txt \
+	  $(REVB_DIR)/$*/port_delays_start_FF.txt $(REVB_DIR)/$*/port_delays_change_FF.txt | grep -v '^#' \
+	  | awk '{ printf "%-11s %7s %7s %7s %7s\n", $$1, $$2, $$5, $$9, $$12 }'
 
 # Worst setup paths into and out of revision B's new registers and through
 # its new cells, from the flow's timer at SS
