@@ -118,7 +118,11 @@ of the new target (latest at SS, earliest at FF, start and revision B) equal
 the old one-session figures to 0.1 ps (hrdata[12] 130.6 and 146.9 ps at
 FF, hrdata[16] 143.2 and 129.8 ps), and the three new-path lines are the
 same (+173.2, +212.1 and +173.2 ps), so the integration notes' figures and
-release-1.8's stand.
+release-1.8's stand. ``check-snapshot``, whose paths cross from core_clk to
+fab_clk, loads SS alone as well; on all five revisions B its 33 lines per
+layout are the same as with both corners loaded (worst +684.0 base, +699.3
+narrower, +574.5 grade, +715.4 single log, +672.1 ps tall), and its case
+snapshot-bits-missing still ends in its FAIL.
 
 What would remove them
 ----------------------
