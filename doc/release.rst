@@ -38,9 +38,10 @@ SIGNOFF PASS with the release bars, 30 checks passed on each, the record
 check passed 18 of 18, mutants 30 of 30 and control 20 of 20 on each, and
 every project check passed. Their changed DEF files are byte-equal to those
 of run revb-1, whose change records give the figures of the change. The
-kit flow's deck on every window found no marker in a rule that sign-off
-judges on the base's, the tall and the single-log derivative's changed dies;
-the narrower revision's and the grade's have not been checked that way yet.
+kit flow's deck on every window (``make drc-full``) found no marker in a
+rule that sign-off judges on all five changed dies; the narrower revision's
+and the grade's were checked in the same build after the release script
+had stopped (run record release-1.8).
 The hand-off views of all five were read back, and their abstracts equal
 release 1.7's.
 
@@ -1516,8 +1517,6 @@ Revision B
 These stand for revision B as released in 1.8 (run records revb-1 and
 release-1.8).
 
-- ``make drc-full`` has not run on the narrower revision's and the grade's
-  changed dies (run record release-1.8).
 - The change stage finds its change points by the equivalence checker's
   sweep with registers paired by name. A change that renamed a register
   would show as a new register and a dead one, and the stage would copy a

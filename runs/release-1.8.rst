@@ -79,21 +79,31 @@ DRC of the changed dies
 ``make check-drc-full-NAME`` ran the kit flow's deck on every window of a
 changed die after the two draws of sign-off's DRC that its judgement reads
 (the start configuration's first two seeds), from the release build. The
-base's and the tall derivative's dies passed::
+base's, the tall and the single-log derivative's dies passed in the release
+script. The narrower revision's and the grade's were run in the same
+release build, at the release commit with a clean tree, after the script
+had been stopped for the landing (one at a time, with DRC_FULL_JOBS=8), and
+passed as well; the narrower die is cut into 330 windows, the others into
+345::
 
   check-drc-full-umq_filter_revb: PASS, 345 of 345 windows, no marker in a rule that sign-off judges, 187640 in the 16 rules that it leaves unjudged, 124 of ACTIVE.LUP.1 left to the whole die
   check-drc-full-umq_filter_tall_revb: PASS, 345 of 345 windows, no marker in a rule that sign-off judges, 186075 in the 16 rules that it leaves unjudged, 120 of ACTIVE.LUP.1 left to the whole die
   check-drc-full-umq_filter_single_log_revb: PASS, 345 of 345 windows, no marker in a rule that sign-off judges, 188202 in the 16 rules that it leaves unjudged, 132 of ACTIVE.LUP.1 left to the whole die
+  check-drc-full-umq_filter_narrow_revb: PASS, 330 of 330 windows, no marker in a rule that sign-off judges, 178563 in the 16 rules that it leaves unjudged, 108 of ACTIVE.LUP.1 left to the whole die
+  check-drc-full-umq_filter_fast_revb: PASS, 345 of 345 windows, no marker in a rule that sign-off judges, 187738 in the 16 rules that it leaves unjudged, 124 of ACTIVE.LUP.1 left to the whole die
 
 The tall die's check ran beside the script, which then met its draw in use
 and stopped that step (``SIGNOFF ERROR: another run is using ...``); the
 check's own run passed as above. The base's took 44 minutes, windows and
-draws, with a sign-off run or CI beside it.
+draws, with a sign-off run or CI beside it; the narrower revision's 33 and
+the grade's 35 minutes, with timing reports and the bad-input cases beside them.
 
 What was not run
 ----------------
 
-The drc-full check of the narrower revision's and the grade's changed dies
-was not run: the script reached the grade's after the single-log
-derivative's and was stopped there, before its first window. Each has passed sign-off's own DRC
-draw in its sign-off run. Their checks are the release's open item.
+Within the release script, the drc-full check of the narrower revision's
+and the grade's changed dies was not run: the script reached the grade's
+after the single-log derivative's and was stopped there, before its first
+window. Both were run afterwards in the same build (section DRC of the
+changed dies), so no check of the release is left open. The latch-up rule
+(ACTIVE.LUP.1) stays unjudged on every die, as run record lup-1 gives.

@@ -96,8 +96,7 @@ notes.
 | closed | Base: 288 cells added, 33 removed, 20 spares freed, 8 repair cells, 490 nets rerouted, setup +84.5 ps (release 1.7 +88.2), hold +6.4 ps at FF (+7.7) | revb-1, release-1.8 |
 | closed | Setup at SS: narrower +63.3 ps (+71.0), grade +33.4 (+33.4), single log +47.1 (+57.1), tall +105.3 (+120.5); hold at FF +9.1, +6.2, +2.7 and +8.2 ps | release-1.8 |
 | closed | Views of all five written and read back, abstracts equal to release 1.7's, the three top-level netlists read together | revb-1, release-1.8 |
-| closed | Every window of the base's, the tall and the single-log derivative's changed dies clean by `make drc-full` (345 of 345 each) | release-1.8 |
-| open | drc-full of the narrower revision's and the grade's changed dies, not run yet | release-1.8 |
+| closed | Every window of all five changed dies clean by `make drc-full` (345 of 345 each, the narrower die 330 of 330) | release-1.8 |
 | open | The copied cone that clears the marks loads `u_displace.active` again, the start of the worst setup path of four configurations (15.2 ps lost on the tall derivative) | revb-1 |
 | open | The single-log derivative's hold at FF is +2.7 ps, on a new scan link | revb-1 |
 | open | Clock to result_data in the views up to 28.6 ps later at SS than release 1.7's (tall derivative): the clear cone loads the core reset synchronizer's output, which gates result_data | revb-1, revb-trace-1 |
