@@ -142,7 +142,7 @@ of 324738d with three sign-off runs beside it.
 | `make single-synth`, `single-eco`, `single-handoff`, `single-signoff`, `single-paths`, `single-edge-congestion`, `single-ir-near-log` | the derivative with one log macro in `build/umq_filter_single_log/`: synthesis of `designs/umq_filter_single_log.json`, the base's stages with its settings ending with an ECO round, its views, its sign-off run with `make single-checks`, its setup endpoints by path class, the route demand at the log macro's pin edge and the IR drop near it |
 | `make tall-synth`, `tall-eco`, `tall-handoff`, `tall-signoff`, `tall-paths`, `tall-region-congestion`, `tall-ir-near-rows`, `tall-census`, `check-outline` | the derivative in a tall outline in `build/umq_filter_tall/`: synthesis of `designs/umq_filter_tall.json`, the base's stages with its own floorplan and settings ending with an ECO round, its views, its sign-off run with `make tall-checks`, its setup endpoints by path class, the route demand over the band and the key-to-chain channels with its map, the IR drop near each macro, its hold cells by class, and its outline, die area, pin edges and pin order against the base's |
 | `make single-bench`, `lockstep`, `lockstep-full` | the testbench's runs at the derivative's level, and both tops driven in lockstep with every output compared every cycle (two runs for CI, or all) |
-| `make revb-src`, `revb`, `revb-NAME`, `revb-signoff`, `revb-checks-NAME`, `revb-handoff`, `revb-compare-abstracts`, `revb-netlist-modules`, `check-snapshot`, `revb-picture` | revision B: the patched copy in `build/revb/src/`, the change on each released layout in `build/revb/NAME/` (NAME is `umq_filter`, `umq_filter_narrow`, `umq_filter_fast`, `umq_filter_single_log` or `umq_filter_tall`), its sign-off with the project checks, its views and their comparison with the start's, the crossing bound on every snapshot bit, and the picture of the base's change |
+| `make revb-src`, `revb`, `revb-NAME`, `revb-signoff`, `revb-checks-NAME`, `revb-handoff`, `revb-compare-abstracts`, `revb-netlist-modules`, `check-snapshot`, `revb-picture`, `revb-port-delays-NAME`, `revb-new-paths-NAME`, `revb-clock-trace-NAME` | revision B: the patched copy in `build/revb/src/`, the change on each released layout in `build/revb/NAME/` (NAME is `umq_filter`, `umq_filter_narrow`, `umq_filter_fast`, `umq_filter_single_log` or `umq_filter_tall`), its sign-off with the project checks, its views and their comparison with the start's, the crossing bound on every snapshot bit, the picture of the base's change, and reports set beside the start layout's: hrdata arrivals, the worst paths through the new cells, and where the clock tree and the output paths moved |
 | `make signoff` | every stage from a clean checkout, the base's sign-off run and `make checks`, then `make narrow-signoff`, `check-layouts`, `fast-signoff`, `single-signoff`, `tall-signoff` and `revb-signoff` |
 | `make checks`, `check-cases` | the project's own checks (scan shift, four-state reset, floorplan, spare and scan rules on the changed layout, utilization, SLVT share, clock tree), and each of them run once on a bad input from `tests/cases`, which it must fail |
 | `make equiv` | equivalence of the synthesis with the RTL, then of the changed placed netlist with the synthesis |
