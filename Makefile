@@ -73,7 +73,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth equiv bench signoff early ci ci-function ci-mutants ci-early FORCE
+.PHONY: synth equiv bench signoff base-signoff early ci ci-function ci-mutants ci-early FORCE
 
 # Synthesis
 # Each stage depends on a signature of its inputs (scripts/signature), which
@@ -149,19 +149,51 @@ $(SIM_DIR)/%.pass: $(SIM_DIR)/inputs.sig
 # Sign-off
 SIGNOFF_CHECKS ?= checks
 
-# All five layouts: the base, its checks, the narrower ECO revision, whose
-# released layouts must equal release 1.2's, the 1.2 GHz grade, then the
-# derivative with one log macro and the derivative in a tall outline, and
-# revision B made on each of the five.
-signoff: $(SIGNOFF_NEEDS)
+# The base's sign-off run and its checks
+base-signoff: $(SIGNOFF_NEEDS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
-	$(MAKE) --no-print-directory narrow-signoff
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) --no-print-directory $(SIGNOFF_CHECKS))
+
+# Every level from a clean checkout: the five layouts, the narrower revision
+# and revision B on each, then the ten sign-off runs with their project checks.
+# One make builds every layout first, so that no two runs ever build the same
+# stage, and check-layouts holds the start layouts to their releases. The runs
+# then go SIGNOFF_PARALLEL at a time (three of 4 threads fit the 15 cores and
+# 48 GB), each with its log in build/signoff-logs, and every verdict is listed
+# at the end. SIGNOFF_ARGS reaches every run, for example --release.
+SIGNOFF_LAYOUT_JOBS ?= 3
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_INPUTS = $(SIGNOFF_NEEDS) metal-placed narrow-$(NARROW_FINAL) \
+  fast-$(FAST_FINAL) $(FAST_NETLIST) $(FAST_DESIGN) \
+  single-$(SINGLE_FINAL) $(SINGLE_NETLIST) single-frozen-start \
+  tall-$(TALL_FINAL) $(TALL_NETLIST) revb
+SIGNOFF_RUNS = base-signoff narrow-signoff fast-signoff single-signoff tall-signoff \
+  $(addprefix revb-signoff-,$(REVB_CONFIGS))
+
+signoff:
+	@echo "signoff: layouts, $$(date +%T)"
+	$(MAKE) --no-print-directory -j$(SIGNOFF_LAYOUT_JOBS) $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory check-layouts
-	$(MAKE) --no-print-directory fast-signoff
-	$(MAKE) --no-print-directory single-signoff
-	$(MAKE) --no-print-directory tall-signoff
-	$(MAKE) --no-print-directory revb-signoff
+	@rm -rf $(SIGNOFF_LOGS)
+	@echo "signoff: $(words $(SIGNOFF_RUNS)) runs, $(SIGNOFF_PARALLEL) at a time, $$(date +%T)"
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) $(addprefix signoff-log-,$(SIGNOFF_RUNS)); \
+	  status=0; \
+	  for run in $(SIGNOFF_RUNS); do \
+	    log=$(SIGNOFF_LOGS)/$$run.log; \
+	    grep -h -E '^SIGNOFF ' $$log 2>/dev/null || echo "$$run: no sign-off verdict, log in $$log"; \
+	    grep -h -E '^[a-z_-]*check-[a-z-]+ +(PASS|FAIL|OPEN) ' $$log; \
+	    test "$$(cat $(SIGNOFF_LOGS)/$$run.status 2>/dev/null)" = 0 || { echo "$$run: FAIL, log in $$log"; status=1; }; \
+	  done; \
+	  echo "signoff: ended $$(date +%T), $$([ $$status = 0 ] && echo every run passed || echo a run failed)"; \
+	  exit $$status
+
+signoff-log-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $* started $$(date +%T), log in $(SIGNOFF_LOGS)/$*.log"
+	@status=0; $(MAKE) --no-print-directory $* > $(SIGNOFF_LOGS)/$*.log 2>&1 || status=$$?; \
+	  echo $$status > $(SIGNOFF_LOGS)/$*.status; \
+	  echo "signoff: $* ended $$(date +%T) with exit $$status"
 
 early: | $(EARLY_NEEDS)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/$(TOP).early -j $(SIGNOFF_JOBS)

@@ -289,6 +289,14 @@ revb-picture: revb-$(TOP)
 	python3 eco/revb/picture.py $(REVB_DIR)/$(TOP)/change/$(TOP).def $(REVB_DIR)/$(TOP)/change/revb.txt \
 	  doc/revb-change.png --lef $(REVB_LEFS)
 
+# The README's picture: the base's revision B as it ships, drawn from the
+# changed layout by flow/picture.tcl
+.PHONY: revb-doc-picture
+revb-doc-picture: revb-$(TOP)
+	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(TOP) FLOW_BUILD=$(REVB_DIR)/$(TOP) \
+	  FLOW_PICTURE_STAGE=change FLOW_PICTURE_WIDTH=640 FLOW_PICTURE=doc/layout-revb.png \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl
+
 # Arrival at each hrdata port on the start layout and on revision B's, side
 # by side (latest at SS, earliest at FF, in ps), one session a layout and
 # corner
