@@ -1,23 +1,26 @@
 Releases of umq_filter
 ======================
 
-Each release ships the unexpected-message filter ``umq_filter`` in two
-revisions for chip integration, and from release 1.3 on a 1.2 GHz grade
-beside them: the base, and the narrower revision, whose
-east edge is moved in by 10.908 um as an ECO on the base's placed netlist
-(``eco/``), with every pin other than a result pin at the base's coordinates
-(run record narrow-1). Releases 1.0 and 1.1 have the same RTL (frozen at
-046e4a2), and release 1.2 adds one late change to it, which is the only
-change of the RTL since the freeze. Release 1.3 adds a 1.2 GHz grade of the
-base, and release 1.4 lays that grade out again with far fewer hold buffers
-and less leakage. Release 1.6 adds a derivative with one log macro,
-umq_filter_single_log, in the base's outline and pins, and release 1.7 a
-derivative in a tall outline, umq_filter_tall, the base's RTL laid out at
-1:1.6 with every pin on the base's edge and in its order. What the views carry
-and what the chip must constrain is described in *Integration of
-umq_filter*. Section Figures by configuration gives every configuration's
-figures against the targets as they stand, and what is known to be weak
-today is listed in section Known weaknesses at the end.
+Each release ships the unexpected-message filter ``umq_filter`` for chip
+integration: the base and the narrower revision, whose east edge is moved
+in by 10.908 um as an ECO on the base's placed netlist (``eco/``), with
+every pin other than a result pin at the base's coordinates (run record
+narrow-1), and from release 1.3 on a 1.2 GHz grade beside them. Releases
+1.0 and 1.1 have the same RTL (frozen at 046e4a2), and release 1.2 adds one
+late change to it in metal alone, metal revision 1. Release 1.3 adds the
+1.2 GHz grade of the base, and release 1.4 lays that grade out again with
+far fewer hold buffers and less leakage. Release 1.6 adds a derivative with
+one log macro, umq_filter_single_log, in the base's outline and pins, and
+release 1.7 a derivative in a tall outline, umq_filter_tall, the base's RTL
+laid out at 1:1.6 with every pin on the base's edge and in its order.
+Release 1.8 ships revision B of all five configurations, the HIGHWATER
+register made as an ECO in every layer on each released layout, whose RTL
+is a patch on release 1.7's. What the views carry and what the chip must
+constrain is described in *Integration of umq_filter*. Section Figures by
+configuration gives the figures of the five start layouts against the
+targets as release 1.7 left them, section Release 1.8 those of the
+revisions B, and what is known to be weak today is listed in section Known
+weaknesses at the end.
 
 Release 1.8
 -----------
@@ -1312,8 +1315,9 @@ constraints.
 Figures by configuration
 ------------------------
 
-These are the figures of each configuration against the targets as they
-stand, each from the run that heads its column: eco-1 for the base (the run
+These are the figures of each start layout against the targets, as
+release 1.7 ships them and revision B starts from them (section Release 1.8
+gives the revisions B's), each from the run that heads its column: eco-1 for the base (the run
 that signed off metal revision 1), recover-4 for the 1.2 GHz grade and
 single-1 for the derivative with one log macro and tall-1 for the
 derivative in a tall outline. The release runs release-1.4 to release-1.7
@@ -1508,7 +1512,7 @@ built at 1.2 GHz and has no derivative.
 Known weaknesses
 ----------------
 
-These stand as of release 1.7. They were found by reasoning or by the runs,
+These stand as of release 1.8. They were found by reasoning or by the runs,
 and none of them fails a check today.
 
 Revision B
@@ -1564,7 +1568,9 @@ Timing margins
 ~~~~~~~~~~~~~~
 
 - Hold at FF is the thinnest margin. It passes by 7.7 ps on the base and
-  8.4 ps on the narrower revision (eco-1). The 1.2 GHz grade's eco round
+  8.4 ps on the narrower revision (eco-1), and in revision B by 6.4 and
+  9.1 ps, with 6.2 ps on the grade and 2.7 ps on the single-log derivative
+  (release-1.8). The 1.2 GHz grade's eco round
   repairs hold to 13 ps on the extracted layout (+12.1 ps in sign-off) with
   32 cells. The grade's estimate before detailed routing still reads the
   worst chain head 6 ps slow against the extraction, which is the shape of
@@ -1595,8 +1601,8 @@ The derivative in a tall outline
 - The worst IR drop of the die, 0.51% on each rail, stands near the macro
   rows (beside u_log0 and at u_link1), as an estimate from the
   specification's macro powers (run record release-1.7).
-- Its skew, 47.3 ps at SS, is the highest of the five configurations, from
-  the longer tree of the tall core, and its clock-to-output times are up to
+- Its skew, 47.3 ps at SS (50.7 ps in revision B), is above the base's
+  32.1 ps, from the longer tree of the tall core, and its clock-to-output times are up to
   34 ps longer than the base's; both stay inside their targets.
 - The outline and pin check compares each edge's pin order with the base's
   abstract, but not the pins' spacing against the chip's slot, which the
