@@ -118,6 +118,18 @@ What else changed
   its RTL, makes the change on the base's placed database and proves it
   against revision B's synthesis.
 
+Commits after 84cf540 change no RTL, constraint, layout script or limit.
+``make revb-handoff`` takes the changed database as made (commit e27f975),
+``make check-layouts`` holds the five revisions B's final DEF and netlists
+too (24 files), ``make revb-new-paths-NAME``, ``revb-port-delays-NAME`` and
+``revb-clock-trace-NAME`` report the change beside the start layout, one
+corner a session, and ``make signoff`` builds every layout in one make and
+then runs the ten sign-offs three side by side (commit ae8a0be). Run
+signoff-5, ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of
+ae8a0be, ended in SIGNOFF PASS on all ten runs in 78 minutes, with every
+figure equal to release-1.7's and release-1.8's. The list of make targets
+moved from the README to *Make targets of umq_filter*.
+
 Release 1.7
 -----------
 

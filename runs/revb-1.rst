@@ -115,7 +115,7 @@ Figures against release 1.7, sign-off at SS unless noted:
      - +704.6
      - +673.6 (+674.4)
      - +719.5 (+728.2)
-     - +684.3 (+589.6)
+     - +587.6 (+589.6)
    * - skew / insertion, SS
      - 32.1 / 282.1 (32.1 / 282.0)
      - 56.3 / 288.1 (56.3 / 288.0)
