@@ -30,17 +30,22 @@ B it runs sign-off's design and bench checks on the patched RTL, its
 synthesis, the change on the base's placed database with its spares and
 metal revision 1, and the proof of the changed netlist against revision B's
 synthesis. ``make ci`` took 16.0 minutes for its 35 steps in the release
-run release-1.8, within the 20 minutes that CI is held to.
+run release-1.8, within the 20 minutes that CI is held to. The whole of
+``.ci/run``, package installation included, took 21.0 minutes from a fresh
+clone of 324738d with three sign-off runs beside it, and 14.6 minutes
+(873 s, 35 of 35 passed) from a fresh clone of 1159f40 with an empty HOME
+on a quiet machine.
 
 Sign-off
 --------
 
 ``make signoff SIGNOFF_ARGS=--release`` rebuilds every level from a clean
 checkout and judges it under the release bars. One make first builds the
-five start layouts, the narrower revision's and revision B's change on each
-(``SIGNOFF_LAYOUT_JOBS`` stages at a time, three by default), so that no two
-runs ever build the same stage, and ``make check-layouts`` then holds the
-start layouts to their releases. The ten sign-off runs follow, the five
+five start layouts, the narrower revision among them, and revision B's
+change on each (``SIGNOFF_LAYOUT_JOBS`` stages at a time, three by
+default), so that no two runs ever build the same stage, and ``make
+check-layouts`` then holds the start layouts and the revisions B to their
+releases. The ten sign-off runs follow, the five
 released configurations and the five revisions B, each with its project
 checks: ``base-signoff``, ``narrow-signoff``, ``fast-signoff``,
 ``single-signoff``, ``tall-signoff`` and ``revb-signoff-NAME``. They run
