@@ -110,6 +110,12 @@ run:
 Every other figure of the README and of the release notes' section Release
 1.8 equals this run's.
 
+The list at the end of the output takes each run's SIGNOFF lines and the
+lines of its project checks, so the pin comparison of the narrower
+revision (``check-narrow-pins``) and ``check-layouts``, whose lines have
+another form, stand only in the run's log and in the output above the
+list.
+
 What was not run
 ----------------
 
