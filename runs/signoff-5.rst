@@ -90,8 +90,10 @@ Each run's sign-off report was compared with that of its release run, figure
 by figure (setup and hold in both modes at every corner, clock arrivals,
 skew, port registers, cells added, removed and moved, nets rerouted,
 utilization, wire length per layer, power, IR drop, DRC counts, bench
-figures, coverage and mutants), and every check's status. No figure and no
-status differs. The project checks' lines equal those of release-1.7 for the
+figures, coverage and mutants), every check's status and the text of each
+of its 283 to 298 items. No figure and no status differs, and the only item
+text that differs is the DRC deck's, which names the run's own folder for
+its markers. The project checks' lines equal those of release-1.7 for the
 start layouts and of release-1.8 for the revisions B, line for line.
 
 Against the documents

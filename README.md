@@ -17,9 +17,9 @@ ID 0x00001802, made as an ECO in every layer on each released layout.
 ## Targets and measured results
 
 Each column's figures come from the release run release-1.8 (a fresh clone
-of 84cf540, release bars), the change's counts from run revb-1, whose
-changed layouts the release run reproduced byte for byte, and run signoff-5
-gave every figure again. Timing is sign-off's at SS (0.63 V, 100 C) with 5%
+of 84cf540, release bars) and the change's counts from run revb-1, whose
+changed layouts the release run reproduced byte for byte. Run signoff-5 gave
+every figure of sign-off and of the project checks again. Timing is sign-off's at SS (0.63 V, 100 C) with 5%
 OCV. Timing at the SRAMs, IR drop and power rest on typical-only SRAM views
 and the specification's power figures, so they are estimates.
 
