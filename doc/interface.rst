@@ -245,9 +245,11 @@ one, live or removed. So one header that is never matched holds
 ``hdr_ready`` low after 511 later arrivals, however many of those were
 removed. STATUS shows this as span full, apart from the occupancy. The
 oldest slot advances past removed slots one a cycle, so ``hdr_ready`` and
-span_full can follow a removal a few cycles late. The NIC
-clears the condition with an oldest-entry probe, which returns the oldest
-header as its record.
+span_full can follow a removal up to 8 cycles late, counted from the edge
+that transfers the result of the probe that removed the oldest live header.
+A request accepted in those cycles is served first. The NIC clears the
+condition with an oldest-entry probe, which returns the oldest header as its
+record.
 
 Index, stash and overflow
 -------------------------
@@ -300,17 +302,21 @@ transfers its result, with ``result_ready`` high.
 
    * - Case
      - Bound
-   * - exact probe, overflow flag clear, no displacement or scan running
+   * - exact probe resolved in the index or stash (method 0 or 1), no
+       displacement or scan running
      - 6 cycles
    * - exact probe behind an insert that displaces
      - 42 cycles
-   * - wildcard or oldest-entry probe, accepted into an idle pipeline, whose
-       first candidate confirms
+   * - wildcard or oldest-entry probe, accepted into an idle pipeline, that
+       misses or whose first candidate confirms
      - 72 cycles
    * - exact probe resolved by the scan (method 3), otherwise as above
      - 75 cycles
    * - each rejected candidate (false_hits) adds at most
      - 72 cycles
+
+The bounds also hold for a probe accepted behind other requests. Right behind
+an insert that displaces, a probe may take 36 cycles more.
 
 With both ports offered in every cycle, the overflow flag clear, no
 displacement and ``result_ready`` high, one header or exact probe is accepted
@@ -358,7 +364,7 @@ outside the table. Everything else in this section holds for both.
    * - 0x00C
      - STATUS
      - R
-     - 0x00080000
+     - 0x00080000 after power-up with both resets asserted
      - fields below
    * - 0x010
      - ID
@@ -397,7 +403,8 @@ outside the table. Everything else in this section holds for both.
      - the last APPLY was refused or lost to a core reset
    * - 19
      - core_reset
-     - the core is in reset, as seen from the fabric clock
+     - the core is in reset, as seen from the fabric clock. A fabric reset
+       does not set it.
    * - 31:20
      - zero
      -
@@ -523,7 +530,7 @@ If the core is reset while an APPLY is pending, apply_pending clears and
 apply_refused is set, and the core uses the reset seeds. Every core reset
 returns the core to the reset seeds, so software writes APPLY again after it.
 The core decides an APPLY once the operations in flight have finished, which
-includes a running scan.
+includes a running scan and the index clearing after a core reset.
 
 Resets
 ------

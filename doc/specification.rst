@@ -1985,7 +1985,7 @@ Derivative with one log macro
 The derivative umq_filter_single_log keeps the log's 512 records in one
 fakeram7_256x256 in place of u_log0 and u_log1, so the block has nine macros.
 It drops into the base's place: the outline, every pin shape, the ports, the
-function, the register map (ID 0x00001801 included), the modes, clocks, port
+function, the register map and ID, the modes, clocks, port
 budgets and cycle counts are the base's, at 1.06 GHz, and its ports behave as
 the base's cycle for cycle. The level and the top module are both
 ``umq_filter_single_log``, so that its GDS top cell, LEF macro, Liberty cell
@@ -2188,7 +2188,7 @@ Derivative in a tall outline
 The derivative umq_filter_tall is the base's shipped RTL laid out for a slot
 that is taller than it is wide. Its outline is 1:1.6 (width to height) with
 the base's core area, so the die stays within the base's 31,200 um2. Ports,
-function, interface, register map (ID 0x00001801), modes, clocks, port
+function, interface, register map and ID, modes, clocks, port
 budgets, uncertainty, skew and insertion-delay targets, cycle counts and the
 ten macros are the base's, at 1.06 GHz. Every pin keeps its edge and its
 order along that edge. Cells, macro places, pin coordinates, power grid,
