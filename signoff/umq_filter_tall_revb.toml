@@ -138,4 +138,4 @@ reason = "the status snapshot changes only while the acknowledge is low, and the
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
-reason = "the slave supports no bursts, so it tells BUSY from IDLE and SEQ from NONSEQ by htrans[1] alone"
+reason = "the slave treats BUSY as IDLE and SEQ as NONSEQ (interface specification, section Registers, Responses), so htrans[0] changes nothing"
