@@ -570,7 +570,8 @@ release, ``hreadyout`` is high, ``hresp`` is low and no transfer is taken. A
 transfer whose address phase is in the first cycle after release is served.
 A fabric reset with an APPLY in flight abandons it. The core may or may not
 have taken the seeds, and apply_pending reads 0, so software writes APPLY
-again after the reset.
+again after the reset. That APPLY is decided on its own once the abandoned
+decision has ended, and its outcome tells whether its own seeds were taken.
 
 Scan
 ----

@@ -307,7 +307,12 @@ scan. So while the overflow flag is set, every exact probe holds issue behind
 it until its result is queued, even one that hits the index, and the next
 request is accepted at edge 6 at the earliest. No later request is then in
 flight when a probe turns to the scan. This costs throughput only while the
-flag is set.
+flag is set. Issue judges the flag as the probe's own decide cycle will see
+it. The pop that follows a scan decides in the issue cycle of the request
+behind it, so when that pop removes the last live header, its removal is
+counted and the probe is not held. No other request can remove a header in
+decide while an exact probe waits in issue with the flag set, and an
+assertion in ``umq_core`` checks this.
 
 Span full
 ~~~~~~~~~
@@ -329,7 +334,11 @@ change while the index is empty, so a repeated or late APPLY can never
 misplace an entry. If the fabric side sees a core reset while an APPLY is
 pending, it clears apply_pending and sets apply_refused, because the core side
 of the handshake has been cleared and no acknowledge will come. After a core
-reset the index uses the reset seeds until the next APPLY.
+reset the index uses the reset seeds until the next APPLY. A fabric reset
+while the core decides an APPLY marks that decision abandoned in
+``umq_apply_core``: it runs to its end, so that no new decision starts on
+top of it, but it raises no acknowledge and loads no outcome, and an APPLY
+written after the reset then starts a decision of its own.
 
 Resets
 ~~~~~~
