@@ -37,6 +37,11 @@ except = [
   "_22566_",
   "_22568_",
   "_38807_",
+  "_38777_",
+  "_38794_",
+  "_38801_",
+  "_36870_",
+  "_36869_",
   "_22549_",
   "_22571_",
   "_22573_",
@@ -52,9 +57,24 @@ except = [
   "_22561_",
   "_22563_",
   "_22565_",
-  "_22567_"
+  "_22567_",
+  "_38776_",
+  "_38793_",
+  "_38799_",
+  "_38800_",
+  "_36868_",
+  "_38775_",
+  "rebuffer6774",
+  "remap7079",
+  "_36864_",
+  "_36865_",
+  "_36866_",
+  "_36863_",
+  "_36861_",
+  "_36862_",
+  "_36860_"
 ]
-reason = "cells of the old error and read-data cones, which drive nothing once revision B's cones take their pins"
+reason = "cells of the old error, read-data, APPLY acknowledge, ready and hold cones, which drive nothing once revision B's cones take their pins"
 
 # Targets of the change: no start cell moves
 [[goal]]

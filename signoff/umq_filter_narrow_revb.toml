@@ -33,6 +33,11 @@ except = [
   "_22511_",
   "_22513_",
   "_22515_",
+  "_38637_",
+  "_38658_",
+  "_38666_",
+  "_36636_",
+  "_36634_",
   "_22497_",
   "_22522_",
   "_22524_",
@@ -47,14 +52,25 @@ except = [
   "_22510_",
   "_22512_",
   "_22514_",
+  "_38636_",
+  "_38657_",
+  "_38665_",
+  "_36629_",
+  "rebuffer5885",
+  "_36633_",
   "_22496_",
   "_22519_",
   "_22521_",
+  "_38634_",
+  "_36627_",
+  "_36628_",
+  "_36632_",
   "_22518_",
   "_22520_",
+  "_36626_",
   "_38670_"
 ]
-reason = "cells of the old error and read-data cones, which drive nothing once revision B's cones take their pins"
+reason = "cells of the old error, read-data, APPLY acknowledge, ready and hold cones, which drive nothing once revision B's cones take their pins"
 
 # Targets of the change: no start cell moves
 [[goal]]

@@ -37,6 +37,11 @@ except = [
   "_23013_",
   "_23015_",
   "hold7624",
+  "_39493_",
+  "_39515_",
+  "_39523_",
+  "_37558_",
+  "_37557_",
   "_22996_",
   "_23018_",
   "_23020_",
@@ -53,9 +58,24 @@ except = [
   "_23010_",
   "_23012_",
   "_23014_",
-  "_39529_"
+  "_39529_",
+  "_39492_",
+  "_39514_",
+  "_39522_",
+  "_37556_",
+  "_35485_",
+  "_39490_",
+  "_37555_",
+  "_37549_",
+  "_37553_",
+  "_37554_",
+  "_37551_",
+  "_37552_",
+  "_25261_",
+  "_34009_",
+  "_37550_"
 ]
-reason = "cells of the old error and read-data cones, which drive nothing once revision B's cones take their pins"
+reason = "cells of the old error, read-data, APPLY acknowledge, ready and hold cones, which drive nothing once revision B's cones take their pins"
 
 # Targets of the change: no start cell moves
 [[goal]]

@@ -37,6 +37,11 @@ except = [
   "_22405_",
   "_22407_",
   "_38450_",
+  "_38417_",
+  "_38436_",
+  "_38444_",
+  "_36486_",
+  "_36485_",
   "_22387_",
   "_22410_",
   "_22412_",
@@ -53,9 +58,23 @@ except = [
   "_22402_",
   "_22404_",
   "_22406_",
-  "_22386_"
+  "_36484_",
+  "_38435_",
+  "_38442_",
+  "_38443_",
+  "_31304_",
+  "_22386_",
+  "_38416_",
+  "rebuffer975",
+  "_31303_",
+  "_31278_",
+  "_31302_",
+  "_31301_",
+  "_31298_",
+  "_31300_",
+  "_31299_"
 ]
-reason = "cells of the old error and read-data cones, which drive nothing once revision B's cones take their pins"
+reason = "cells of the old error, read-data, APPLY acknowledge, ready and hold cones, which drive nothing once revision B's cones take their pins"
 
 # Targets of the change: no start cell moves
 [[goal]]

@@ -112,7 +112,7 @@ if {[dict size $new_cells] + [dict size $new_registers] == 0} {
 
 # An input port's signal after its buffers. Where the repair split the port
 # over several buffers and inverters, the new logic joins the buffer with
-# the most loads.
+# the most loads. A port that drives inverters alone is joined at its own net.
 proc port_signal {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
@@ -135,7 +135,7 @@ proc port_signal {block name} {
     }
   }
   if {$best eq ""} {
-    flow_fail "change: input port $name drives nothing"
+    return [$bterm getNet]
   }
   return $best
 }
@@ -865,6 +865,80 @@ write_record $stage_dir/revb.txt
 
 # timing on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# ECO round after routing
+# Where an end still misses on the extracted wires, the gates of its worst
+# path step to a faster threshold flavor in place, start cells included.
+# Footprint, pins and wires stay, so no cell moves and no net is routed
+# again. Flops, clock gates and clock tree cells keep their flavor.
+proc faster_flavor {inst} {
+  global dont_use
+  set name [[$inst getMaster] getName]
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {![string match "*$from" $name]} {
+      continue
+    }
+    set faster [string range $name 0 end-[string length $from]]$to
+    foreach pattern $dont_use {
+      if {[string match $pattern $faster]} {
+        return ""
+      }
+    }
+    if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+      return ""
+    }
+    return $faster
+  }
+  return ""
+}
+
+set swaps 0
+for {set round 0} {$round < 20} {incr round} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -corner ss -sort_by_slack -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq "" || [get_property $worst slack] >= 0} {
+    break
+  }
+  set stepped 0
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set faster [faster_flavor $inst]
+    if {$faster eq ""} {
+      continue
+    }
+    lappend record [list resized [$inst getName] [$master getName] $faster]
+    replace_cell [$inst getName] $faster
+    incr stepped
+  }
+  puts [format "change: round %d after routing, worst slack %.1f ps, %d gates to a faster flavor" \
+          [expr {$round + 1}] [get_property $worst slack] $stepped]
+  if {$stepped == 0} {
+    break
+  }
+  incr swaps $stepped
+}
+if {$swaps > 0} {
+  write_record $stage_dir/revb.txt
+}
 write_spef $stage_dir/$design.spef
 require_connected_supplies {VDD VSS} $stage_dir
 require_constrained $stage_dir/check_setup.rpt

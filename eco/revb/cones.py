@@ -87,6 +87,7 @@ def main():
     parser.add_argument("report", help="equivalence report between the start netlist and the golden")
     parser.add_argument("output", help="change file for the layout stage")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--listed", help="registers whose next state the change alters, one a line")
     args = parser.parse_args()
     try:
         directions = read_directions(args.lef)
@@ -147,6 +148,25 @@ def main():
             return 1
     for name in new_registers:
         points[(name, "D")] = "new register"
+
+    # Listed registers. The sweep runs from reset and cannot reach every state
+    # in which the change alters a next state, so those registers are named.
+    if args.listed:
+        if not Path(args.listed).is_file():
+            print(f"revb-cones: ERROR, list {args.listed} not found")
+            return 1
+        for line in Path(args.listed).read_text().splitlines():
+            listed = line.split("#")[0].strip()
+            if not listed:
+                continue
+            found = [name for name, (master, _) in cells.items()
+                     if is_register(master) and (name.split("$")[0] == listed
+                                                 or name.split("$")[0].endswith("." + listed))]
+            if len(found) != 1:
+                print(f"revb-cones: ERROR, listed register {listed} matches {len(found)} registers of the golden")
+                return 1
+            if found[0] not in new_set:
+                points.setdefault((found[0], "D"), "listed")
 
     reach_memo = {}
 

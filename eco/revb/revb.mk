@@ -7,6 +7,8 @@
 # change on the start database (eco/revb/change.tcl).
 
 REVB_PATCH := eco/revb/revb.patch
+# registers whose changed next state the sweep for change points cannot reach
+REVB_LISTED := eco/revb/listed.txt
 REVB_DIR := build/revb
 REVB_SRC := $(REVB_DIR)/src
 REVB_CONFIGS := $(TOP) $(TOP)_narrow $(TOP)_fast $(SINGLE_TOP) $(TALL_TOP)
@@ -99,7 +101,7 @@ define revb_points
 	@mkdir -p $(3)
 	@$(5) $(call sweep_points,$(1),$(2),$(3)) > $(3).log 2>&1 \
 	  || { tail -n 20 $(3).log; echo 'revb: the sweep for change points failed'; exit 1; }
-	@python3 eco/revb/cones.py $(2) $(3)/report.json $(4) --lef $(REVB_LEFS)
+	@python3 eco/revb/cones.py $(2) $(3)/report.json $(4) --lef $(REVB_LEFS) --listed $(REVB_LISTED)
 endef
 
 # One configuration's revision B
@@ -117,7 +119,7 @@ $(2)/synth/$(REVB_TOP_$(1)).v: $(2)/synth/inputs.sig
 $(2)/change/inputs.md5: $(2)/synth/$(REVB_TOP_$(1)).v FORCE | $(REVB_LAYOUT_$(1))
 	@SIGNATURE_EXTRA='$(EQUIV_VERSION) $(PNR) $(FLOW_THREADS)' scripts/signature $$@ \
 	  $(2)/synth/$(REVB_TOP_$(1)).v $(REVB_START_$(1)) $(REVB_SPARES_$(1)) $(REVB_TAKEN_$(1)) \
-	  $(REVB_LIBRARY) $(wildcard flow/$(REVB_TOP_$(1))/setup.tcl) $(REVB_SETTINGS_$(1)) eco/revb/change.tcl eco/revb/cones.py \
+	  $(REVB_LIBRARY) $(wildcard flow/$(REVB_TOP_$(1))/setup.tcl) $(REVB_SETTINGS_$(1)) eco/revb/change.tcl eco/revb/cones.py $(REVB_LISTED) \
 	  tools/equiv.tcl flow/gds_merge.py
 
 $(2)/change/6_revb.odb: $(2)/change/inputs.md5
@@ -150,7 +152,7 @@ REVB_PLACED := $(REVB_DIR)/$(TOP)/placed
 $(REVB_PLACED)/inputs.md5: $(REVB_DIR)/$(TOP)/synth/$(TOP).v FORCE | metal-placed
 	@SIGNATURE_EXTRA='$(EQUIV_VERSION) $(PNR) $(FLOW_THREADS)' scripts/signature $@ \
 	  $(REVB_DIR)/$(TOP)/synth/$(TOP).v $(BUILD)/metal_placed/2_metal.odb $(BUILD)/spares/spares.txt \
-	  $(BUILD)/metal_placed/metal.txt $(REVB_LIBRARY) eco/revb/change.tcl eco/revb/cones.py tools/equiv.tcl
+	  $(BUILD)/metal_placed/metal.txt $(REVB_LIBRARY) eco/revb/change.tcl eco/revb/cones.py $(REVB_LISTED) tools/equiv.tcl
 
 $(REVB_PLACED)/2_revb.odb: $(REVB_PLACED)/inputs.md5
 	$(call revb_points,$(BUILD)/metal_placed/$(TOP).v,$(REVB_DIR)/$(TOP)/synth/$(TOP).v,$(REVB_PLACED)/points,$(REVB_PLACED)/change.txt)
