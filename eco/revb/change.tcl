@@ -112,7 +112,9 @@ if {[dict size $new_cells] + [dict size $new_registers] == 0} {
 
 # An input port's signal after its buffers. Where the repair split the port
 # over several buffers and inverters, the new logic joins the buffer with
-# the most loads. A port that drives inverters alone is joined at its own net.
+# the most loads. A port that drives inverters alone gets a new buffer for
+# the new logic, since a port must meet a buffer before any logic.
+set port_buffers {}
 proc port_signal {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
@@ -135,7 +137,18 @@ proc port_signal {block name} {
     }
   }
   if {$best eq ""} {
-    return [$bterm getNet]
+    set port_net [$bterm getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_master] [db_name revb_${name}_buffer]]
+    if {$inst eq "NULL"} {
+      flow_fail "change: instance name revb_${name}_buffer is taken"
+    }
+    set best [new_net $block [db_name revb_${name}_buffered]]
+    set held [$port_net isDoNotTouch]
+    $port_net setDoNotTouch 0
+    [$inst findITerm A] connect $port_net
+    $port_net setDoNotTouch $held
+    [$inst findITerm Y] connect $best
+    lappend ::port_buffers $inst
   }
   return $best
 }
@@ -210,6 +223,10 @@ dict for {name entry} $new_cells {
   }
   dict set added [db_name revb_$name] $inst
   lappend record [list added revb_$name $master_name "cone of $point"]
+}
+foreach inst $port_buffers {
+  dict set added [$inst getName] $inst
+  lappend record [list added [$inst getName] [[$inst getMaster] getName] "buffer of an input port that drives inverters alone"]
 }
 dict for {name entry} $new_registers {
   lassign $entry master_name clock
@@ -463,6 +480,68 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
   }
 }
+# spare reach
+# Every standard cell lies within the spare rule's reach of a cluster, the
+# farthest cell of the cluster counted. A new cell whose centroid lies beyond
+# it moves toward the nearest cluster's centre until it is 2 um inside, which
+# leaves room for legalization. A cell that legalization still puts beyond
+# the reach goes 3 um deeper each round.
+set cluster_points {}
+dict for {name entry} $spares {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict lappend cluster_points [dict get $entry cluster] [inst_point $inst]
+  }
+}
+proc cluster_distance {points x y} {
+  set distance 0.0
+  foreach point $points {
+    set distance [expr {max($distance, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+  }
+  return $distance
+}
+proc within_spare_reach {x y {inside 2.0}} {
+  global cluster_points spare_reach
+  set best inf
+  set best_points {}
+  dict for {tag points} $cluster_points {
+    set distance [cluster_distance $points $x $y]
+    if {$distance < $best} {
+      set best $distance
+      set best_points $points
+    }
+  }
+  if {$best <= $spare_reach} {
+    return [list $x $y]
+  }
+  lassign [centroid $best_points] center_x center_y
+  set low 0.0
+  set high 1.0
+  for {set step 0} {$step < 30} {incr step} {
+    set middle [expr {($low + $high) / 2.0}]
+    set try_x [expr {$x + $middle * ($center_x - $x)}]
+    set try_y [expr {$y + $middle * ($center_y - $y)}]
+    if {[cluster_distance $best_points $try_x $try_y] <= $spare_reach - $inside} {
+      set high $middle
+    } else {
+      set low $middle
+    }
+  }
+  return [list [expr {$x + $high * ($center_x - $x)}] [expr {$y + $high * ($center_y - $y)}]]
+}
+if {[dict size $cluster_points] == 0} {
+  flow_fail "change: no spare cluster of the record is in the layout"
+}
+set pulled 0
+dict for {name place} $places {
+  set inside [within_spare_reach {*}$place]
+  if {$inside ne $place} {
+    dict set places $name $inside
+    incr pulled
+  }
+}
+puts "change: $pulled new cells moved within the spare reach"
+
 dict for {name inst} $added {
   if {![dict exists $places $name]} {
     flow_fail "change: $name joins nothing with a place"
@@ -490,6 +569,33 @@ proc lock_start {lock} {
 lock_start 1
 detailed_placement
 lock_start 0
+for {set round 1} {$round <= 5} {incr round} {
+  set outside 0
+  dict for {name inst} $added {
+    set point [inst_point $inst]
+    set inside [within_spare_reach {*}$point [expr {2.0 + 3.0 * $round}]]
+    if {$inside eq $point} {
+      continue
+    }
+    lassign $inside x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {[to_dbu $x] - [$master getWidth] / 2}] [expr {[to_dbu $y] - [$master getHeight] / 2}]
+    incr outside
+  }
+  if {$outside == 0} {
+    break
+  }
+  puts "change: round $round of legalization, $outside new cells moved within the spare reach"
+  lock_start 1
+  detailed_placement
+  lock_start 0
+}
+dict for {name inst} $added {
+  set point [inst_point $inst]
+  if {[within_spare_reach {*}$point 0.0] ne $point} {
+    flow_fail "change: $name lies beyond the spare reach after legalization"
+  }
+}
 
 # clock leaves and scan chains
 # Each new flop joins the nearest leaf of its clock that has room. The tree
