@@ -34,35 +34,35 @@ umq_filter-narrow,wire_length_um,332464
 umq_filter-narrow-revb,bench_exact_cycles_per_op,2
 umq_filter-narrow-revb,bench_exact_latency_cycles,5
 umq_filter-narrow-revb,bench_wildcard_latency_cycles,70
-umq_filter-narrow-revb,cell_area_um2,4409.3
+umq_filter-narrow-revb,cell_area_um2,4416.63
 umq_filter-narrow-revb,core_area_um2,28158.8
 umq_filter-narrow-revb,die_area_um2,29659.2
 umq_filter-narrow-revb,excepted_endpoints,436
 umq_filter-narrow-revb,exceptions,16
-umq_filter-narrow-revb,hold_slack_ns,0.009079
+umq_filter-narrow-revb,hold_slack_ns,0.004393
 umq_filter-narrow-revb,max_delays_ns,12.943
 umq_filter-narrow-revb,period_ns,0.943
-umq_filter-narrow-revb,power_mw,53.6261
-umq_filter-narrow-revb,setup_slack_ns,0.063344
-umq_filter-narrow-revb,synth_cells,21404
-umq_filter-narrow-revb,timed_endpoints,23462
-umq_filter-narrow-revb,wire_length_um,335464
+umq_filter-narrow-revb,power_mw,53.6458
+umq_filter-narrow-revb,setup_slack_ns,0.037765
+umq_filter-narrow-revb,synth_cells,21498
+umq_filter-narrow-revb,timed_endpoints,23466
+umq_filter-narrow-revb,wire_length_um,336696
 umq_filter-revb,bench_exact_cycles_per_op,2
 umq_filter-revb,bench_exact_latency_cycles,5
 umq_filter-revb,bench_wildcard_latency_cycles,70
-umq_filter-revb,cell_area_um2,4342.16
+umq_filter-revb,cell_area_um2,4349.71
 umq_filter-revb,core_area_um2,29643.1
 umq_filter-revb,die_area_um2,31190.7
 umq_filter-revb,excepted_endpoints,436
 umq_filter-revb,exceptions,16
-umq_filter-revb,hold_slack_ns,0.006425
+umq_filter-revb,hold_slack_ns,0.006337
 umq_filter-revb,max_delays_ns,12.943
 umq_filter-revb,period_ns,0.943
-umq_filter-revb,power_mw,53.5944
-umq_filter-revb,setup_slack_ns,0.084458
-umq_filter-revb,synth_cells,21404
-umq_filter-revb,timed_endpoints,23462
-umq_filter-revb,wire_length_um,331199
+umq_filter-revb,power_mw,53.6158
+umq_filter-revb,setup_slack_ns,0.025927
+umq_filter-revb,synth_cells,21498
+umq_filter-revb,timed_endpoints,23466
+umq_filter-revb,wire_length_um,331959
 umq_filter_fast,bench_exact_cycles_per_op,2
 umq_filter_fast,bench_exact_latency_cycles,5
 umq_filter_fast,bench_wildcard_latency_cycles,70
@@ -82,19 +82,19 @@ umq_filter_fast,wire_length_um,318325
 umq_filter_fast-revb,bench_exact_cycles_per_op,2
 umq_filter_fast-revb,bench_exact_latency_cycles,5
 umq_filter_fast-revb,bench_wildcard_latency_cycles,70
-umq_filter_fast-revb,cell_area_um2,4127.77
+umq_filter_fast-revb,cell_area_um2,4134.28
 umq_filter_fast-revb,core_area_um2,29643.1
 umq_filter_fast-revb,die_area_um2,31190.7
 umq_filter_fast-revb,excepted_endpoints,436
 umq_filter_fast-revb,exceptions,16
-umq_filter_fast-revb,hold_slack_ns,0.00617
+umq_filter_fast-revb,hold_slack_ns,0.003883
 umq_filter_fast-revb,max_delays_ns,13.776
 umq_filter_fast-revb,period_ns,0.833
-umq_filter_fast-revb,power_mw,60.5676
-umq_filter_fast-revb,setup_slack_ns,0.033355
-umq_filter_fast-revb,synth_cells,21764
-umq_filter_fast-revb,timed_endpoints,23462
-umq_filter_fast-revb,wire_length_um,322509
+umq_filter_fast-revb,power_mw,60.5918
+umq_filter_fast-revb,setup_slack_ns,0.021458
+umq_filter_fast-revb,synth_cells,21416
+umq_filter_fast-revb,timed_endpoints,23466
+umq_filter_fast-revb,wire_length_um,323566
 umq_filter_single_log,bench_exact_cycles_per_op,2
 umq_filter_single_log,bench_exact_latency_cycles,5
 umq_filter_single_log,bench_wildcard_latency_cycles,70
@@ -114,19 +114,19 @@ umq_filter_single_log,wire_length_um,316443
 umq_filter_single_log-revb,bench_exact_cycles_per_op,2
 umq_filter_single_log-revb,bench_exact_latency_cycles,5
 umq_filter_single_log-revb,bench_wildcard_latency_cycles,70
-umq_filter_single_log-revb,cell_area_um2,4274.56
+umq_filter_single_log-revb,cell_area_um2,4282.74
 umq_filter_single_log-revb,core_area_um2,29643.1
 umq_filter_single_log-revb,die_area_um2,31190.7
 umq_filter_single_log-revb,excepted_endpoints,436
 umq_filter_single_log-revb,exceptions,16
-umq_filter_single_log-revb,hold_slack_ns,0.002716
+umq_filter_single_log-revb,hold_slack_ns,0.004623
 umq_filter_single_log-revb,max_delays_ns,12.943
 umq_filter_single_log-revb,period_ns,0.943
-umq_filter_single_log-revb,power_mw,50.8934
-umq_filter_single_log-revb,setup_slack_ns,0.04709
-umq_filter_single_log-revb,synth_cells,21875
-umq_filter_single_log-revb,timed_endpoints,24022
-umq_filter_single_log-revb,wire_length_um,320496
+umq_filter_single_log-revb,power_mw,50.9168
+umq_filter_single_log-revb,setup_slack_ns,0.032852
+umq_filter_single_log-revb,synth_cells,21864
+umq_filter_single_log-revb,timed_endpoints,24026
+umq_filter_single_log-revb,wire_length_um,321911
 umq_filter_tall,bench_exact_cycles_per_op,2
 umq_filter_tall,bench_exact_latency_cycles,5
 umq_filter_tall,bench_wildcard_latency_cycles,70
@@ -146,16 +146,16 @@ umq_filter_tall,wire_length_um,335994
 umq_filter_tall-revb,bench_exact_cycles_per_op,2
 umq_filter_tall-revb,bench_exact_latency_cycles,5
 umq_filter_tall-revb,bench_wildcard_latency_cycles,70
-umq_filter_tall-revb,cell_area_um2,4294.48
+umq_filter_tall-revb,cell_area_um2,4301.65
 umq_filter_tall-revb,core_area_um2,29625.5
 umq_filter_tall-revb,die_area_um2,31172.4
 umq_filter_tall-revb,excepted_endpoints,436
 umq_filter_tall-revb,exceptions,16
-umq_filter_tall-revb,hold_slack_ns,0.008193
+umq_filter_tall-revb,hold_slack_ns,0.007846
 umq_filter_tall-revb,max_delays_ns,12.943
 umq_filter_tall-revb,period_ns,0.943
-umq_filter_tall-revb,power_mw,53.8151
-umq_filter_tall-revb,setup_slack_ns,0.105321
-umq_filter_tall-revb,synth_cells,21404
-umq_filter_tall-revb,timed_endpoints,23462
-umq_filter_tall-revb,wire_length_um,340184
+umq_filter_tall-revb,power_mw,53.8407
+umq_filter_tall-revb,setup_slack_ns,0.044932
+umq_filter_tall-revb,synth_cells,21498
+umq_filter_tall-revb,timed_endpoints,23466
+umq_filter_tall-revb,wire_length_um,341827

@@ -344,7 +344,7 @@ $(addprefix revb-clock-trace-,$(REVB_CONFIGS)): revb-clock-trace-%: revb-%
 	  $(REVB_DIR)/$*/clock_trace_change_$(REVB_CORNER).txt
 
 # Released revisions B: their final DEF and netlists join the checksums that
-# make check-layouts holds (release 1.8)
+# make check-layouts holds (release 1.9)
 RELEASED_FILES += $(foreach config,$(REVB_CONFIGS),\
   $(REVB_DIR)/$(config)/change/$(REVB_TOP_$(config)).def $(REVB_DIR)/$(config)/change/$(REVB_TOP_$(config)).v)
 layout-checksums check-layouts: revb
