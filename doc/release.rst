@@ -15,12 +15,118 @@ release 1.7 a derivative in a tall outline, umq_filter_tall, the base's RTL
 laid out at 1:1.6 with every pin on the base's edge and in its order.
 Release 1.8 ships revision B of all five configurations, the HIGHWATER
 register made as an ECO in every layer on each released layout, whose RTL
-is a patch on release 1.7's. What the views carry and what the chip must
+is a patch on release 1.7's, and release 1.9 ships revision B again with
+two mends of the core. What the views carry and what the chip must
 constrain is described in *Integration of umq_filter*. Section Figures by
 configuration gives the figures of the five start layouts against the
-targets as release 1.7 left them, section Release 1.8 those of the
+targets as release 1.7 left them, section Release 1.9 those of the
 revisions B, and what is known to be weak today is listed in section Known
 weaknesses at the end.
+
+Release 1.9
+-----------
+
+Release 1.9 ships revision B of all five configurations with two mends of the core's RTL, which every configuration
+shares (specification, sections APPLY and Overflow and the hold behind an
+exact probe):
+
+- An APPLY written after a fabric reset is decided on its own. When the
+  reset abandoned an APPLY that the core was deciding, release 1.8 answered
+  the next APPLY with the abandoned one's outcome and never decided it, so
+  apply_refused could read 0 while the core hashed with the older seeds.
+- An exact probe accepted behind the pop that follows a scan is no longer
+  held when that pop empties the log and clears the overflow flag. Release
+  1.8 held issue until the probe's result was queued, four cycles lost each
+  time.
+
+The testbench's new runs apply_abandoned and overflow_clear fail on release
+1.8's RTL and pass on release 1.9's (run record revb-2). Ports, pins,
+outline, register map and ID 0x00001802 are unchanged. Each configuration's
+revision B was made again on its released start layout with the mended
+patch, so release 1.9's changed layouts replace release 1.8's.
+
+Run revb-2 signed off each revision B with its project checks and wrote
+their figures into the record. The figures below are its, with release
+1.8's in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless noted)
+     - Base
+     - Narrower
+     - Grade
+     - Single log
+     - Tall
+   * - cells added / removed / spares freed / repair cells
+     - 412 / 52 / 20 / 11
+     - 412 / 49 / 20 / 6
+     - 387 / 53 / 0 / 12
+     - 414 / 54 / 0 / 15
+     - 409 / 53 / 0 / 10
+   * - nets rerouted / start cells moved
+     - 716 / 0
+     - 712 / 0
+     - 691 / 0
+     - 715 / 0
+     - 703 / 0
+   * - setup slack, func
+     - +25.9 (+84.5) ps
+     - +37.8 (+63.3) ps
+     - +21.5 (+33.4) ps
+     - +32.9 (+47.1) ps
+     - +44.9 (+105.3) ps
+   * - hold slack at FF
+     - +6.3 (+6.4) ps
+     - +4.4 (+9.1) ps
+     - +3.9 (+6.2) ps
+     - +4.6 (+2.7) ps
+     - +7.8 (+8.2) ps
+   * - skew / insertion delay
+     - 32.3 / 282.1 ps
+     - 56.4 / 288.2 ps
+     - 52.0 / 299.4 ps
+     - 32.0 / 291.2 ps
+     - 54.5 / 313.7 ps
+   * - worst snapshot bit under the crossing bound
+     - +707.6 ps
+     - +694.9 ps
+     - +575.9 ps
+     - +715.2 ps
+     - +676.9 ps
+   * - rate, exact and wildcard latency (cycles)
+     - 2.00, 5, 70
+     - 2.00, 5, 70
+     - 2.00, 5, 70
+     - 2.00, 5, 70
+     - 2.00, 5, 70
+
+The worst setup path of four configurations now runs through the copied
+cone of the overflow-hold mend into ``hdr_ready_q`` or ``probe_ready_q``,
+and the single-log derivative's from ``u_displace.active`` (section Known
+weaknesses). The grade's 10 start gates of the path from
+``issue_data[64]`` to the chain macros were stepped to a faster threshold
+flavor in place. ``make drc-full`` was not run on the mended dies.
+
+What else changed
+~~~~~~~~~~~~~~~~~
+
+- The change stage takes change points that the sweep cannot reach from a
+  list (``eco/revb/listed.txt``), gives a new buffer to an input port that
+  drives inverters alone, keeps new cells within the spare rule's reach,
+  and ends with a round after routing that steps the gates of a missing
+  path to a faster threshold flavor (specification, section Revision B).
+- Every sign-off configuration gives the right reason for allowing
+  ``htrans[0]`` as an unread input: the slave treats BUSY as IDLE and SEQ
+  as NONSEQ, so htrans[0] changes nothing.
+- The narrower revision B's sign-off configuration no longer holds the
+  narrowing's utilization band (52 to 54.5%), which the released narrower
+  revision's sign-off judges. Revision B fills 54.52% there.
+- The interface specification bounds how late ``hdr_ready`` and span_full
+  follow a removal, covers misses and probes behind other requests in its
+  latency table, says that the core waits for the index clearing before it
+  decides an APPLY and that a fabric reset does not set core_reset, and
+  alone gives the ID value.
 
 Release 1.8
 -----------
@@ -1524,29 +1630,65 @@ built at 1.2 GHz and has no derivative.
 Known weaknesses
 ----------------
 
-These stand as of release 1.8. They were found by reasoning or by the runs,
+These stand as of release 1.9. They were found by reasoning or by the runs,
 and none of them fails a check today.
 
 Revision B
 ~~~~~~~~~~
 
-These stand for revision B as released in 1.8 (run records revb-1 and
-release-1.8).
+These stand for revision B as released in 1.9 (run records revb-1, revb-2
+and release-1.9).
 
 - The change stage finds its change points by the equivalence checker's
   sweep with registers paired by name. A change that renamed a register
   would show as a new register and a dead one, and the stage would copy a
   register that needs none. Revision B renames none.
+- The sweep's runs start from reset, so a register whose next state changes
+  only in a state that they do not reach is a change point only if
+  ``eco/revb/listed.txt`` names it. The overflow-hold mend needed three
+  such names. A register missed there would still fail the proof that runs
+  after every change, as the three did on three configurations before they
+  were listed (run record revb-2).
+- The change copies each cone back to registers and macro outputs. The
+  cone of the overflow-hold mend is the whole grant of the ingress, with
+  the hit compare behind the displacement hold, and its copies lie up to
+  50 um from the ingress. The worst setup path of the base, the narrower
+  revision, the grade and the tall derivative now runs through those
+  copies, from ``probe_valid`` or ``hdr_valid`` or from a chain macro's
+  read data to ``hdr_ready_q`` or ``probe_ready_q``. Setup slack against
+  release 1.8 fell from +84.5 to +25.9 ps on the base, from +63.3 to
+  +37.8 ps on the narrower revision, from +33.4 to +21.5 ps on the grade,
+  from +105.3 to +44.9 ps on the tall derivative, and from +47.1 to
+  +32.9 ps on the single-log derivative, whose worst path starts at
+  ``u_displace.active`` (next item). Joining start gates of the same
+  function and inputs instead of copying them was tried, and it hung the
+  new loads on start nets of critical paths (-36.7 ps on the grade, run
+  record revb-2).
+- The cone that clears the marks still loads ``u_displace.active`` and the
+  core reset synchronizer's output again, as in release 1.8, because a
+  cone stops only at registers. The single-log derivative's worst setup
+  path runs from ``u_displace.active`` to a chain macro (+32.9 ps).
+  Sharing the start's decision net would need the sweep to list
+  equivalent nets.
+- On the grade the copied cone loads ``issue_data[64]`` 47 um away, and the
+  start path through that flop's other load to the chain macros missed by
+  3.5 ps until the round after routing stepped 10 of its start gates to a
+  faster threshold flavor. That round acts only on ends that miss, by the
+  change stage's own timing, which read the base's worst path through the
+  new cells at +2.1 ps where the flow's report reads -6.5 ps and sign-off
+  +25.9 ps (run record revb-2).
 - A new flop joins the nearest leaf with fewer than 24 sinks, above the
   tree's clusters of 20, so the leaves nearest the new logic fill to 24
-  sinks first (two or three ``fab_clk`` leaves in each configuration and one
-  ``core_clk`` leaf in four of them). The leaf is chosen by distance, not
-  by arrival: in the grade five new snapshot bits joined the leaf that
-  already held the latest sinks (19 to 24 loads, 5.1 ps slower) at the far
-  end of its wire, and became the latest sink and the widest port register,
-  so skew and port register spread grew by 8.8 and 9.2 ps (to 52.5 and
-  27.4 ps at SS, within 80 and 30 ps; run record revb-trace-1). Leaves that
-  gained sinks slowed by up to 10.4 ps, with every register on them.
+  sinks first. The leaf is chosen by distance, not by arrival: in the grade
+  new snapshot bits joined the leaf that already held the latest sinks at
+  the far end of its wire, and became the latest sink and the widest port
+  register, so skew and port register spread grew by 8.3 and 8.7 ps (to
+  52.0 and 26.9 ps at SS, within 80 and 30 ps; run records revb-trace-1 and
+  revb-2).
+- The narrower revision B fills 54.52% of its core, above the 52 to 54.5%
+  band that holds the narrowing of the frozen netlist. The released
+  narrower revision meets that band in its own sign-off, and the
+  revision-B configuration does not judge it.
 - The testbench measures the bound on old marks after a taken APPLY from the
   STATUS read that shows the APPLY taken, not from the edge at which
   apply_pending clears, so it checks a slightly looser bound than the
@@ -1555,34 +1697,22 @@ release-1.8).
   that never clears the marks fails it.
 - A HIGHWATER bit 16 stuck at 0 is caught only by the highwater and directed
   runs, since the random and registers runs never reach the overflow.
-- The change copies each cone back to registers, so the cone that clears
-  the marks re-derives the core's APPLY decision from the busy flags and
-  loads ``u_displace.active`` again, the start of the worst setup path of
-  the base, the narrower revision and both derivatives. It cost the tall
-  derivative 15.2 ps of setup and the single-log derivative 10.0 ps (run
-  record revb-1). Sharing the start's decision net would need the sweep to
-  list equivalent nets.
 - The ECO round mends only ends that miss, so a new scan link keeps what it
-  has: the single-log derivative's hold at FF is +2.7 ps on the link from
-  ``u_core.mark_stash[0]`` to a stash key register.
-- The clock to result_data in the views grew against release 1.7, by
-  15.9 ps at SS on the base, 25.3 ps on the narrower revision, 12.8 ps on
-  the grade, 0.3 ps on the single-log derivative and 28.6 ps on the tall
-  one, although the result queue is not part of the change. result_data is
-  gated by the core reset synchronizer's output, and the change hangs the
-  cone that clears the marks on that register's own output (one load more,
-  6 to 21 ps more clock-to-output); in the grade its repair put two buffers
-  ahead of the reset buffer that gates result_data (run record
-  revb-trace-1). Taking the reset from the buffered reset net would need the
-  sweep to list equivalent nets, as for ``u_displace.active``.
+  has: the single-log derivative's hold at FF is +4.6 ps.
+- The clock to result_data in the views grew against release 1.7 by
+  25.5 ps at SS on the grade, where the cone of the APPLY mend's
+  ``abandoned`` flag hangs one more load on the core reset synchronizer's
+  output, which gates result_data, and by 0.1 to 6.8 ps on the others.
+  Taking the reset from the buffered reset net would need the sweep to list
+  equivalent nets.
 
 Timing margins
 ~~~~~~~~~~~~~~
 
 - Hold at FF is the thinnest margin. It passes by 7.7 ps on the base and
-  8.4 ps on the narrower revision (eco-1), and in revision B by 6.4 and
-  9.1 ps, with 6.2 ps on the grade and 2.7 ps on the single-log derivative
-  (release-1.8). The 1.2 GHz grade's eco round
+  8.4 ps on the narrower revision (eco-1), and in revision B by 6.3 and
+  4.4 ps, with 3.9 ps on the grade, +4.6 ps on the single-log
+  derivative and 7.8 ps on the tall one (revb-2). The 1.2 GHz grade's eco round
   repairs hold to 13 ps on the extracted layout (+12.1 ps in sign-off) with
   32 cells. The grade's estimate before detailed routing still reads the
   worst chain head 6 ps slow against the extraction, which is the shape of
@@ -1613,7 +1743,7 @@ The derivative in a tall outline
 - The worst IR drop of the die, 0.51% on each rail, stands near the macro
   rows (beside u_log0 and at u_link1), as an estimate from the
   specification's macro powers (run record release-1.7).
-- Its skew, 47.3 ps at SS (50.7 ps in revision B), is above the base's
+- Its skew, 47.3 ps at SS (54.5 ps in revision B), is above the base's
   32.1 ps, from the longer tree of the tall core, and its clock-to-output times are up to
   34 ps longer than the base's; both stay inside their targets.
 - The outline and pin check compares each edge's pin order with the base's
@@ -1761,6 +1891,19 @@ Verification
   one-step proof ended without an answer.
 - The equivalence checks treat an X of the RTL as free and do not look for
   glitches on clocks and resets (two clocks).
+- The testbench keeps the seeds in use unknown after an APPLY lost to a
+  fabric reset until a later APPLY is taken. A core reset, which puts the
+  reset seeds back, does not clear that state in the bench, so a header
+  accepted after such a reset fails the run as a bench fault. No test
+  reaches it.
+- Under Verilator, which sign-off's bench check uses, the bench's drivers
+  assign with non-blocking statements inside tasks started from initial
+  blocks, and Verilator runs those as blocking. The checks were not read
+  for a difference that this could make at an exact edge.
+- The abandoned-APPLY test covers a fabric reset 0 to 11 fabric cycles
+  after the APPLY's OKAY behind a scan and 0 to 5 behind the index
+  clearing. At delay 0 the reset lands before the request reaches the
+  core, so that case passes on release 1.8's RTL as well.
 
 Layout checks
 ~~~~~~~~~~~~~

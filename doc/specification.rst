@@ -1392,8 +1392,12 @@ Revision B
 Revision B adds the read-only register HIGHWATER at 0x014, which holds the
 highest occupancy and stash use since the marks were last cleared and
 whether the overflow flag has been set, and raises the map revision in ID
-to 2 (interface specification, section Registers). It is made on all five
-configurations, and unlike metal revision 1 it changes every layer.
+to 2 (interface specification, section Registers). It also carries two
+mends of the core: an APPLY that a fabric reset abandons ends with no
+outcome (section APPLY), and issue counts the removal by the pop after a
+scan when it judges the overflow flag (section Overflow and the hold behind
+an exact probe). It is made on all five configurations, and unlike metal
+revision 1 it changes every layer.
 
 The marks sit in ``umq_core`` beside the status registers and follow the
 registered status fields, so their compares stay off the index and log
@@ -1432,8 +1436,12 @@ new registers are these:
      - fab_clk
      - 1
      - ``umq_ahb_regs``
+   * - ``abandoned``
+     - core_clk
+     - 1
+     - ``umq_apply_core``
 
-That is 32 new ``core_clk`` flops and 17 new ``fab_clk`` flops. In the
+That is 33 new ``core_clk`` flops and 17 new ``fab_clk`` flops. In the
 fabric the slave also decodes 0x014 as a legal address that refuses a
 write, which changes the function of ``error_first`` but not its inputs,
 and each of the 16 ``hrdata`` bits that HIGHWATER drives gets one more
@@ -1518,7 +1526,9 @@ and the narrower revision, where metal revision 1 took every AO221 of the
 four fabric clusters and all but one AO32, NAND2 and NOR2, and the 16 new
 AND-OR terms of ``hrdata`` would need their gates from those same clusters.
 A metal change is therefore not possible on any configuration (design
-review, item B4).
+review, item B4). The counts cover the HIGHWATER flops. The APPLY mend's
+one more flop, ``abandoned`` in ``umq_apply_core``, would only add to the
+shortage.
 
 Start layouts
 ^^^^^^^^^^^^^
@@ -1557,15 +1567,21 @@ The change is made on each start layout in these steps:
 1. Revision B is synthesized with the configuration's own settings.
 2. The equivalence checker compares the start layout's netlist with that
    synthesis. Every point that it cannot prove, a register's next state or
-   an output port, is a change point (design review, item B1).
+   an output port, is a change point (design review, item B1). Its runs
+   start from reset and do not reach the overflow state in which the ready
+   registers and ``lookup_hold`` change, so ``eco/revb/listed.txt`` names
+   those three as change points too.
 3. The cones of the change points are copied from the new synthesis into
    the start database, and the cells of the old cones that then drive
    nothing are removed. Spare cells stay out of that clean-up. A spare that
    the change frees is disconnected, tied off again and counted as free
-   (item B4).
+   (item B4). New logic joins an input port after its buffers, and a port
+   that drives inverters alone gets a new buffer for it.
 4. The proof is run again, between the changed netlist and the synthesis.
 5. Each new cell is placed at the centroid of the pins that it connects and
-   legalized with every start cell locked.
+   legalized with every start cell locked. A cell that would lie beyond the
+   spare rule's 30 um reach of every cluster moves toward the nearest one
+   first, and deeper while legalization puts it outside.
 6. Each new flop becomes a scan flop on the nearest leaf buffer of its own
    clock that has room, that is fewer than 24 sinks. The tree was built
    with clusters of 20, and the fabric's nine leaves held 165 flops, too
@@ -1578,9 +1594,13 @@ The change is made on each start layout in these steps:
    only ends that miss, with every start cell held, since the start layout
    meets every limit and a margin would pad ends that the change never
    touched.
-9. Sign-off's frozen check holds the ports, pins, pin order, outline and
-   placement to the start layout, and every exception is listed with its
-   reason.
+9. After routing and extraction, while an end still misses at SS, the gates
+   of its worst path step to a faster threshold flavor in place, start
+   cells included. Footprint, pins and wires stay, so no cell moves and no
+   net is routed again.
+10. Sign-off's frozen check holds the ports, pins, pin order, outline and
+    placement to the start layout, and every exception is listed with its
+    reason.
 
 The new logic stays off the two loops that set the clock, the index read
 and the scan. The 16 new snapshot bits fall under the crossing's bound of
@@ -1609,14 +1629,17 @@ Figures of the change
 ^^^^^^^^^^^^^^^^^^^^^
 
 The table below gives, for each configuration, the cells added and
-removed, the spares freed, the cells that the ECO round added or resized,
+removed, the spares freed, the cells that the ECO rounds added or resized,
 the nets routed again, the new clock sinks with the number of leaves that
 they joined, and the chain lengths before and after the change, from the
-change records of run revb-1 (generated by ``eco/revb/figures.py``). No
+change records of run revb-2 (generated by ``eco/revb/figures.py``). No
 start cell moved in any layout (sign-off's ``cells_moved``, 0 in each). The
-base and the narrower revision add 50 registers, one more than the others,
+base and the narrower revision add 51 registers, one more than the others,
 because the ID read flag that metal revision 1 put on a spare flop is a
-register of its own in revision B's synthesis, and the spare is freed.
+register of its own in revision B's synthesis, and the spare is freed. The
+grade's 18 resized gates are 8 new gates of the repair round and 10 start
+gates of the path from ``issue_data[64]`` to the chain macros, which the
+round after routing stepped to a faster flavor.
 
 .. list-table:: Figures of the change
    :header-rows: 1
@@ -1631,50 +1654,50 @@ register of its own in revision B's synthesis, and the spare is freed.
      - New clock sinks on leaves
      - Chain lengths (flops)
    * - base
-     - 288
-     - 33
+     - 412
+     - 52
      - 20
-     - 8
+     - 11
      - 0
-     - 490
-     - 50 on 11
-     - core_clk 703-704 before, 708 after; fab_clk 162 before, 180 after
+     - 716
+     - 51 on 11
+     - core_clk 703-704 before, 708-709 after; fab_clk 162 before, 180 after
    * - narrower
-     - 288
-     - 33
+     - 412
+     - 49
      - 20
-     - 7
+     - 6
      - 0
-     - 484
-     - 50 on 8
-     - core_clk 703-704 before, 708 after; fab_clk 162 before, 180 after
+     - 712
+     - 51 on 9
+     - core_clk 703-704 before, 708-709 after; fab_clk 162 before, 180 after
    * - grade
-     - 282
-     - 33
+     - 387
+     - 53
      - 0
-     - 23
-     - 1
-     - 498
-     - 49 on 12
-     - core_clk 703-704 before, 708 after; fab_clk 163 before, 180 after
+     - 12
+     - 18
+     - 691
+     - 50 on 12
+     - core_clk 703-704 before, 708-709 after; fab_clk 163 before, 180 after
    * - single-log
-     - 299
-     - 34
+     - 414
+     - 54
      - 0
      - 15
      - 0
-     - 497
-     - 49 on 12
+     - 715
+     - 50 on 12
      - core_clk 724-725 before, 728-729 after; fab_clk 163 before, 180 after
    * - tall
-     - 285
-     - 34
+     - 409
+     - 53
      - 0
      - 10
      - 0
-     - 475
-     - 49 on 10
-     - core_clk 703-704 before, 708 after; fab_clk 163 before, 180 after
+     - 703
+     - 50 on 11
+     - core_clk 703-704 before, 708-709 after; fab_clk 163 before, 180 after
 
 
 1.2 GHz grade
