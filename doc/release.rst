@@ -26,7 +26,8 @@ weaknesses at the end.
 Release 1.9
 -----------
 
-Release 1.9 ships revision B of all five configurations with two mends of the core's RTL, which every configuration
+Release 1.9 is commit ed21145. It ships revision B of all five
+configurations with two mends of the core's RTL, which every configuration
 shares (specification, sections APPLY and Overflow and the hold behind an
 exact probe):
 
@@ -46,8 +47,14 @@ revision B was made again on its released start layout with the mended
 patch, so release 1.9's changed layouts replace release 1.8's.
 
 Run revb-2 signed off each revision B with its project checks and wrote
-their figures into the record. The figures below are its, with release
-1.8's in parentheses.
+their figures into the record. The release run release-1.9 made every
+result again from a fresh clone of the release commit: ``make ci`` passed
+35 steps in 13.8 minutes, and ``make signoff SIGNOFF_ARGS=--release`` ended
+in SIGNOFF PASS on all ten runs (the five start layouts and the five
+revisions B) in 81 minutes, with every project check passed and the five
+changed layouts byte-equal to run revb-2's. The figures below are run
+revb-2's, which the release run gave again, with release 1.8's in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +113,9 @@ cone of the overflow-hold mend into ``hdr_ready_q`` or ``probe_ready_q``,
 and the single-log derivative's from ``u_displace.active`` (section Known
 weaknesses). The grade's 10 start gates of the path from
 ``issue_data[64]`` to the chain macros were stepped to a faster threshold
-flavor in place. ``make drc-full`` was not run on the mended dies.
+flavor in place. ``make drc-full`` passed on the base's and the grade's mended dies (345 of
+345 windows each) and was not run on the other three (run record
+release-1.9).
 
 What else changed
 ~~~~~~~~~~~~~~~~~

@@ -1602,8 +1602,10 @@ The change is made on each start layout in these steps:
     placement to the start layout, and every exception is listed with its
     reason.
 
-The new logic stays off the two loops that set the clock, the index read
-and the scan. The 16 new snapshot bits fall under the crossing's bound of
+The HIGHWATER logic stays off the two loops that set the clock, the index
+read and the scan. The copy of the ingress grant that the overflow-hold
+mend brings does not, and it carries the worst setup path of four
+configurations (release notes, Known weaknesses). The 16 new snapshot bits fall under the crossing's bound of
 one ``core_clk`` period, which is set between the clocks and so covers them
 without a new constraint. The read data gain one AND-OR term ahead of the
 ``hrdata`` buffers, on a path that had +548.2 ps of setup slack at SS in

@@ -234,7 +234,8 @@ at result_data[0]).
 What was not run
 ----------------
 
-``make drc-full`` was not run on the mended dies, and the abstracts were not
+``make drc-full`` was not part of this run (run record release-1.9 gives
+it for the dies where it ran later in this build), and the abstracts were not
 compared with release 1.7's (``make revb-compare-abstracts`` needs the start
 layouts' views, which this build did not write); sign-off's frozen check
 held the ports, pin shapes, pin order and outline of each to its start

@@ -18,8 +18,10 @@ the overflow hold), made as an ECO in every layer on each released layout.
 ## Targets and measured results
 
 Each column's figures come from run revb-2, sign-off and the project
-checks on each configuration's revision B with the mends. Timing is
-sign-off's at SS (0.63 V, 100 C) with 5% OCV. Timing at the SRAMs, IR drop
+checks on each configuration's revision B with the mends, and the release
+run release-1.9 (a fresh clone of ed21145, release bars) gave every one of
+them again from byte-equal layouts. Timing is sign-off's at SS (0.63 V,
+100 C) with 5% OCV. Timing at the SRAMs, IR drop
 and power rest on typical-only SRAM views and the specification's power
 figures, so they are estimates.
 
@@ -39,15 +41,15 @@ figures, so they are estimates.
 | static IR drop, VDD / VSS | 2% per rail | 0.51 / 0.74% | 0.60 / 0.92% | 0.59 / 0.75% | 0.51 / 0.77% | 0.51 / 0.51% |
 | insert or exact probe rate, exact and wildcard latency | 1 per 2 cycles, 6 and 72 cycles | 2.00, 5, 70 | 2.00, 5, 70 | 2.00, 5, 70 | 2.00, 5, 70 | 2.00, 5, 70 |
 | cells routed, stash depth | about 48,000 planned (corrected in the specification), stash 8 to 24 | 28,958, 24 | 29,832, 24 | 25,814, 24 | 27,121, 24 | 28,175, 24 |
-| DRC and LVS | clean | clean (sign-off's draw, 69 of 345 windows) | clean (draw) | clean (draw) | clean (draw) | clean (draw) |
+| DRC and LVS | clean | clean, 345 of 345 windows | clean (sign-off's draw) | clean, 345 of 345 | clean (sign-off's draw) | clean (sign-off's draw) |
 | spare cells | about 1 to 2% of the cells, 30 um reach | 561, all free | 544, all free | 561, all free | 595, all free | 510, all free |
 | start cells moved | none (frozen check) | 0 | 0 | 0 | 0 | 0 |
 | cells added / removed / repair | | 412 / 52 / 11 | 412 / 49 / 6 | 387 / 53 / 12 | 414 / 54 / 15 | 409 / 53 / 10 |
 
 Placed utilization is the start layout's, as the change keeps its floorplan
-and places. DRC is sign-off's draw of each die. `make drc-full`, the kit
-flow's deck on every window, passed on release 1.8's changed dies and has
-not been run on these. Power is not a target: 50.9 to 60.6 mW on the
+and places. `make drc-full`, the kit flow's deck on every window of a die,
+passed on the base's and the grade's mended dies. On the other three, DRC is
+sign-off's draw of 69 windows (66 on the narrower die). Power is not a target: 50.9 to 60.6 mW on the
 workload.
 
 ## State
@@ -55,11 +57,12 @@ workload.
 | State | Item | Record |
 |---|---|---|
 | closed | Revision B with the mends on all five configurations: SIGNOFF PASS, every project check passed, no start cell moved, each change proved against its synthesis; the tests of both faults fail on release 1.8's RTL and pass | revb-2 |
+| closed | Release 1.9 from a fresh clone: `make ci` 35 of 35, then `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS on all ten runs, every project check passed, every figure equal to revb-2's | release-1.9 |
 | open | The overflow-hold mend's copied ready cone carries the worst setup path of four configurations (base +84.5 to +25.9 ps); the clear cone still loads `u_displace.active` (the single-log derivative's worst path) and the core reset synchronizer | revb-2 |
 | open | New flops join the nearest clock leaf with room, not one matching their neighbours' arrival (grade skew +8.3 ps); the narrower revision B fills 54.52%, above the narrowing's band | revb-2, revb-trace-1 |
-| open | `make drc-full` not run on the mended dies; the latch-up rule is unjudged (out of memory on tiles), tap-reach stands in | revb-2, lup-1 |
+| open | `make drc-full` not run on the narrower, single-log and tall mended dies; the latch-up rule is unjudged (out of memory on tiles), tap-reach stands in | release-1.9, lup-1 |
 
-The figures come from run revb-2, made with the scripts of commit 7b6b576; the release notes list every known weakness.
+The figures come from run revb-2 and release 1.9, commit ed21145; the release notes list every known weakness.
 
 ## Building and testing
 
@@ -71,8 +74,8 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls after installing what it uses: 35 steps in 16.0 minutes in release-1.8 |
-| `make signoff SIGNOFF_ARGS=--release` | every level from a clean checkout, then the ten sign-off runs three side by side: 78 minutes in signoff-5 |
+| `make ci` | the test command, which `.ci/run` calls after installing what it uses: 35 steps in 13.8 minutes in release-1.9 |
+| `make signoff SIGNOFF_ARGS=--release` | every level from a clean checkout, then the ten sign-off runs three side by side: 81 minutes in release-1.9 |
 | `make revb` | revision B's change on each released layout, proved after each |
 | `make handoff`, `make revb-handoff` | the views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, scan chains) of the released layouts and of the revisions B, each read back |
 | `make check-layouts` | the released layouts' DEF and netlists against their checksums |
