@@ -113,9 +113,8 @@ cone of the overflow-hold mend into ``hdr_ready_q`` or ``probe_ready_q``,
 and the single-log derivative's from ``u_displace.active`` (section Known
 weaknesses). The grade's 10 start gates of the path from
 ``issue_data[64]`` to the chain macros were stepped to a faster threshold
-flavor in place. ``make drc-full`` passed on the base's and the grade's mended dies (345 of
-345 windows each) and was not run on the other three (run record
-release-1.9).
+flavor in place. ``make drc-full`` passed on all five mended dies, every window of each (run
+record release-1.9).
 
 What else changed
 ~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 release-1.9: revision B with the mends from a fresh clone
-========================================================
+=========================================================
 
 The release run made every result of release 1.9 from a fresh clone of
 ed21145 with an empty build folder and an empty HOME, in one script on this
@@ -52,12 +52,18 @@ run revb-2, whose changed layouts the release run reproduced byte for byte::
 
   check-drc-full-umq_filter_revb: PASS, 345 of 345 windows, no marker in a rule that sign-off judges, 187842 in the 16 rules that it leaves unjudged, 124 of ACTIVE.LUP.1 left to the whole die
   check-drc-full-umq_filter_fast_revb: PASS, 345 of 345 windows, no marker in a rule that sign-off judges, 187969 in the 16 rules that it leaves unjudged, 124 of ACTIVE.LUP.1 left to the whole die
+  check-drc-full-umq_filter_narrow_revb: PASS, 330 of 330 windows, no marker in a rule that sign-off judges, 178691 in the 16 rules that it leaves unjudged, 108 of ACTIVE.LUP.1 left to the whole die
+  check-drc-full-umq_filter_single_log_revb: PASS, 345 of 345 windows, no marker in a rule that sign-off judges, 188481 in the 16 rules that it leaves unjudged, 132 of ACTIVE.LUP.1 left to the whole die
+  check-drc-full-umq_filter_tall_revb: PASS, 345 of 345 windows, no marker in a rule that sign-off judges, 186192 in the 16 rules that it leaves unjudged, 120 of ACTIVE.LUP.1 left to the whole die
+
+The base's ran beside the release run's sign-offs with six jobs, the grade's
+with three, and the other three side by side with three jobs each after the
+release run had ended.
 
 What was not run
 ----------------
 
-``make drc-full`` was not run on the narrower revision's, the single-log
-derivative's and the tall derivative's mended dies. The hand-off views were written and read back in run revb-2's
+The hand-off views were written and read back in run revb-2's
 build, not in the release run, and ``make revb-compare-abstracts`` was not
 run; sign-off's frozen check held the pins and outline of each revision B
 to its start layout. The latch-up rule (ACTIVE.LUP.1) stays unjudged on

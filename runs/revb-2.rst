@@ -1,5 +1,5 @@
 revb-2: revision B with the APPLY and overflow-hold mends, made again on the five released layouts
-===================================================================================================
+==================================================================================================
 
 Two faults of the core's RTL, shared by all five configurations, were
 mended in revision B's patch (specification, section Revision B), and the
