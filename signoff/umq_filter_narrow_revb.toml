@@ -1,8 +1,10 @@
 # Sign-off of revision B of the narrower revision of umq_filter
 # The limits are those of the configuration that it starts from. The layout
 # is the narrower revision's release-1.2 layout with metal revision 1,
-# changed in every layer by eco/revb/change.tcl, and synth is the synthesis
-# of revision B's RTL, against which the changed netlist is proved.
+# changed in every layer by eco/revb/change.tcl, whose cones join the start
+# nets proved equal to theirs (eco/revb/share.py) instead of copying them.
+# synth is the synthesis of revision B's RTL, against which the changed
+# netlist is proved.
 include = "signoff/umq_filter.limits.toml"
 name = "umq_filter-narrow-revb"
 design = "build/revb/src/design.json"
@@ -39,26 +41,14 @@ except = [
   "_36636_",
   "_36634_",
   "_22497_",
-  "_22522_",
-  "_22524_",
   "_22526_",
-  "_22528_",
   "_22498_",
-  "_22500_",
-  "_22502_",
-  "_22504_",
-  "_22506_",
-  "_22508_",
-  "_22510_",
-  "_22512_",
-  "_22514_",
   "_38636_",
   "_38657_",
   "_38665_",
   "_36629_",
   "rebuffer5885",
   "_36633_",
-  "_22496_",
   "_22519_",
   "_22521_",
   "_38634_",
@@ -67,7 +57,6 @@ except = [
   "_36632_",
   "_22518_",
   "_22520_",
-  "_36626_",
   "_38670_"
 ]
 reason = "cells of the old error, read-data, APPLY acknowledge, ready and hold cones, which drive nothing once revision B's cones take their pins"
@@ -88,11 +77,12 @@ figure = "core_height_um"
 min = 136.07
 max = 136.09
 
-# The utilization band of the narrowing (52 to 54.5%) holds the frozen
-# netlist in the narrower outline and is judged by the released revision's
-# own sign-off (signoff/umq_filter_narrow.toml). Revision B adds its logic
-# to that netlist in the same outline, as on every configuration, so the
-# band is no goal here. Its utilization is reported in the run records.
+# Utilization band of the narrowing, which holds here as on the narrower
+# revision's own sign-off
+[[goal]]
+figure = "utilisation_pct"
+min = 52.0
+max = 54.5
 
 # Modes
 [[mode]]

@@ -88,6 +88,10 @@ def main():
     parser.add_argument("output", help="change file for the layout stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--listed", help="registers whose next state the change alters, one a line")
+    parser.add_argument("--share", metavar="START_NETLIST",
+                        help="join start-layout nets proved equal to a cone's nets instead of copying them")
+    parser.add_argument("--liberty", nargs="+", default=[], help="cell functions, with --share")
+    parser.add_argument("--solver", default="z3", help="SMT solver that proves the nets equal, with --share")
     args = parser.parse_args()
     try:
         directions = read_directions(args.lef)
@@ -109,6 +113,31 @@ def main():
 
     def is_macro(master):
         return master.startswith("fakeram")
+
+    # Start nets that a cone may join: none of a spare, of a clock gate or of
+    # an output port.
+    sharer = None
+    if args.share:
+        import share
+        try:
+            trees = {cell: {pin: share.parse_function(text) for pin, text in pins.items()}
+                     for cell, pins in share.read_functions(args.liberty).items()}
+            start_ports, start_cells = read_netlist(args.share, directions)
+
+            def is_leaf(master):
+                return is_register(master) or is_macro(master) or master.startswith("ICG")
+
+            outputs = {name for name, kind in start_ports.items() if kind == "output"}
+
+            def excluded(cell, net):
+                return cell.startswith("spare_") or net in outputs
+
+            sharer = share.Sharer(share.Netlist("golden", ports, cells, directions, trees, is_leaf),
+                                  share.Netlist("start", start_ports, start_cells, directions, trees, is_leaf),
+                                  args.solver, excluded)
+        except (share.ShareError, InputError) as error:
+            print(f"revb-cones: ERROR, {error}")
+            return 1
 
     # drivers and loads of every golden net
     driver = {name: ("port", name) for name, kind in ports.items() if kind == "input"}
@@ -202,6 +231,7 @@ def main():
 
     # cones, back to registers, macros and input ports
     copied = {}
+    shared = {}
     references = {}
     serving = {"point": ""}
 
@@ -220,6 +250,9 @@ def main():
                 ref = f"new {net}"
             elif is_register(master) or is_macro(master) or master.startswith("ICG"):
                 ref = f"pin {name} {pin}"
+            elif sharer is not None and (joined := sharer.find(net)) is not None:
+                ref = f"pin {joined[0]} {joined[1]}"
+                shared[net] = ref
             else:
                 ref = f"new {net}"
                 copied[name] = (master, pins, serving["point"])
@@ -272,7 +305,9 @@ def main():
         kinds[reason] = kinds.get(reason, 0) + 1
     print(f"revb-cones: {len(points)} change points ("
           + ", ".join(f"{count} {reason}" for reason, count in sorted(kinds.items()))
-          + f"), {len(new_registers)} new registers, {len(copied)} cells copied")
+          + f"), {len(new_registers)} new registers, {len(copied)} cells copied"
+          + ("" if sharer is None else f", {len(shared)} start nets joined ({sharer.proved} proved, "
+             f"{sharer.refuted} refuted, {sharer.undecided} undecided)"))
     return 0
 
 

@@ -95,13 +95,23 @@ REVB_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) flow/stage/common.tcl tools/r
 
 REVB_QUOTE := '
 
-# $(call revb_points,START_NETLIST,GOLDEN,OUT_DIR,CHANGE_FILE,ENV) sweeps for
-# the change points and writes the change file.
+# Cones that join start nets proved equal to theirs instead of copying them
+# (eco/revb/share.py), on the narrower revision alone: its utilization band
+# of 52 to 54.5% leaves no room for the full copies. The other
+# configurations keep the copies with which they were signed off.
+REVB_LIBERTY := $(foreach kind,INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib.gz)))
+REVB_SOLVER := z3
+REVB_SHARE_$(TOP)_narrow = --share $(NARROW_BUILD)/metal/$(TOP).v --liberty $(REVB_LIBERTY) --solver $(REVB_SOLVER)
+REVB_SHARE_INPUTS_$(TOP)_narrow = $(NARROW_BUILD)/metal/$(TOP).v eco/revb/share.py $(REVB_LIBERTY)
+
+# $(call revb_points,START_NETLIST,GOLDEN,OUT_DIR,CHANGE_FILE,ENV,CONE_OPTIONS)
+# sweeps for the change points and writes the change file.
 define revb_points
 	@mkdir -p $(3)
 	@$(5) $(call sweep_points,$(1),$(2),$(3)) > $(3).log 2>&1 \
 	  || { tail -n 20 $(3).log; echo 'revb: the sweep for change points failed'; exit 1; }
-	@python3 eco/revb/cones.py $(2) $(3)/report.json $(4) --lef $(REVB_LEFS) --listed $(REVB_LISTED)
+	@python3 eco/revb/cones.py $(2) $(3)/report.json $(4) --lef $(REVB_LEFS) --listed $(REVB_LISTED) $(6)
 endef
 
 # One configuration's revision B
@@ -117,13 +127,14 @@ $(2)/synth/$(REVB_TOP_$(1)).v: $(2)/synth/inputs.sig
 	  > $(2)/synth/synth.log 2>&1 || { tail -n 30 $(2)/synth/synth.log; exit 1; }
 
 $(2)/change/inputs.md5: $(2)/synth/$(REVB_TOP_$(1)).v FORCE | $(REVB_LAYOUT_$(1))
-	@SIGNATURE_EXTRA='$(EQUIV_VERSION) $(PNR) $(FLOW_THREADS)' scripts/signature $$@ \
+	@SIGNATURE_EXTRA='$(EQUIV_VERSION) $(PNR) $(FLOW_THREADS)$(if $(REVB_SHARE_$(1)), $$(shell $(REVB_SOLVER) --version))' \
+	  scripts/signature $$@ \
 	  $(2)/synth/$(REVB_TOP_$(1)).v $(REVB_START_$(1)) $(REVB_SPARES_$(1)) $(REVB_TAKEN_$(1)) \
 	  $(REVB_LIBRARY) $(wildcard flow/$(REVB_TOP_$(1))/setup.tcl) $(REVB_SETTINGS_$(1)) eco/revb/change.tcl eco/revb/cones.py $(REVB_LISTED) \
-	  tools/equiv.tcl flow/gds_merge.py
+	  tools/equiv.tcl flow/gds_merge.py $(REVB_SHARE_INPUTS_$(1))
 
 $(2)/change/6_revb.odb: $(2)/change/inputs.md5
-	$(call revb_points,$(dir $(REVB_START_$(1)))$(REVB_TOP_$(1)).v,$(2)/synth/$(REVB_TOP_$(1)).v,$(2)/points,$(2)/change.txt,$(REVB_SYNTH_ENV_$(1)))
+	$(call revb_points,$(dir $(REVB_START_$(1)))$(REVB_TOP_$(1)).v,$(2)/synth/$(REVB_TOP_$(1)).v,$(2)/points,$(2)/change.txt,$(REVB_SYNTH_ENV_$(1)),$(REVB_SHARE_$(1)))
 	@test -n '$(PNR)' || { echo 'revb: PNR is not set'; exit 1; }
 	@rm -f $$@
 	@echo 'revb $(1): log in $(2)/change/change.log'
