@@ -146,7 +146,7 @@ fast-signoff: fast-$(FAST_FINAL) $(FAST_NETLIST) $(FAST_DESIGN) metal
 # checksums, the grade's final DEF and netlist release 1.4's, the single-log
 # derivative's final DEF and netlist release 1.6's, the tall derivative's
 # final DEF and netlist release 1.7's, and the revisions B's (eco/revb/revb.mk)
-# release 1.9's. make layout-checksums
+# release 1.9's, the narrower revision B's release 1.10's. make layout-checksums
 # writes flow/released_layouts.md5 from a build equal to those releases.
 RELEASED_LAYOUTS := flow/released_layouts.md5
 RELEASED_FILES := $(foreach build,$(BUILD) $(NARROW_BUILD),$(foreach stage,finish metal,\
@@ -161,13 +161,14 @@ layout-checksums: metal narrow-metal fast-$(FAST_FINAL) single-$(SINGLE_FINAL) t
 	   echo '# metal DEF and netlist of the base and the narrower revision (release 1.2),'; \
 	   echo '# of the final DEF and netlist of the 1.2 GHz grade (release 1.4), of the'; \
 	   echo '# derivative with one log macro (release 1.6), of the derivative in a'; \
-	   echo '# tall outline (release 1.7) and of the five revisions B (release 1.9)'; \
+	   echo '# tall outline (release 1.7) and of the five revisions B (release 1.9, the'; \
+	   echo '# narrower revision B release 1.10)'; \
 	   md5sum $(RELEASED_FILES); } > $(RELEASED_LAYOUTS)
 	@cat $(RELEASED_LAYOUTS)
 
 check-layouts: metal narrow-metal fast-$(FAST_FINAL) single-$(SINGLE_FINAL) tall-$(TALL_FINAL)
 	@grep -v '^#' $(RELEASED_LAYOUTS) | md5sum --quiet -c - \
-	  && echo 'check-layouts: PASS, $(words $(RELEASED_FILES)) files equal their release (1.2, grade 1.4, derivatives 1.6 and 1.7, revisions B 1.9)' \
+	  && echo 'check-layouts: PASS, $(words $(RELEASED_FILES)) files equal their release (1.2, grade 1.4, derivatives 1.6 and 1.7, revisions B 1.9, narrower revision B 1.10)' \
 	  || { echo 'check-layouts: FAIL, a released layout moved'; exit 1; }
 
 # Worst setup endpoints of a stage of the grade at SS by path class, for

@@ -34,19 +34,19 @@ umq_filter-narrow,wire_length_um,332464
 umq_filter-narrow-revb,bench_exact_cycles_per_op,2
 umq_filter-narrow-revb,bench_exact_latency_cycles,5
 umq_filter-narrow-revb,bench_wildcard_latency_cycles,70
-umq_filter-narrow-revb,cell_area_um2,4416.63
+umq_filter-narrow-revb,cell_area_um2,4408.26
 umq_filter-narrow-revb,core_area_um2,28158.8
 umq_filter-narrow-revb,die_area_um2,29659.2
 umq_filter-narrow-revb,excepted_endpoints,436
 umq_filter-narrow-revb,exceptions,16
-umq_filter-narrow-revb,hold_slack_ns,0.004393
+umq_filter-narrow-revb,hold_slack_ns,0.007036
 umq_filter-narrow-revb,max_delays_ns,12.943
 umq_filter-narrow-revb,period_ns,0.943
-umq_filter-narrow-revb,power_mw,53.6458
-umq_filter-narrow-revb,setup_slack_ns,0.037765
+umq_filter-narrow-revb,power_mw,53.6287
+umq_filter-narrow-revb,setup_slack_ns,0.050678
 umq_filter-narrow-revb,synth_cells,21498
 umq_filter-narrow-revb,timed_endpoints,23466
-umq_filter-narrow-revb,wire_length_um,336696
+umq_filter-narrow-revb,wire_length_um,335821
 umq_filter-revb,bench_exact_cycles_per_op,2
 umq_filter-revb,bench_exact_latency_cycles,5
 umq_filter-revb,bench_wildcard_latency_cycles,70
