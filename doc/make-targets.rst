@@ -87,13 +87,13 @@ Targets
    * - ``make signoff``, ``base-signoff``
      - every level from a clean checkout, as section Sign-off describes, and the base's sign-off run followed by ``make checks``
    * - ``make checks``, ``check-cases``
-     - the project's own checks (scan shift, four-state reset, floorplan, spare and scan rules on the changed layout, utilization, SLVT share, clock tree), and each of them run once on a bad input from ``tests/cases``, which it must fail
+     - the project's own checks (scan shift, four-state reset, floorplan, spare and scan rules on the changed layout, utilization, SLVT share, clock tree), and each of them run once on a bad input from ``tests/cases``, which it must fail, as must the proof by which the narrower revision B's cones join start nets
    * - ``make equiv``
      - equivalence of the synthesis with the RTL, then of the changed placed netlist with the synthesis
    * - ``make metal-routes``, ``compare-timing REFERENCE_SIGNOFF=DIR``
      - nets that the metal change routed anew in each revision, and slack through the change and clock arrivals against an earlier release's sign-off runs
    * - ``make check-layouts``, ``compare-abstracts REFERENCE_HANDOFF=DIR``, ``check-netlist-modules``
-     - the released layouts' DEF and netlists against their checksums in ``flow/released_layouts.md5`` (release 1.2 for both revisions, 1.4 for the grade, 1.6 and 1.7 for the derivatives), the outline and pin shapes of each abstract against an earlier release's (the grade's and the single-log derivative's against the base's), and the hand-off netlists of the base and both derivatives read together, failing on a module that two define differently
+     - the released layouts' DEF and netlists against their checksums in ``flow/released_layouts.md5`` (release 1.2 for both revisions, 1.4 for the grade, 1.6 and 1.7 for the derivatives, 1.9 for the revisions B and 1.10 for the narrower revision B), the outline and pin shapes of each abstract against an earlier release's (the grade's and the single-log derivative's against the base's), and the hand-off netlists of the base and both derivatives read together, failing on a module that two define differently
    * - ``make drc-sweep``, ``drc-windows``, ``drc-full``, ``drc-full-lup``, ``drc-lup``
      - further draws of sign-off's DRC on each die, revision B's included (seeds in ``flow/drc.mk``), with their verdicts and the windows each draw checked, the kit flow's deck on every window of each die after the draws that its judgement reads, and its latch-up rule on the whole die or on tiles with 32 um of context
    * - ``make ir-compare``, ``fast-ir-compare``

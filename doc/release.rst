@@ -16,12 +16,58 @@ laid out at 1:1.6 with every pin on the base's edge and in its order.
 Release 1.8 ships revision B of all five configurations, the HIGHWATER
 register made as an ECO in every layer on each released layout, whose RTL
 is a patch on release 1.7's, and release 1.9 ships revision B again with
-two mends of the core. What the views carry and what the chip must
-constrain is described in *Integration of umq_filter*. Section Figures by
-configuration gives the figures of the five start layouts against the
-targets as release 1.7 left them, section Release 1.9 those of the
-revisions B, and what is known to be weak today is listed in section Known
-weaknesses at the end.
+two mends of the core. Release 1.10 lays the narrower revision B out again
+within the narrowing's utilization band. What the views carry and what the
+chip must constrain is described in *Integration of umq_filter*. Section
+Figures by configuration gives the figures of the five start layouts
+against the targets as release 1.7 left them, sections Release 1.9 and
+Release 1.10 those of the revisions B, and what is known to be weak today
+is listed in section Known weaknesses at the end.
+
+Release 1.10
+------------
+
+Release 1.10 ships a new layout of the narrower revision B and nothing
+else: its RTL, ports, pins, outline, register map and ID are release
+1.9's, and the other four configurations' layouts are byte-equal to
+release 1.9's.
+
+Release 1.9's narrower revision B filled 54.52% of its core, above the band
+of 52 to 54.5% under which the narrower revision was released, and its
+sign-off configuration did not judge the band. Its change now joins, where
+a cone of the new synthesis computes what a start net already computes,
+that start net instead of copying the logic behind it. A simulation of both
+netlists proposes such nets and Z3 proves each one, and the proof of the
+whole changed netlist follows as before (specification, section Revision
+B). On the narrower revision 71 start nets are joined, 233 cells are copied
+instead of 361, and the layout fills 54.49%. Its sign-off configuration
+holds the band again, and sign-off passes with it (run record revb-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless noted)
+     - Narrower revision B (release 1.9)
+   * - utilization
+     - 54.49% (54.52%)
+   * - cells added / removed / spares freed / repair cells
+     - 284 / 36 / 20 / 8 (412 / 49 / 20 / 6)
+   * - setup slack, func
+     - +50.7 ps (+37.8 ps)
+   * - hold slack at SS / FF
+     - +24.5 / +7.0 ps (+21.3 / +4.4 ps)
+   * - skew / insertion delay
+     - 56.3 / 288.2 ps (56.4 / 288.2 ps)
+   * - worst snapshot bit under the crossing bound
+     - +707.1 ps (+694.9 ps)
+   * - clock to result_data in the views
+     - 567.1 ps (573.2 ps)
+   * - rate, exact and wildcard latency (cycles)
+     - 2.00, 5, 70 (the same)
+
+The worst setup path still ends at ``probe_ready_q``, from the
+``probe_valid`` port through five new gates. The other four configurations
+keep the copied cones with which they were signed off in release 1.9.
 
 Release 1.9
 -----------
@@ -127,9 +173,8 @@ What else changed
 - Every sign-off configuration gives the right reason for allowing
   ``htrans[0]`` as an unread input: the slave treats BUSY as IDLE and SEQ
   as NONSEQ, so htrans[0] changes nothing.
-- The narrower revision B's sign-off configuration no longer holds the
-  narrowing's utilization band (52 to 54.5%), which the released narrower
-  revision's sign-off judges. Revision B fills 54.52% there.
+- The narrower revision B's sign-off configuration did not hold the
+  narrowing's utilization band (section Release 1.10).
 - The interface specification bounds how late ``hdr_ready`` and span_full
   follow a removal, covers misses and probes behind other requests in its
   latency table, says that the core waits for the index clearing before it
@@ -1638,14 +1683,14 @@ built at 1.2 GHz and has no derivative.
 Known weaknesses
 ----------------
 
-These stand as of release 1.9. They were found by reasoning or by the runs,
+These stand as of release 1.10. They were found by reasoning or by the runs,
 and none of them fails a check today.
 
 Revision B
 ~~~~~~~~~~
 
-These stand for revision B as released in 1.9 (run records revb-1, revb-2
-and release-1.9).
+These stand for revision B as released in 1.9, and in 1.10 for the
+narrower revision (run records revb-1, revb-2, revb-3 and release-1.9).
 
 - The change stage finds its change points by the equivalence checker's
   sweep with registers paired by name. A change that renamed a register
@@ -1657,27 +1702,40 @@ and release-1.9).
   such names. A register missed there would still fail the proof that runs
   after every change, as the three did on three configurations before they
   were listed (run record revb-2).
-- The change copies each cone back to registers and macro outputs. The
-  cone of the overflow-hold mend is the whole grant of the ingress, with
-  the hit compare behind the displacement hold, and its copies lie up to
-  50 um from the ingress. The worst setup path of the base, the narrower
-  revision, the grade and the tall derivative now runs through those
-  copies, from ``probe_valid`` or ``hdr_valid`` or from a chain macro's
-  read data to ``hdr_ready_q`` or ``probe_ready_q``. Setup slack against
-  release 1.8 fell from +84.5 to +25.9 ps on the base, from +63.3 to
-  +37.8 ps on the narrower revision, from +33.4 to +21.5 ps on the grade,
-  from +105.3 to +44.9 ps on the tall derivative, and from +47.1 to
-  +32.9 ps on the single-log derivative, whose worst path starts at
-  ``u_displace.active`` (next item). Joining start gates of the same
-  function and inputs instead of copying them was tried, and it hung the
-  new loads on start nets of critical paths (-36.7 ps on the grade, run
-  record revb-2).
-- The cone that clears the marks still loads ``u_displace.active`` and the
-  core reset synchronizer's output again, as in release 1.8, because a
-  cone stops only at registers. The single-log derivative's worst setup
-  path runs from ``u_displace.active`` to a chain macro (+32.9 ps).
-  Sharing the start's decision net would need the sweep to list
-  equivalent nets.
+- On the base, the grade and the two derivatives the change copies each
+  cone back to registers and macro outputs. The cone of the overflow-hold
+  mend is the whole grant of the ingress, with the hit compare behind the
+  displacement hold, and its copies lie up to 50 um from the ingress. The
+  worst setup path of the base, the grade and the tall derivative runs
+  through those copies, from ``probe_valid`` or ``hdr_valid`` or from a
+  chain macro's read data to ``hdr_ready_q`` or ``probe_ready_q``. Setup
+  slack against release 1.8 fell from +84.5 to +25.9 ps on the base, from
+  +33.4 to +21.5 ps on the grade, from +105.3 to +44.9 ps on the tall
+  derivative, and from +47.1 to +32.9 ps on the single-log derivative,
+  whose worst path starts at ``u_displace.active`` (next item). Joining
+  start gates of the same function and inputs instead of copying them was
+  tried, and it hung the new loads on start nets of critical paths
+  (-36.7 ps on the grade, run record revb-2). The narrower revision's
+  change joins start nets proved equal to its cones instead, and its worst
+  path, +50.7 ps against +63.3 ps in release 1.8, still ends at
+  ``probe_ready_q`` through five new gates after the ``probe_valid`` port
+  buffer (run record revb-3).
+- The narrower revision's cones join only the start nets that the
+  simulation proposes, at most four a net and those with the fewest loads
+  first, and the choice reads no timing: a joined net may lie on a
+  critical start path. On the narrower revision the round after routing
+  stepped 5 start gates of one such path to a faster flavor (run record
+  revb-3). An equal start net that the random draws do not propose is
+  never joined, which costs area and no correctness, since the proof of
+  the whole changed netlist follows.
+- On the base, the grade and the two derivatives the cone that clears the
+  marks still loads ``u_displace.active`` and the core reset
+  synchronizer's output again, as in release 1.8, because a copied cone
+  stops only at registers. The single-log derivative's worst setup path
+  runs from ``u_displace.active`` to a chain macro (+32.9 ps). On the
+  narrower revision the cone joins start nets that follow both registers
+  and loads neither; the other four keep the layouts that release 1.9
+  signed off.
 - On the grade the copied cone loads ``issue_data[64]`` 47 um away, and the
   start path through that flop's other load to the chain macros missed by
   3.5 ps until the round after routing stepped 10 of its start gates to a
@@ -1693,10 +1751,6 @@ and release-1.9).
   register, so skew and port register spread grew by 8.3 and 8.7 ps (to
   52.0 and 26.9 ps at SS, within 80 and 30 ps; run records revb-trace-1 and
   revb-2).
-- The narrower revision B fills 54.52% of its core, above the 52 to 54.5%
-  band that holds the narrowing of the frozen netlist. The released
-  narrower revision meets that band in its own sign-off, and the
-  revision-B configuration does not judge it.
 - The testbench measures the bound on old marks after a taken APPLY from the
   STATUS read that shows the APPLY taken, not from the edge at which
   apply_pending clears, so it checks a slightly looser bound than the
@@ -1710,16 +1764,16 @@ and release-1.9).
 - The clock to result_data in the views grew against release 1.7 by
   25.5 ps at SS on the grade, where the cone of the APPLY mend's
   ``abandoned`` flag hangs one more load on the core reset synchronizer's
-  output, which gates result_data, and by 0.1 to 6.8 ps on the others.
-  Taking the reset from the buffered reset net would need the sweep to list
-  equivalent nets.
+  output, which gates result_data, and by 0.1 to 6.8 ps on the base and
+  the derivatives. On the narrower revision it is 0.2 ps above release
+  1.7's (run record revb-3).
 
 Timing margins
 ~~~~~~~~~~~~~~
 
 - Hold at FF is the thinnest margin. It passes by 7.7 ps on the base and
   8.4 ps on the narrower revision (eco-1), and in revision B by 6.3 and
-  4.4 ps, with 3.9 ps on the grade, +4.6 ps on the single-log
+  7.0 ps (revb-3 for the narrower revision), with 3.9 ps on the grade, +4.6 ps on the single-log
   derivative and 7.8 ps on the tall one (revb-2). The 1.2 GHz grade's eco round
   repairs hold to 13 ps on the extracted layout (+12.1 ps in sign-off) with
   32 cells. The grade's estimate before detailed routing still reads the
