@@ -100,7 +100,7 @@ scripts, without ``--share``, and their DEF and netlists came out equal to
 release 1.9's checksums, so their sign-offs stand. The new bad-input case
 ``share-unequal-net`` offers an OR of two register outputs for an AND of
 the same two and sees it refuted and not joined, an equal NAND and inverter
-proved, and a missing solver decide nothing.
+proved, and a solver that cannot run stop the change.
 
 Results
 -------

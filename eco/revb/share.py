@@ -247,6 +247,14 @@ class Sharer:
         self.golden = golden
         self.start = start
         self.solver = solver
+        # A solver that cannot run stops the change, rather than leave every
+        # net undecided and every cone copied.
+        try:
+            result = subprocess.run([solver, "--version"], capture_output=True, text=True, timeout=60, check=False)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise ShareError(f"solver {solver} cannot run: {error}") from error
+        if result.returncode != 0:
+            raise ShareError(f"solver {solver} cannot run: exit {result.returncode}")
         leaf_values = {}
         self.golden_values = simulate(golden, leaf_values)
         self.start_values = simulate(start, leaf_values)

@@ -2,7 +2,7 @@
 # The cone sharing of revision B's change (eco/revb/share.py) offered a start
 # net that differs from the cone's net: the solver must refute it, and the
 # cone keeps its copy. The equal net beside it is proved, and a solver that
-# cannot run decides nothing.
+# cannot run stops the change.
 . tests/case.sh
 command -v z3 > /dev/null || give_up "z3 is not installed"
 describe "a golden AND of two register outputs, offered an OR of the same two as its start net"
@@ -50,12 +50,12 @@ equal = sharer("z3")
 verdict = equal.prove("g", "t")
 print(f"AND against NAND and INV: {verdict}")
 ok &= verdict == "unsat"
-missing = sharer(sys.argv[1] + "/no-solver")
-verdict = missing.prove("g", "t")
-missing.index = {missing.golden_values["g"]: ["t"]}
-joined = missing.find("g")
-print(f"no solver: {verdict}, joined {joined}, {missing.undecided} undecided")
-ok &= verdict == "unknown" and joined is None and missing.undecided == 1
+try:
+    sharer(sys.argv[1] + "/no-solver")
+    print("no solver: the sharing went on")
+    ok = False
+except share.ShareError as error:
+    print(f"no solver: stopped, {error}")
 sys.exit(0 if ok else 3)
 PYTHON
 case $status in
