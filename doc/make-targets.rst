@@ -29,8 +29,8 @@ early sign-off, floorplan rules and the outline and pin check. For revision
 B it runs sign-off's design and bench checks on the patched RTL, its
 synthesis, the change on the base's placed database with its spares and
 metal revision 1, and the proof of the changed netlist against revision B's
-synthesis. ``make ci`` took 13.8 minutes for its 35 steps in the release
-run release-1.9 (16.0 minutes in release-1.8), within the 20 minutes that
+synthesis. ``make ci`` took 11.4 minutes for its 35 steps in the release
+run release-1.10 (13.8 minutes in release-1.9), within the 20 minutes that
 CI is held to. The whole of
 ``.ci/run``, package installation included, took 21.0 minutes from a fresh
 clone of 324738d with three sign-off runs beside it, and 14.6 minutes
@@ -54,8 +54,8 @@ checks: ``base-signoff``, ``narrow-signoff``, ``fast-signoff``,
 threads fit the machine's 15 cores and 48 GB. Each writes its log to
 ``build/signoff-logs/RUN.log``, a failing run does not stop the others, and
 the end of the output lists every run's verdict and project checks. In the
-release run release-1.9 the whole took 81 minutes from a fresh clone (78 in
-signoff-5), where the ten runs' own times add up to about three hours (``SIGNOFF_PARALLEL=1`` runs them in a
+release run release-1.10 the whole took 69 minutes from a fresh clone (81
+in release-1.9), where the ten runs' own times add up to about three hours (``SIGNOFF_PARALLEL=1`` runs them in a
 row). ``make signoff`` writes no hand-off views and does not run ``make
 drc-full``.
 

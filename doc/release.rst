@@ -27,8 +27,8 @@ is listed in section Known weaknesses at the end.
 Release 1.10
 ------------
 
-Release 1.10 ships a new layout of the narrower revision B and nothing
-else: its RTL, ports, pins, outline, register map and ID are release
+Release 1.10 is commit 250624a. It ships a new layout of the narrower
+revision B and nothing else: its RTL, ports, pins, outline, register map and ID are release
 1.9's, and the other four configurations' layouts are byte-equal to
 release 1.9's.
 
@@ -42,6 +42,14 @@ whole changed netlist follows as before (specification, section Revision
 B). On the narrower revision 71 start nets are joined, 233 cells are copied
 instead of 361, and the layout fills 54.49%. Its sign-off configuration
 holds the band again, and sign-off passes with it (run record revb-3).
+
+The release run release-1.10 made every result again from a fresh clone of
+the release commit: ``make ci`` passed 35 steps in 11.4 minutes, and ``make
+signoff SIGNOFF_ARGS=--release`` ended in SIGNOFF PASS on all ten runs in
+69 minutes, with every project check passed, the narrower revision B's
+changed layout byte-equal to run revb-3's and the other four to release
+1.9's, and every figure equal to those runs'. ``make drc-full`` passed on
+every window of the narrower revision B's changed die (run record revb-3).
 
 .. list-table::
    :header-rows: 1
@@ -1690,7 +1698,8 @@ Revision B
 ~~~~~~~~~~
 
 These stand for revision B as released in 1.9, and in 1.10 for the
-narrower revision (run records revb-1, revb-2, revb-3 and release-1.9).
+narrower revision (run records revb-1, revb-2, revb-3, release-1.9 and
+release-1.10).
 
 - The change stage finds its change points by the equivalence checker's
   sweep with registers paired by name. A change that renamed a register

@@ -21,8 +21,8 @@ cones so that it fills its core within the narrowing's band.
 
 Each column's figures come from sign-off and the project checks on each
 configuration's revision B with the mends: run revb-3 for the narrower
-revision, run revb-2 for the others, whose figures the release run
-release-1.9 (a fresh clone of ed21145, release bars) gave again from
+revision, run revb-2 for the others. The release run release-1.10 (a fresh
+clone of 250624a, release bars) gave every one of them again from
 byte-equal layouts. Timing is sign-off's at SS (0.63 V,
 100 C) with 5% OCV. Timing at the SRAMs, IR drop
 and power rest on typical-only SRAM views and the specification's power
@@ -60,12 +60,12 @@ workload.
 |---|---|---|
 | closed | Revision B with the mends on all five configurations: SIGNOFF PASS, every project check passed, no start cell moved, each change proved against its synthesis; the tests of both faults fail on release 1.8's RTL and pass | revb-2, revb-3 |
 | closed | The narrower revision B fills 54.49% of its core, within the narrowing's band of 52 to 54.5%, which its sign-off judges: its cones join 71 start nets proved equal to theirs instead of copying the logic, SIGNOFF PASS, every project check passed; the other four layouts unchanged | revb-3 |
-| closed | Release 1.9 from a fresh clone: `make ci` 35 of 35, then `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS on all ten runs, every project check passed, every figure equal to revb-2's | release-1.9 |
+| closed | Release 1.10 from a fresh clone: `make ci` 35 of 35, then `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS on all ten runs, the narrower revision B's utilization goal among them, every project check passed, every figure equal to revb-2's and revb-3's | release-1.10 |
 | open | The overflow-hold mend's copied ready cone carries the worst setup path of four configurations (base +84.5 to +25.9 ps; narrower +50.7 ps through five new gates); in the four configurations that copy their cones, the clear cone still loads `u_displace.active` (the single-log derivative's worst path) and the core reset synchronizer | revb-2, revb-3 |
 | open | New flops join the nearest clock leaf with room, not one matching their neighbours' arrival (grade skew +8.3 ps) | revb-2, revb-trace-1 |
 | open | The latch-up rule is unjudged (out of memory on tiles); tap-reach stands in | lup-1 |
 
-The figures come from runs revb-2 and revb-3 and release 1.10; the release notes list every known weakness.
+The figures come from runs revb-2 and revb-3 and release 1.10, commit 250624a; the release notes list every known weakness.
 
 ## Building and testing
 
@@ -77,8 +77,8 @@ Verilator, Z3 and the ASAP7 platform of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls after installing what it uses: 35 steps in 13.8 minutes in release-1.9 |
-| `make signoff SIGNOFF_ARGS=--release` | every level from a clean checkout, then the ten sign-off runs three side by side: 81 minutes in release-1.9 |
+| `make ci` | the test command, which `.ci/run` calls after installing what it uses: 35 steps in 11.4 minutes in release-1.10 |
+| `make signoff SIGNOFF_ARGS=--release` | every level from a clean checkout, then the ten sign-off runs three side by side: 69 minutes in release-1.10 |
 | `make revb` | revision B's change on each released layout, proved after each |
 | `make handoff`, `make revb-handoff` | the views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, scan chains) of the released layouts and of the revisions B, each read back |
 | `make check-layouts` | the released layouts' DEF and netlists against their checksums |
